@@ -1,0 +1,447 @@
+import random
+import sys
+from collections import deque
+
+LANES = 16
+REGISTERS = 32
+SCRATCHPAD_LINES = 256
+ACC_BITS = 40
+ACC_MASK = (1 << ACC_BITS) - 1
+
+# OPCODES
+NOP = 0x00
+VADD = 0x01
+VSUB = 0x02
+VADDS = 0x03
+VSUBS = 0x04
+VAND = 0x05
+VOR = 0x06
+VXOR = 0x07
+VMIN = 0x08
+VMAX = 0x09
+VSLL = 0x0A
+VSRL = 0x0B
+VSRA = 0x0C
+VMUL = 0x10
+VMAC = 0x11
+VMACZ = 0x12
+VACCR = 0x13
+VIN = 0x18
+VLD = 0x19
+VST = 0x1A
+VOUT = 0x1B
+
+NAMES = {
+    NOP: "NOP", VADD: "VADD", VSUB: "VSUB", VADDS: "VADDS", VSUBS: "VSUBS",
+    VAND: "VAND", VOR: "VOR", VXOR: "VXOR", VMIN: "VMIN", VMAX: "VMAX",
+    VSLL: "VSLL", VSRL: "VSRL", VSRA: "VSRA", VMUL: "VMUL", VMAC: "VMAC",
+    VMACZ: "VMACZ", VACCR: "VACCR", VIN: "VIN", VLD: "VLD", VST: "VST",
+    VOUT: "VOUT",
+}
+
+TWO_SOURCE = {VADD, VSUB, VADDS, VSUBS, VAND, VOR, VXOR, VMIN, VMAX,
+              VMUL, VMAC, VMACZ}
+ONE_SOURCE = {VSLL, VSRL, VSRA, VST, VOUT}
+REG_WRITERS = {VADD, VSUB, VADDS, VSUBS, VAND, VOR, VXOR, VMIN, VMAX,
+               VSLL, VSRL, VSRA, VMUL, VACCR, VIN, VLD}
+
+# RECORD KINDS
+KIND_NONE = 0
+KIND_REG = 1
+KIND_ACC = 2
+KIND_STORE = 3
+KIND_OUT = 4
+
+
+class ModelError(Exception):
+    pass
+
+
+# LANE ARITHMETIC
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def signed40(value):
+    value &= ACC_MASK
+    return value - (1 << ACC_BITS) if value >> (ACC_BITS - 1) else value
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def shift_left(a, shamt):
+    return 0 if shamt >= 16 else signed16(a << shamt)
+
+
+def shift_right_logical(a, shamt):
+    return 0 if shamt >= 16 else signed16((a & 0xFFFF) >> shamt)
+
+
+def shift_right_arithmetic(a, shamt):
+    return a >> min(shamt, 15)
+
+
+ALU = {
+    VADD: lambda a, b, s: signed16(a + b),
+    VSUB: lambda a, b, s: signed16(a - b),
+    VADDS: lambda a, b, s: sat16(a + b),
+    VSUBS: lambda a, b, s: sat16(a - b),
+    VAND: lambda a, b, s: signed16(a & b),
+    VOR: lambda a, b, s: signed16(a | b),
+    VXOR: lambda a, b, s: signed16(a ^ b),
+    VMIN: lambda a, b, s: min(a, b),
+    VMAX: lambda a, b, s: max(a, b),
+    VSLL: lambda a, b, s: shift_left(a, s),
+    VSRL: lambda a, b, s: shift_right_logical(a, s),
+    VSRA: lambda a, b, s: shift_right_arithmetic(a, s),
+    VMUL: lambda a, b, s: sat16(rnd(a * b, s)),
+}
+
+
+# VECTORS
+
+def pack(lanes):
+    word = 0
+    for index, lane in enumerate(lanes):
+        word |= (lane & 0xFFFF) << (16 * index)
+    return word
+
+
+def unpack(word):
+    return tuple(signed16(word >> (16 * index)) for index in range(LANES))
+
+
+# OPERATION WORDS
+
+def encode(opcode, rd=0, ra=0, rb=0, shamt=0, line=0, reserved=0):
+    return ((opcode & 0x3F) | (rd & 0x1F) << 6 | (ra & 0x1F) << 11
+            | (rb & 0x1F) << 16 | (shamt & 0x1F) << 21 | (line & 0xFF) << 26
+            | (reserved & 0x3FFFFFFF) << 34)
+
+
+class Operation:
+    def __init__(self, word):
+        self.word = word
+        self.opcode = word & 0x3F
+        self.rd = (word >> 6) & 0x1F
+        self.ra = (word >> 11) & 0x1F
+        self.rb = (word >> 16) & 0x1F
+        self.shamt = (word >> 21) & 0x1F
+        self.line = (word >> 26) & 0xFF
+        if self.opcode not in NAMES:
+            self.opcode = NOP
+
+    def sources(self):
+        if self.opcode in TWO_SOURCE:
+            return (self.ra, self.rb)
+        if self.opcode in ONE_SOURCE:
+            return (self.ra,)
+        return ()
+
+    def kind(self):
+        if self.opcode in REG_WRITERS:
+            return KIND_REG
+        if self.opcode in (VMAC, VMACZ):
+            return KIND_ACC
+        if self.opcode == VST:
+            return KIND_STORE
+        if self.opcode == VOUT:
+            return KIND_OUT
+        return KIND_NONE
+
+
+# SEC-DED CODE
+
+class SecDed:
+    """Extended Hamming code over a 32-bit word and an address."""
+
+    def __init__(self, address_bits):
+        self.address_bits = address_bits
+        self.payload_bits = 32 + address_bits
+        self.positions = []
+        position = 1
+        while len(self.positions) < self.payload_bits:
+            if position & (position - 1):
+                self.positions.append(position)
+            position += 1
+        self.data_position = {p: j for j, p in enumerate(self.positions) if j < 32}
+        self.masks = [sum(1 << j for j, p in enumerate(self.positions) if p >> k & 1)
+                      for k in range(6)]
+
+    def payload(self, data, address):
+        return (data & 0xFFFFFFFF) | (address << 32)
+
+    def check_bits(self, data, address):
+        payload = self.payload(data, address)
+        check = 0
+        for k, mask in enumerate(self.masks):
+            check |= (bin(payload & mask).count("1") & 1) << k
+        overall = bin(payload).count("1") ^ bin(check).count("1")
+        return check | (overall & 1) << 6
+
+    def encode(self, data, address):
+        return self.check_bits(data, address) << 32 | (data & 0xFFFFFFFF)
+
+    def decode(self, stored, address):
+        """Return (data, outcome) with outcome 'ok', 'corrected' or 'double'."""
+        data = stored & 0xFFFFFFFF
+        stored_check = stored >> 32 & 0x7F
+        recomputed = self.check_bits(data, address)
+        syndrome = (recomputed ^ stored_check) & 0x3F
+        payload = self.payload(data, address)
+        overall = (bin(payload).count("1") + bin(stored_check).count("1")) & 1
+        if syndrome == 0 and overall == 0:
+            return data, "ok"
+        if syndrome == 0:
+            return data, "corrected"
+        if overall == 0:
+            return data, "double"
+        if syndrome in self.data_position:
+            return data ^ (1 << self.data_position[syndrome]), "corrected"
+        if syndrome & (syndrome - 1) == 0:
+            return data, "corrected"
+        return data, "double"
+
+
+BANK_CODE = SecDed(5)
+SCRATCHPAD_CODE = SecDed(8)
+
+
+# MACHINE
+
+class VectorUnit:
+    """Architectural state and commit-order behaviour of the whole block.
+
+    Register and scratchpad reads are taken to come from the storage arrays, so an
+    injected bank error is seen by every later read of that register. Callers place
+    reads of an injected register far enough behind its write for that to hold.
+    """
+
+    def __init__(self):
+        self.retry_limit = 3
+        self.reset_core()
+
+    def reset_core(self):
+        self.registers = [None] * REGISTERS
+        self.scratchpad = [None] * SCRATCHPAD_LINES
+        self.accumulators = [0] * LANES
+        self.data_in = deque()
+        self.results = []
+        self.commits = 0
+        self.mismatches = 0
+        self.corrected = 0
+        self.fatal = False
+        self.record_inject = None
+        self.bank_inject = None
+        self.spad_inject = None
+        self.bank_fault = {}
+        self.spad_fault = {}
+
+    # APB REGISTERS
+    def set_retry_limit(self, value):
+        self.retry_limit = value & 7
+
+    def inject(self, value):
+        count = (value >> 4) & 7 or 1
+        bit = (value >> 8) & 0x7F
+        double = bool(value >> 3 & 1)
+        if value & 1:
+            self.record_inject = (count, bit)
+        if value & 2:
+            self.bank_inject = (bit, double)
+        if value & 4:
+            self.spad_inject = (bit, double)
+
+    def push_data(self, word):
+        self.data_in.append(word)
+
+    def read_register(self, index):
+        value = self.registers[index]
+        if value is None:
+            raise ModelError("register r%d read before it was written" % index)
+        return value
+
+    def execute(self, word):
+        """Execute one operation; return the result word of a VOUT, else None."""
+        if self.fatal:
+            return None
+        op = Operation(word)
+        limit = self.retry_limit or 1
+
+        flagged = set()
+        for source in op.sources():
+            if source in self.bank_fault:
+                flagged.add(self.bank_fault[source])
+        if op.opcode == VLD and op.line in self.spad_fault:
+            flagged.add(self.spad_fault[op.line])
+
+        failures = 0
+        if "double" in flagged:
+            failures = limit
+        elif self.record_inject and op.kind() != KIND_NONE:
+            count, _ = self.record_inject
+            self.record_inject = None
+            failures = min(count, limit)
+        self.mismatches = min(0xFFFF, self.mismatches + failures)
+        if failures >= limit:
+            self.fatal = True
+            return None
+
+        result = self._apply(op)
+        self.commits = (self.commits + 1) & 0xFFFFFFFF
+        if "corrected" in flagged:
+            self.corrected = min(0xFFFF, self.corrected + 1)
+        if result is not None:
+            self.results.append(result)
+        return result
+
+    def _apply(self, op):
+        code = op.opcode
+        if code in ALU:
+            a = self.read_register(op.ra)
+            b = self.read_register(op.rb) if code in TWO_SOURCE else a
+            lanes = tuple(ALU[code](x, y, op.shamt) for x, y in zip(a, b))
+            self._write_register(op.rd, lanes)
+        elif code in (VMAC, VMACZ):
+            a = self.read_register(op.ra)
+            b = self.read_register(op.rb)
+            base = self.accumulators if code == VMAC else [0] * LANES
+            self.accumulators = [(acc + x * y) & ACC_MASK
+                                 for acc, x, y in zip(base, a, b)]
+        elif code == VACCR:
+            lanes = tuple(sat16(rnd(signed40(acc), op.shamt)) for acc in self.accumulators)
+            self._write_register(op.rd, lanes)
+        elif code == VIN:
+            if not self.data_in:
+                raise ModelError("VIN without a data-in word")
+            self._write_register(op.rd, unpack(self.data_in.popleft()))
+        elif code == VLD:
+            lanes = self.scratchpad[op.line]
+            if lanes is None:
+                raise ModelError("line %d loaded before it was stored" % op.line)
+            self._write_register(op.rd, lanes)
+        elif code == VST:
+            self.scratchpad[op.line] = self.read_register(op.ra)
+            self.spad_fault.pop(op.line, None)
+            if self.spad_inject:
+                bit, double = self.spad_inject
+                self.spad_inject = None
+                self.spad_fault[op.line] = self._outcome(SCRATCHPAD_CODE, pack(self.scratchpad[op.line]) & 0xFFFFFFFF, op.line, bit, double)
+        elif code == VOUT:
+            return pack(self.read_register(op.ra))
+        return None
+
+    def _write_register(self, index, lanes):
+        self.registers[index] = lanes
+        self.bank_fault.pop(index, None)
+        if self.bank_inject:
+            bit, double = self.bank_inject
+            self.bank_inject = None
+            self.bank_fault[index] = self._outcome(BANK_CODE, pack(lanes) & 0xFFFFFFFF, index, bit, double)
+
+    @staticmethod
+    def _outcome(code, data, address, bit, double):
+        stored = code.encode(data, address) ^ (1 << bit)
+        if double:
+            stored ^= 1 << (bit + 1)
+        decoded, outcome = code.decode(stored, address)
+        if outcome == "corrected" and decoded != data:
+            raise ModelError("miscorrection of an injected error")
+        return outcome
+
+    def run(self, words):
+        return [r for r in (self.execute(w) for w in words) if r is not None]
+
+
+# SELF-CHECK
+
+def nearest_codeword_decode(code, stored, address):
+    """Independent decoder: search the codewords at distance 0 and 1."""
+    valid = lambda word: code.encode(word & 0xFFFFFFFF, address) == word
+    if valid(stored):
+        return stored & 0xFFFFFFFF, "ok"
+    hits = [stored ^ (1 << bit) for bit in range(39) if valid(stored ^ (1 << bit))]
+    if len(hits) == 1:
+        return hits[0] & 0xFFFFFFFF, "corrected"
+    return None, "double"
+
+
+def check_secded(trials=10, seed=1):
+    generator = random.Random(seed)
+    errors = 0
+    counts = {"single": 0, "address": 0, "double": 0}
+    for code in (BANK_CODE, SCRATCHPAD_CODE):
+        top = 1 << code.address_bits
+        samples = [(0, 0), (0xFFFFFFFF, top - 1)]
+        samples += [(generator.getrandbits(32), generator.randrange(top)) for _ in range(trials)]
+        for sample, (data, address) in enumerate(samples):
+            stored = code.encode(data, address)
+            if code.decode(stored, address) != (data, "ok"):
+                errors += 1
+            for bit in range(39):
+                word = stored ^ (1 << bit)
+                counts["single"] += 1
+                if code.decode(word, address) != (data, "corrected"):
+                    errors += 1
+                if nearest_codeword_decode(code, word, address) != (data, "corrected"):
+                    errors += 1
+            for bit in range(code.address_bits):
+                counts["address"] += 1
+                if code.decode(stored, address ^ (1 << bit))[1] != "double":
+                    errors += 1
+            for first in range(39):
+                for second in range(first + 1, 39):
+                    word = stored ^ (1 << first) ^ (1 << second)
+                    counts["double"] += 1
+                    if code.decode(word, address)[1] != "double":
+                        errors += 1
+                    if sample < 3 and nearest_codeword_decode(code, word, address)[1] != "double":
+                        errors += 1
+                for bit in range(code.address_bits):
+                    counts["double"] += 1
+                    if code.decode(stored ^ (1 << first), address ^ (1 << bit))[1] != "double":
+                        errors += 1
+    return errors, counts
+
+
+def check_arithmetic():
+    errors = 0
+    cases = [
+        (VADD, 32767, 1, 0, -32768), (VSUB, -32768, 1, 0, 32767),
+        (VADDS, 32767, 1, 0, 32767), (VSUBS, -32768, 1, 0, -32768),
+        (VMIN, -5, 3, 0, -5), (VMAX, -5, 3, 0, 3),
+        (VSLL, 0x4001, 0, 1, -32766), (VSLL, 1, 0, 16, 0),
+        (VSRL, -1, 0, 15, 1), (VSRL, -1, 0, 16, 0),
+        (VSRA, -32768, 0, 31, -1), (VSRA, 32767, 0, 20, 0),
+        (VMUL, -32768, -32768, 0, 32767), (VMUL, -32768, -32768, 15, 32767),
+        (VMUL, -32768, -32768, 16, 16384), (VMUL, 3, 1, 1, 2), (VMUL, -3, 1, 1, -1),
+    ]
+    for opcode, a, b, shamt, expected in cases:
+        if ALU[opcode](a, b, shamt) != expected:
+            errors += 1
+    unit = VectorUnit()
+    unit.push_data(pack([-32768] * LANES))
+    unit.run([encode(VIN, rd=1)] + [encode(VMAC, ra=1, rb=1)] * 512
+             + [encode(VACCR, rd=2, shamt=31), encode(VOUT, ra=2)])
+    if unit.accumulators[0] != (512 << 30) & ACC_MASK or unpack(unit.results[0])[0] != -256:
+        errors += 1
+    return errors
+
+
+if __name__ == "__main__":
+    secded_errors, counts = check_secded()
+    arithmetic_errors = check_arithmetic()
+    print("SEC-DED trials: %d single, %d address, %d double; %d disagreements"
+          % (counts["single"], counts["address"], counts["double"], secded_errors))
+    print("arithmetic spot checks: %d disagreements" % arithmetic_errors)
+    sys.exit(1 if secded_errors or arithmetic_errors else 0)
