@@ -1,0 +1,317 @@
+# Procedures of the place-and-route tool in use, where it has any
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  foreach hook $::env(LAYOUT_HOOKS) {
+    source $hook
+  }
+}
+
+# DESIGN LOADING
+
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_liberties
+}
+
+# The cell libraries go first because they set the units (ps, fF), and the
+# macros' views in ns come after them.
+proc read_liberties {} {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_design {top path} {
+  switch [file extension $path] {
+    .v {
+      read_libraries
+      read_verilog $path
+      link_design $top
+    }
+    .def {
+      read_libraries
+      read_def $path
+    }
+    .odb {
+      read_db $path
+      read_liberties
+    }
+    default {
+      error "cannot read a design from $path"
+    }
+  }
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# CONSTRAINTS
+
+# Reads the SDC and stops on any object query in it that finds nothing, so
+# that a renamed port or register cannot drop a constraint unnoticed.
+proc read_sdc_strict {path} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set ::sdc_misses {}
+  foreach query $queries {
+    rename $query ::strict_$query
+    proc $query {args} [format {
+      set found [::strict_%1$s {*}$args]
+      if {$found eq "" && "-quiet" ni $args && "-of_objects" ni $args} {
+        lappend ::sdc_misses "%1$s $args"
+      }
+      return $found
+    } $query]
+  }
+  set failed [catch {read_sdc $path} message]
+  foreach query $queries {
+    rename $query {}
+    rename ::strict_$query $query
+  }
+  if {$failed} {
+    error $message
+  }
+  if {[llength $::sdc_misses]} {
+    foreach miss $::sdc_misses {
+      puts "Error: $path: $miss matches nothing"
+    }
+    error "[llength $::sdc_misses] constraint queries in $path match nothing"
+  }
+}
+
+# AREA
+
+proc master_area {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Standard-cell and macro area of the block, with every flop counted at the
+# size of its scan twin, because the swap follows the floorplan.
+proc design_area {} {
+  set db [ord::get_db]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [master_area $master]}]
+      continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+      set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    }
+    set cells [expr {$cells + [master_area $master]}]
+  }
+  list $cells $macros
+}
+
+proc snap {value step} {
+  expr {round(ceil($value / $step - 1e-6)) * $step}
+}
+
+proc snap_nearest {value step} {
+  expr {round($value / $step) * $step}
+}
+
+proc snap_down {value step} {
+  expr {round(floor($value / $step + 1e-6)) * $step}
+}
+
+# KEEP-OUTS
+
+# Placement blockages over each macro's halo, which global placement honours
+# and the rows alone do not.
+proc block_macro_halos {halo_x halo_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set dx [expr {round($halo_x * $dbu)}]
+  set dy [expr {round($halo_y * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+      [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+  }
+}
+
+# SCAN
+
+# The test-enable tree is built by location with the chains. Repairs would
+# otherwise take it apart and string its buffers in series.
+proc hold_scan_enable_tree {} {
+  set_dont_touch [get_cells scan_en_tree_*]
+  set_dont_touch [get_nets scan_en_tree_*]
+}
+
+# CHECKS
+
+proc check_constrained {report} {
+  with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+  set file [open $report w]
+  puts -nonewline $file $text
+  close $file
+  if {[regexp {There are (\d+) unconstrained endpoints} $text -> count]} {
+    error "$count unconstrained endpoints, listed in $report"
+  }
+}
+
+# Every macro must be placed and fixed, inside the core, on the placement
+# grid, clear of the other macros with their halos, and without rows under
+# its halo.
+proc check_macros {halo_x halo_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set halo_x [expr {round($halo_x * $dbu)}]
+  set halo_y [expr {round($halo_y * $dbu)}]
+  set errors {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend errors "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      lappend errors "$name lies outside the core"
+    }
+    if {($x0 - [$core xMin]) % $site_width} {
+      lappend errors "$name is off the site grid"
+    }
+    foreach {other ox0 oy0 ox1 oy1} $boxes {
+      if {$x0 < $ox1 + $halo_x && $ox0 < $x1 + $halo_x && $y0 < $oy1 + $halo_y && $oy0 < $y1 + $halo_y} {
+        lappend errors "$name overlaps $other or its halo"
+      }
+    }
+    lappend boxes $name $x0 $y0 $x1 $y1
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if {[$area xMin] < $x1 + $halo_x && $x0 - $halo_x < [$area xMax]
+          && [$area yMin] < $y1 + $halo_y && $y0 - $halo_y < [$area yMax]} {
+        lappend errors "row [$row getName] runs under the halo of $name"
+        break
+      }
+    }
+  }
+  foreach error $errors {
+    puts "Error: $error"
+  }
+  if {[llength $errors]} {
+    error "[llength $errors] macro placement errors"
+  }
+}
+
+# Every instance needs both supplies, and each supply net must reach every
+# macro pin and every placed cell through the grid.
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        puts "Error: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# REPORTS
+
+proc write_lines {path lines} {
+  set file [open $path w]
+  puts $file [join $lines \n]
+  close $file
+}
+
+# Timing, utilization and cell counts of a placed block, and the worst paths
+# for the RTL owners.
+proc report_placement {prefix} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 repeaters 0 taps 0 macros 0]
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [master_area $master]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      dict incr counts taps
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      dict incr counts cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[regexp {^(BUF|INV|HB|CKINV)} $name]} {
+        dict incr counts repeaters
+      } elseif {[regexp {^ICG} $name]} {
+        dict incr counts clock_gates
+      } elseif {[$master isSequential]} {
+        dict incr counts flops
+        if {[regexp {^SDF} $name]} {
+          dict incr counts scan_flops
+        }
+      }
+    }
+  }
+
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_paths.rpt
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > ${prefix}_endpoints.rpt
+
+  # The flow SDC leaves scan_en free, so its paths are timed at the core
+  # period here although they shift at 10 ns. The functional figures leave
+  # them out.
+  set_false_path -setup -from [get_ports scan_en]
+  set functional_wns [worst_slack -max]
+  set functional_tns [total_negative_slack -max]
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_functional_paths.rpt
+  unset_path_exceptions -setup -from [get_ports scan_en]
+
+  set lines {}
+  lappend lines [format "%-22s %.1f" wns_ps $wns]
+  lappend lines [format "%-22s %.1f" tns_ps $tns]
+  lappend lines [format "%-22s %.1f" functional_wns_ps $functional_wns]
+  lappend lines [format "%-22s %.1f" functional_tns_ps $functional_tns]
+  lappend lines [format "%-22s %.1f" core_area_um2 $core_area]
+  lappend lines [format "%-22s %.1f" cell_area_um2 $cell_area]
+  lappend lines [format "%-22s %.1f" macro_area_um2 $macro_area]
+  lappend lines [format "%-22s %.2f" utilization_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  lappend lines [format "%-22s %.2f" utilization_taps_pct [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  dict for {key value} $counts {
+    lappend lines [format "%-22s %d" $key $value]
+  }
+  if {[llength [info procs report_routability]]} {
+    lappend lines [format "%-22s %s" routable [report_routability $prefix]]
+  }
+  write_lines ${prefix}_summary.txt $lines
+  puts [join $lines \n]
+}

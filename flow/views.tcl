@@ -1,0 +1,17 @@
+source flow/$::env(LEVEL)/setup.tcl
+
+set name $::env(LEVEL)
+set out_dir $::env(LEVEL_DIR)
+
+if {[info exists ::env(VIEW_CORNER)]} {
+  # TIMING VIEW
+  # Wires are estimated from the placement, and the clock is ideal.
+  set corner $::env(VIEW_CORNER)
+  estimate_parasitics -placement
+  write_timing_model -library_name ${name}_$corner -cell_name $name $out_dir/${name}_$corner.lib
+} else {
+  # ABSTRACT
+  # Every layer that the partition uses is blocked over its whole area, so
+  # the top routes over it on M6 and M7 alone.
+  write_abstract_lef -bloat_occupied_layers $out_dir/$name.lef
+}

@@ -1,0 +1,89 @@
+source flow/vpu_slice/setup.tcl
+
+set block [ord::get_db_block]
+set out_dir $::env(LEVEL_DIR)
+
+# OUTLINE
+# The height is fixed so that two slices and a channel match the checker, and
+# the width follows from the area at the starting utilization.
+set utilization 0.53
+set die_height 90.72
+set margin 2.16
+lassign [design_area] cell_area macro_area
+set core_height [expr {$die_height - 2 * $margin}]
+set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
+set die_width [snap_nearest [expr {$core_width + 2 * $margin}] 0.432]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
+  $cell_area $macro_area $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_layers
+
+# REGISTER BANK MACROS
+# Both read copies of a lane pair are written with the same word, so the
+# macros pair up by the net on their first write-data pin. Each pair gets a
+# quarter of the width, copy A against the north edge and copy B against the
+# south edge, with the pins facing east into the lanes between them.
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+  set net [[$inst findITerm {wdata_in[0]}] getNet]
+  dict lappend pairs [$net getName] [$inst getName]
+}
+set pairs [lsort -dictionary -index 0 [lmap pair [dict values $pairs] {lsort -dictionary $pair}]]
+if {[llength $pairs] != 4 || [llength [concat {*}$pairs]] != 8} {
+  error "expected four pairs of bank macros, found: $pairs"
+}
+
+set halo_x 2.16
+set halo_y 1.08
+set macro_width 6.08
+set macro_height 16.8
+set core_left $margin
+set core_right [expr {$die_width - $margin}]
+set core_top [expr {$die_height - $margin}]
+set pitch [expr {($core_right - $core_left) / 4}]
+set north_y [expr {$margin + [snap_down [expr {$core_top - $macro_height - $margin}] 0.27]}]
+foreach pair $pairs lane_pair {0 1 2 3} {
+  set x [expr {$core_left + [snap_down [expr {($lane_pair + 0.5) * $pitch - $macro_width / 2}] 0.054]}]
+  place_macro -macro_name [lindex $pair 0] -location [list $x $north_y] -orientation MY -exact
+  place_macro -macro_name [lindex $pair 1] -location [list $x $margin] -orientation MY -exact
+  lappend bank_x $x
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+block_macro_halos $halo_x $halo_y
+
+# PINS
+# The issue bundle enters from the sequencer on the west, the write stream
+# leaves east towards the checker, and the load data and commit come back from
+# there. Scan and clock sit in the gap between the middle bank macros.
+set pin_low [expr {$margin + $macro_height + $halo_y}]
+set pin_high [expr {$north_y - $halo_y}]
+set south_gap_low [expr {[lindex $bank_x 1] + $macro_width + $halo_x}]
+set south_gap_high [expr {[lindex $bank_x 2] - $halo_x}]
+set centre [expr {($south_gap_low + $south_gap_high) / 2}]
+
+place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.288} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre + 0.96}] 0] -pin_size {0.024 0.288} -force_to_die_boundary
+set_io_pin_constraint -pin_names {iss_*} -region left:$pin_low-$pin_high
+set_io_pin_constraint -pin_names {wr_* ld_* cm_*} -region right:$pin_low-$pin_high
+set_io_pin_constraint -pin_names {scan_*} -region bottom:$south_gap_low-$south_gap_high
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
+connect_supplies
+check_macros $halo_x $halo_y
+
+write_def $out_dir/floorplan_plain.def
