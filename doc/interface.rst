@@ -49,7 +49,7 @@ Credit links
 The sender's count is zero while ``rst_n`` is asserted, rises by one for each cycle with the credit output high, and falls by one for each cycle in which it drives valid.
 The sender may drive valid only with a count above zero.
 After the core leaves reset, each credit output is high for six cycles (not necessarily adjacent), one for each free FIFO entry, and afterwards once for each entry that the sequencer frees.
-While ``rst_n`` is asserted, and from ``fault_fatal`` until the next core reset, both credit outputs are low.
+While ``rst_n`` is asserted, and from the cycle after ``fault_fatal`` rises until the next core reset, both credit outputs are low.
 A valid input while the core is in reset is ignored, and so is a valid input that arrives without a credit, which is a protocol error of the sender.
 
 An operation credit returns in the cycle after the operation is issued, and a data-in credit in the cycle after its word is taken by a VIN.

@@ -1,0 +1,454 @@
+// West link sequencer: input FIFOs, hazard check, issue, replay and the shadow delay line.
+module vpu_sequencer #(
+  parameter int LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  op_valid,
+  input  logic [63:0]           op_data,
+  output logic                  op_credit,
+  input  logic                  din_valid,
+  input  logic [32*LANES-1:0]   din_data,
+  output logic                  din_credit,
+
+  output logic                  iss_valid,
+  output logic [63:0]           iss_op,
+  output logic [1:0]            iss_op_par,
+  output logic [32*LANES-1:0]   iss_din,
+  output logic [LANES-1:0]      iss_din_par,
+  output logic                  iss_epoch,
+
+  output logic                  shadow_valid,
+  output logic [63:0]           shadow_op,
+  output logic [1:0]            shadow_op_par,
+  output logic [32*LANES-1:0]   shadow_din,
+  output logic [LANES-1:0]      shadow_din_par,
+  output logic                  shadow_epoch,
+  output logic                  shadow_load,     // a VLD on the shadow issue ports
+
+  output logic                  sq_ld_valid,
+  output logic [7:0]            sq_ld_line,
+  input  logic                  sq_commit,
+  input  logic                  sq_flush,
+  input  logic                  sq_fatal
+);
+
+  localparam int DIN_BITS = 32 * LANES;
+  localparam int DIN_WORDS = DIN_BITS / 32;
+  localparam int OP_ENTRY = 72;     // {class, parity, operation}
+  localparam int DIN_ENTRY = DIN_BITS + DIN_WORDS;
+
+  localparam logic [5:0] VIN = 6'h18;
+  localparam logic [5:0] VLD = 6'h19;
+  localparam logic [5:0] VST = 6'h1A;
+  localparam logic [5:0] VOUT = 6'h1B;
+
+  // OPERATION CLASS
+  // Decoded at the west edge, so that the hazard check reads it from a register.
+  // {writes_reg, src_a, src_b, vin, load, store}
+  function automatic logic [5:0] decode(input logic [5:0] opcode);
+    logic two_operand;
+    logic one_operand;
+    logic writes_reg;
+    two_operand = (opcode >= 6'h01 && opcode <= 6'h09) || (opcode >= 6'h10 && opcode <= 6'h12);
+    one_operand = (opcode >= 6'h0A && opcode <= 6'h0C) || opcode == VST || opcode == VOUT;
+    writes_reg = (opcode >= 6'h01 && opcode <= 6'h0C) || opcode == 6'h10 || opcode == 6'h13 || opcode == VIN || opcode == VLD;
+    return {writes_reg, two_operand || one_operand, two_operand, opcode == VIN, opcode == VLD, opcode == VST};
+  endfunction
+
+  // CHECKER INPUTS
+  // sq_flush acts in its own cycle, so that the replay issues at once, and only as the last
+  // select of results formed without it. sq_commit moves tail at once, so that tail is the
+  // failing operation when a flush follows a commit. The store check takes the registered
+  // commit, which sets the 13-cycle wait of a load behind a store.
+  logic       commit_q;
+  logic [3:0] commit_slot;
+  logic       fatal_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_q <= 1'b0;
+      fatal_q <= 1'b0;
+    end else begin
+      commit_q <= sq_commit;
+      fatal_q <= sq_fatal;
+    end
+  end
+
+  // CREDITS
+  logic op_accept;
+  logic din_accept;
+  logic op_pop;
+  logic din_pop;
+
+  vpu_credit u_op_credit (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .stop   (sq_fatal),
+    .valid  (op_valid),
+    .freed  (op_pop),
+    .accept (op_accept),
+    .credit (op_credit)
+  );
+
+  vpu_credit u_din_credit (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .stop   (sq_fatal),
+    .valid  (din_valid),
+    .freed  (din_pop),
+    .accept (din_accept),
+    .credit (din_credit)
+  );
+
+  // WEST INPUT REGISTERS
+  logic                 op_west_valid;
+  logic [63:0]          op_west_data;
+  logic [1:0]           op_west_par;
+  logic [5:0]           op_west_class;
+  logic                 op_west_clk;
+  logic                 din_west_valid;
+  logic [DIN_BITS-1:0]  din_west_data;
+  logic [DIN_WORDS-1:0] din_west_par;
+  logic                 din_west_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_west_valid <= 1'b0;
+      din_west_valid <= 1'b0;
+    end else begin
+      op_west_valid <= op_accept;
+      din_west_valid <= din_accept;
+    end
+  end
+
+  vpu_clock_gate u_op_west_gate (
+    .clk         (clk),
+    .enable      (op_accept),
+    .test_enable (scan_en),
+    .gated_clk   (op_west_clk)
+  );
+
+  always_ff @(posedge op_west_clk) begin
+    op_west_data <= op_data;
+    op_west_par <= {^op_data[63:32], ^op_data[31:0]};
+    op_west_class <= decode(op_data[5:0]);
+  end
+
+  vpu_clock_gate u_din_west_gate (
+    .clk         (clk),
+    .enable      (din_accept),
+    .test_enable (scan_en),
+    .gated_clk   (din_west_clk)
+  );
+
+  always_ff @(posedge din_west_clk) begin
+    din_west_data <= din_data;
+    for (int word = 0; word < DIN_WORDS; word++)
+      din_west_par[word] <= ^din_data[32*word +: 32];
+  end
+
+  // INPUT FIFOS
+  logic                 op_head_valid;
+  logic [OP_ENTRY-1:0]  op_head;
+  logic                 din_head_valid;
+  logic [DIN_ENTRY-1:0] din_head;
+
+  vpu_link_fifo #(
+    .WIDTH (OP_ENTRY)
+  ) u_op_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (op_west_valid),
+    .push_data  ({op_west_class, op_west_par, op_west_data}),
+    .pop        (op_pop),
+    .head_valid (op_head_valid),
+    .head_data  (op_head)
+  );
+
+  vpu_link_fifo #(
+    .WIDTH (DIN_ENTRY)
+  ) u_din_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (din_west_valid),
+    .push_data  ({din_west_par, din_west_data}),
+    .pop        (din_pop),
+    .head_valid (din_head_valid),
+    .head_data  (din_head)
+  );
+
+  // RING POINTERS
+  // Five-bit pointers tell a full ring from an empty one. read_ptr is the entry that issues
+  // next. It equals head in normal issue and walks from tail back up to head in a replay,
+  // and from_ring is kept equal to read_ptr != head. Outside a walk the ring is read at tail,
+  // ready for a flush. ring_slot is kept equal to from_ring ? read_ptr : tail, as a register,
+  // so that the ring read starts at a clock edge.
+  logic [4:0] head;
+  logic [4:0] tail;
+  logic [4:0] read_ptr;
+  logic       from_ring;
+  logic       ring_full;
+  logic       epoch;
+  logic [3:0] ring_slot;
+
+  assign ring_full = head[4] != tail[4] && head[3:0] == tail[3:0];
+
+  // CLASS OF THE SOURCES
+  logic [OP_ENTRY-1:0]  ring_op;
+  logic [DIN_ENTRY-1:0] ring_din;
+  logic [5:0]           ring_class;
+  logic [5:0]           head_class;
+
+  assign ring_class = ring_op[71:66];
+  assign head_class = op_head[71:66];
+
+  // HAZARD CHECK
+  // The ring entry and the FIFO head are checked side by side, and from_ring, a register,
+  // picks the result. A flush overrides it with the entry at tail, the oldest uncommitted
+  // operation, which has no register or store hazard, so only the store-buffer check applies.
+  // A flush during a replay walk issues nothing and restarts the walk from tail.
+  logic       ring_hold;
+  logic       head_hold;
+  logic       buffer_full;
+  logic       ring_fire;
+  logic       head_fire;
+  logic       check_fire;
+  logic       flush_fire;
+  logic       fire;
+  logic       issue_from_ring;
+  logic [5:0] issue_class;
+  logic [3:0] issue_slot;
+  logic [5:0] iss_class;
+  logic       iss_alloc;
+  logic [3:0] iss_slot;
+  logic       iss_op_clk;
+  logic       iss_din_clk;
+
+  vpu_scoreboard u_scoreboard (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .flush           (sq_flush),
+    .commit          (commit_q),
+    .commit_slot     (commit_slot),
+    .issue           (fire),
+    .issue_slot      (issue_slot),
+    .issue_load      (issue_class[1]),
+    .issue_store     (issue_class[0]),
+    .line_slot       (from_ring ? read_ptr[3:0] : head[3:0]),
+    .line_slot_free  (from_ring || !ring_full),
+    .line_store      (from_ring ? ring_class[0] : head_class[0]),
+    .line            (from_ring ? ring_op[33:26] : op_head[33:26]),
+    .ring_load       (ring_class[1]),
+    .ring_src_a      (ring_class[4]),
+    .ring_src_b      (ring_class[3]),
+    .ring_ra         (ring_op[15:11]),
+    .ring_rb         (ring_op[20:16]),
+    .ring_line       (ring_op[33:26]),
+    .head_load       (head_class[1]),
+    .head_src_a      (head_class[4]),
+    .head_src_b      (head_class[3]),
+    .head_ra         (op_head[15:11]),
+    .head_rb         (op_head[20:16]),
+    .head_line       (op_head[33:26]),
+    .last_valid      (iss_valid),
+    .last_writes_reg (iss_class[5]),
+    .last_rd         (iss_op[10:6]),
+    .ring_hold       (ring_hold),
+    .head_hold       (head_hold),
+    .buffer_full     (buffer_full)
+  );
+
+  // A replayed VIN reads its word from the ring. A new one waits for a data-in word and
+  // a new operation waits for a free ring entry.
+  assign ring_fire = !ring_hold && !fatal_q;
+  assign head_fire = op_head_valid && !head_hold && !fatal_q && !ring_full && !(head_class[2] && !din_head_valid);
+  assign check_fire = from_ring ? ring_fire : head_fire;
+  assign flush_fire = !from_ring && tail != head && !fatal_q && !(ring_class[1] && buffer_full);
+
+  // FLUSH SELECT
+  // fault_fatal rises with the flush of the last permitted mismatch, so that flush issues nothing.
+  assign fire = sq_flush ? flush_fire && !sq_fatal : check_fire;
+  assign op_pop = check_fire && !from_ring && !sq_flush;
+  assign din_pop = op_pop && head_class[2];
+  assign issue_from_ring = from_ring || sq_flush;
+  assign issue_class = issue_from_ring ? ring_class : head_class;
+  assign issue_slot = issue_from_ring ? ring_slot : head[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 5'd0;
+      tail <= 5'd0;
+      read_ptr <= 5'd0;
+      from_ring <= 1'b0;
+      ring_slot <= 4'd0;
+      epoch <= 1'b0;
+      commit_slot <= 4'd0;
+    end else begin
+      if (op_pop)
+        head <= head + 5'd1;
+      if (sq_commit)
+        tail <= tail + 5'd1;
+      commit_slot <= tail[3:0];
+      if (sq_flush) begin
+        read_ptr <= flush_fire ? tail + 5'd1 : tail;
+        from_ring <= flush_fire ? tail + 5'd1 != head : tail != head;
+        ring_slot <= (flush_fire && tail + 5'd1 != head) ? tail[3:0] + 4'd1 : tail[3:0];
+      end else if (from_ring) begin
+        read_ptr <= read_ptr + {4'd0, fire};
+        from_ring <= !fire || read_ptr + 5'd1 != head;
+        ring_slot <= !fire ? read_ptr[3:0] : (read_ptr + 5'd1 != head) ? read_ptr[3:0] + 4'd1 : tail[3:0] + {3'd0, sq_commit};
+      end else begin
+        read_ptr <= read_ptr + {4'd0, fire};
+        ring_slot <= tail[3:0] + {3'd0, sq_commit};
+      end
+      if (sq_flush)
+        epoch <= !epoch;
+    end
+  end
+
+  // ISSUE REGISTER
+  // Loaded in every cycle with a candidate, also one that stalls, so that the stall decision
+  // reaches only the valid bits and the pointers. The ring is written a cycle later from here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iss_valid <= 1'b0;
+      sq_ld_valid <= 1'b0;
+    end else begin
+      iss_valid <= fire;
+      sq_ld_valid <= fire && issue_class[1];
+    end
+  end
+
+  vpu_clock_gate u_iss_op_gate (
+    .clk         (clk),
+    .enable      (op_head_valid || tail != head),
+    .test_enable (scan_en),
+    .gated_clk   (iss_op_clk)
+  );
+
+  always_ff @(posedge iss_op_clk) begin
+    iss_op <= issue_from_ring ? ring_op[63:0] : op_head[63:0];
+    iss_op_par <= issue_from_ring ? ring_op[65:64] : op_head[65:64];
+    iss_epoch <= epoch ^ sq_flush;
+    iss_class <= issue_class;
+    iss_alloc <= !issue_from_ring;
+    iss_slot <= issue_slot;
+  end
+
+  vpu_clock_gate u_iss_din_gate (
+    .clk         (clk),
+    .enable      ((op_head_valid && head_class[2]) || (tail != head && ring_class[2])),
+    .test_enable (scan_en),
+    .gated_clk   (iss_din_clk)
+  );
+
+  always_ff @(posedge iss_din_clk) begin
+    iss_din <= issue_from_ring ? ring_din[DIN_BITS-1:0] : din_head[DIN_BITS-1:0];
+    iss_din_par <= issue_from_ring ? ring_din[DIN_ENTRY-1:DIN_BITS] : din_head[DIN_ENTRY-1:DIN_BITS];
+  end
+
+  assign sq_ld_line = iss_op[33:26];
+
+  // REPLAY RING
+  vpu_replay_ring #(
+    .OP_BITS  (OP_ENTRY),
+    .DIN_BITS (DIN_ENTRY)
+  ) u_ring (
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .write_op_valid  (iss_valid && iss_alloc),
+    .write_din_valid (iss_valid && iss_alloc && iss_class[2]),
+    .write_slot      (iss_slot),
+    .write_op        ({iss_class, iss_op_par, iss_op}),
+    .write_din       ({iss_din_par, iss_din}),
+    .read_slot       (ring_slot),
+    .read_op         (ring_op),
+    .read_din        (ring_din)
+  );
+
+  // SHADOW DELAY LINE
+  logic                 delay_valid;
+  logic [63:0]          delay_op;
+  logic [1:0]           delay_op_par;
+  logic [DIN_BITS-1:0]  delay_din;
+  logic [DIN_WORDS-1:0] delay_din_par;
+  logic                 delay_epoch;
+  logic                 delay_vin;
+  logic                 delay_load;
+  logic                 delay_op_clk;
+  logic                 delay_din_clk;
+  logic                 shadow_is_load;
+  logic                 shadow_op_clk;
+  logic                 shadow_din_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_valid <= 1'b0;
+      shadow_valid <= 1'b0;
+    end else begin
+      delay_valid <= iss_valid;
+      shadow_valid <= delay_valid;
+    end
+  end
+
+  vpu_clock_gate u_delay_op_gate (
+    .clk         (clk),
+    .enable      (iss_valid),
+    .test_enable (scan_en),
+    .gated_clk   (delay_op_clk)
+  );
+
+  vpu_clock_gate u_delay_din_gate (
+    .clk         (clk),
+    .enable      (iss_valid && iss_class[2]),
+    .test_enable (scan_en),
+    .gated_clk   (delay_din_clk)
+  );
+
+  always_ff @(posedge delay_op_clk) begin
+    delay_op <= iss_op;
+    delay_op_par <= iss_op_par;
+    delay_epoch <= iss_epoch;
+    delay_vin <= iss_class[2];
+    delay_load <= iss_class[1];
+  end
+
+  always_ff @(posedge delay_din_clk) begin
+    delay_din <= iss_din;
+    delay_din_par <= iss_din_par;
+  end
+
+  vpu_clock_gate u_shadow_op_gate (
+    .clk         (clk),
+    .enable      (delay_valid),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_op_clk)
+  );
+
+  vpu_clock_gate u_shadow_din_gate (
+    .clk         (clk),
+    .enable      (delay_valid && delay_vin),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_din_clk)
+  );
+
+  always_ff @(posedge shadow_op_clk) begin
+    shadow_op <= delay_op;
+    shadow_op_par <= delay_op_par;
+    shadow_epoch <= delay_epoch;
+    shadow_is_load <= delay_load;
+  end
+
+  always_ff @(posedge shadow_din_clk) begin
+    shadow_din <= delay_din;
+    shadow_din_par <= delay_din_par;
+  end
+
+  assign shadow_load = shadow_valid && shadow_is_load;
+
+endmodule
