@@ -61,6 +61,14 @@ module vpu_checker #(
   output logic           fault_fatal
 );
 
+  // RESET REGISTER
+  // The reset comes from a register in the top, a partition away, so it is
+  // registered again at the port and reaches the rest of the partition in a whole cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
   localparam logic [2:0] KIND_NONE  = 3'd0;
   localparam logic [2:0] KIND_STORE = 3'd3;
   localparam logic [2:0] KIND_OUT   = 3'd4;
@@ -118,7 +126,7 @@ module vpu_checker #(
   // The flush clears every stage a cycle after the mismatch and holds off the compare in that
   // cycle. Older records that arrive later fail the epoch check.
   always_ff @(posedge clk) begin
-    if (!rst_n || cm_flush) begin
+    if (!reset_n || cm_flush) begin
       main_in_valid <= '0;
       shadow_in_valid <= '0;
       main_delay1_valid <= '0;
@@ -174,7 +182,7 @@ module vpu_checker #(
   // Separate registers for the slice and sequencer copies, so that each output port has a
   // register near its pin.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cm_commit <= 1'b0;
       sq_commit <= 1'b0;
       cm_flush <= 1'b0;
@@ -194,7 +202,7 @@ module vpu_checker #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       epoch <= 1'b0;
     else
       epoch <= epoch ^ cm_flush;
@@ -215,7 +223,7 @@ module vpu_checker #(
 
   // The count cannot wrap, since the mismatch that takes it to the limit stops every compare
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       mismatch_count <= 3'd0;
     else if (commit_now)
       mismatch_count <= 3'd0;
@@ -224,7 +232,7 @@ module vpu_checker #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fault_mismatch <= 1'b0;
       fault_fatal <= 1'b0;
       sq_fatal <= 1'b0;
@@ -248,7 +256,7 @@ module vpu_checker #(
   assign rec_flip = rec_inject ? (W'(1) << rec_bit) : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       rec_count <= 3'd0;
     else if (sq_inject_arm[0])
       rec_count <= (sq_inject_count == 3'd0) ? 3'd1 : sq_inject_count;
@@ -268,7 +276,7 @@ module vpu_checker #(
   logic [38:0]      spad_flip;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       spad_armed <= 1'b0;
     else if (sq_inject_arm[1])
       spad_armed <= 1'b1;
@@ -288,7 +296,7 @@ module vpu_checker #(
   // SCRATCHPAD
   vpu_scratchpad #(.W(W)) u_scratchpad (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .load_valid  (sq_ld_valid),
     .load_line   (sq_ld_line),

@@ -34,6 +34,14 @@ module vpu_slice #(
   output logic            wr_epoch
 );
 
+  // RESET REGISTER
+  // The reset comes from a register in the top, a partition away, so it is
+  // registered again at the port and reaches the rest of the partition in a whole cycle.
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
   localparam int PAIRS = LANES / 2;
 
   // OPCODES
@@ -102,7 +110,7 @@ module vpu_slice #(
   logic epoch;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       commit_q <= 1'b0;
       flush_q <= 1'b0;
       epoch <= 1'b0;
@@ -547,7 +555,7 @@ module vpu_slice #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     vpu_lane u_lane (
       .clk                  (clk),
-      .rst_n                (rst_n),
+      .rst_n                (reset_n),
       .scan_en              (scan_en),
       .flush                (flush_q),
       .execute1_enable      (operand_valid),
@@ -612,7 +620,7 @@ module vpu_slice #(
 
   // STAGE VALIDS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       issue_valid <= 1'b0;
       decode_valid <= 1'b0;
       read_valid <= 1'b0;
@@ -637,7 +645,7 @@ module vpu_slice #(
 
   vpu_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (execute2_valid | ~rst_n),
+    .enable      (execute2_valid | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
@@ -650,7 +658,7 @@ module vpu_slice #(
   );
 
   always_ff @(posedge record_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       wr_kind <= 3'd0;
       wr_addr <= 8'd0;
       wr_flags <= 3'd0;
@@ -670,7 +678,7 @@ module vpu_slice #(
   // COMMIT BUFFER
   vpu_commit_buffer #(.LANES(LANES)) u_commit_buffer (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .flush               (flush_q),
     .write_valid         (execute2_valid),
@@ -701,7 +709,7 @@ module vpu_slice #(
   logic [38:0] inject_bits;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       inject_armed <= 1'b0;
     else
       inject_armed <= iss_inject_arm | (inject_armed & ~bank_write_enable);

@@ -109,7 +109,7 @@ module vpu_store_buffer #(
   assign head_valid = entry_valid[0];
 
   // The sequencer holds back a load whose read would meet a full buffer and a committing store
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && (&entry_valid) && !pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (&entry_valid) && !pop));
 
   // LOAD FORWARDING
   // The matched entry cannot drain or be refilled before the next edge because the load holds
