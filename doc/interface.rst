@@ -181,7 +181,8 @@ Port                         Dir   Width   Meaning
 ============================ ===== ======= =========================================================
 ``clk``, ``rst_n``           in    1       core clock, synchronous reset
 ``scan_en``                  in    1
-``scan_in``, ``scan_out``    in/out 8
+``scan_in``                  in    8
+``scan_out``                 out   8
 ``m0_wr_*``, ``m1_wr_*``     in            main slices' records, as ``wr_*`` above
 ``s0_wr_*``, ``s1_wr_*``     in            shadow slices' records
 ``cm_commit``, ``cm_flush``  out   1       to all four slices

@@ -142,8 +142,8 @@ Mismatch (each replay attempt)                                 12 cycles   25 cy
 Forwarding covers every producer-to-consumer distance of two or more:
 
 * the second execute register feeds the first execute stage (distance 2),
-* the second execute register and the commit buffer feed the operand stage (distances 3 to 10),
-* the register bank feeds reads that sample it after the committed write.
+* the second execute register and the commit buffer feed the operand stage (distances 3 to 11 in the main copy),
+* the register bank feeds reads that sample it after the committed write (distance 12 and beyond).
 
 A consumer at distance 1 therefore waits one cycle in the sequencer.
 The accumulator needs no wait, because VMAC, VMACZ and VACCR all read and write the working accumulator in execute 2.
@@ -259,6 +259,186 @@ The partitions get a registered synchronous copy of the core reset.
 * No link accepts a transfer while its domain is in reset: the credits are zero, ``res_valid`` is low, and an APB access to a core register is answered with ``pslverr``.
 * When the core leaves reset, the sequencer returns one credit for each free FIFO entry, six on each link, one a cycle.
 
+Model checking
+--------------
+
+The commit and replay protocol and the slice pipeline that reads and writes its state are checked in two Murphi models, model/protocol.m and model/pipeline.m.
+``make model`` generates a verifier for each with the Rumur model checker, compiles it into build/model/ and runs it on two threads.
+It also builds the pipeline model with a six-entry commit buffer, a run that must fail.
+The models are run by hand and are not part of CI.
+Every reachable state is explored, so a pass covers every sequence the model allows, not a sample of them.
+
+====================== ========= ========== ====== ====== ==========================================
+Run                    States    Rules      Time   Memory Result
+====================== ========= ========== ====== ====== ==========================================
+Protocol               223,423   1,079,268  4 s    24 MB  no error, liveness proved
+Pipeline               17,219    39,112     1 s    4 MB   no error
+Pipeline, six entries  < 4,000   < 5,000    < 1 s         overflow in the main copy, as required
+====================== ========= ========== ====== ====== ==========================================
+
+Compiling the generated verifiers takes longer than checking them (about 50 s for the protocol model and 15 s for each pipeline build), so ``make model`` takes about 1.5 minutes in all.
+The state count at which the six-entry run stops depends on how the two threads share the search.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The sender, the sequencer, the main copy, the shadow copy and the checker are processes that exchange messages.
+Every path between them is an in-order queue, and each process may take its next message at any point.
+The model therefore covers every interleaving of the units, not only the one that the cycle table gives, and the few orderings that the design gets from its timing are stated as assumptions below.
+
+The messages are the operation and its credit on the west link, the issue bundle with its epoch (to the main copy at once and to the shadow copy through a two-stage delay line), the write record, ``cm_commit`` and ``cm_flush`` to both copies, and ``sq_commit``, ``sq_flush`` and ``sq_fatal`` to the sequencer.
+The sequencer keeps the input FIFO, the replay ring and the epoch, returns a credit when an operation leaves the FIFO, and after a flush issues again from the oldest uncommitted operation.
+The checker compares the oldest record of its own epoch from each copy, commits or flushes, and counts mismatches since the last commit up to the retry limit.
+A core reset clears everything but the count of committed operations, and the sender and the sequencer leave it separately.
+
+We used the smallest sizes at which requests collide: the ring fills before the sender is done, a credit can be in flight at a reset, and two faults can hit one operation or two.
+
+=============================== ====== ======
+Parameter                       Model  Design
+=============================== ====== ======
+Operations delivered            3
+Credits and input FIFO entries  2      6
+Replay ring entries             2      16
+Retry limit                     2      3
+Transient faults in one run     2
+Core resets in one run          1
+=============================== ====== ======
+
+A fault is one of three kinds: wrong data in one copy's record, a parity or double-error flag in one copy's record, or a double error in the shared scratchpad read, which gives both copies the same wrong data with the flag set.
+
+The model checks these properties:
+
+* Every operation commits exactly once, in issue order, and nothing issued before a flush commits after it. A generation count kept beside the one-bit epoch detects an old bundle or record that carries the current epoch value.
+* A committed value equals the golden value.
+* From every state, either every operation can still commit or ``fault_fatal`` has risen, and no state is left without a next step.
+* While both sides are out of reset, the sender's count, the credits in flight, the operations on the link, the FIFO entries and the credits still to be granted add up to the link depth. While either side is in reset, there are none.
+* A message that the receiving state does not expect is an error: ``sq_commit`` or ``sq_flush`` with an empty ring, ``sq_commit`` or ``cm_commit`` for an operation that is not the oldest, ``cm_commit`` with an empty commit buffer, an operation that arrives without a credit, a credit beyond the link depth, a bundle or record of a newer epoch, and records of two different operations at the compare.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+This model steps both copies one clock edge at a time, as the table in "Pipeline and latency" gives it.
+The main copy has the issue register (cycle 1), the slice input register (2), decode with the bank address sampled at its end (3), the macro read (4), the operand stage (5), execute 1 (6), execute 2 (7) and the write stage into the commit buffer (8).
+Its record passes the checker input register (9) and two delay stages to the compare (12).
+The shadow copy takes the same bundle from a two-stage delay line and runs the same stages two cycles later, so its record reaches the compare in the same cycle 12.
+A commit reaches both copies as a registered ``cm_commit`` in cycle 13, loads the bank write register at the end of cycle 13, and the macro samples the write at the end of cycle 14.
+A read sampled at the same edge as a write returns the old word.
+
+Forwarding is as specified: the second execute register feeds execute 1 and the operand stage, the commit buffer feeds the operand stage, and the youngest source wins.
+The sequencer holds an operation for one cycle when it reads the destination of the operation issued in the previous cycle.
+An operation is issued in every cycle in which the scoreboard allows it.
+Any compare may fail, which flushes both copies and the checker, and the sequencer issues again in the cycle in which ``sq_flush`` arrives.
+
+The register file has two registers, and every operation is either ``VADD r0, r1, r1`` or ``VADD r1, r0, r0``.
+Each operation thus reads one register and writes the other, which gives reads of both registers at every distance, with writes to the other register in between.
+A value is kept as its age, the number of writes to the same register issued after the one that produced it.
+A read wants age 0 when it issues, and each later write to its register raises the wanted age and every age in flight together.
+A stale value can never equal the wanted one, however many writes it missed, and the ages add no states of their own.
+
+The model checks these properties in both copies:
+
+* Every read gets the value of the youngest older write, checked in execute 1. Cover counts show reads served at every distance from 2 to 11 in the main copy and 2 to 9 in the shadow copy, and reads served by the bank.
+* The commit buffer never overflows. The main copy fills all eight entries, and the shadow copy never holds more than six.
+* No entry is freed while a read that sampled the bank before the entry's write landed still needs it.
+* Every commit arrives in cycle 13 of its operation and retires that operation's entry.
+* After a flush no operation of the old epoch is left in either slice, and a dropped write can never be forwarded, because its value is given an age that no read wants.
+
+Findings
+~~~~~~~~
+
+Both models pass at the design's settings.
+Some findings come from those runs and their cover counts.
+The others come from runs with one constant changed at the top of a model (``CB_DEPTH``, ``CB_HOLD`` and ``SCOREBOARD`` in the pipeline model, ``SYNC_RELEASE`` and ``FLUSH_FIRST`` in the protocol model) or with one line changed, and each of those ended in the counterexample given.
+
+* The reader at distance 11 takes its operand from the commit buffer in cycle 16 of the writer. The second execute register and the commit buffer therefore serve distances 3 to 11 in the main copy, and the bank serves distance 12 and beyond. In the shadow copy they serve 3 to 9, and the bank 10 and beyond. The forwarding list in "Pipeline and latency" was corrected from 3 to 10 to match.
+* Eight entries are exactly enough in the main copy, and six in the shadow copy, as "Commit buffer depth" derives.
+* With six entries the main buffer overflows when the seventh of a run of register writes reaches its write stage, in cycle 14 of the first one. A six-entry ring that overwrote instead would lose the entry that readers at distance 10 and 11 still need, which is the fault the design review found (O2, B2). Seven entries overflow one cycle later.
+* An entry freed at the end of cycle 14, when the macro takes its write, or at the end of cycle 15 loses a reader. The first counterexamples are a shadow-copy reader at distance 8 (freed in cycle 14) or 9 (freed in cycle 15). With the shadow copy's checks turned off, the main copy fails in the same way at distance 10 or 11. An entry must forward until the end of cycle 16 in both copies.
+* A macro that returned the new word on a read during a write would pass with the same hold, so the old-word behaviour alone sets cycle 16.
+* Without the scoreboard stall, a reader at distance 1 takes a stale operand in execute 1.
+* ``cm_flush`` of an operation arrives one cycle after ``cm_commit`` of the operation before it, when the bank write register still holds that commit. A flush that cleared the register lost the write. An early version of the model took its golden values after a flush from the bank itself and could not see this loss, so the golden count of uncommitted writes replaced it.
+* The epoch check at the slice input register matters in the shadow copy. The bundles issued in cycles 11 and 12 of the failing operation leave the delay line after ``cm_flush`` and must be dropped. In the main copy the flush clears the last old bundle at the edge where it would be taken.
+* A credit granted while the sender is still in reset is lost. The two-stage reset synchronizer, which releases the sequencer after the sender, is what keeps every credit.
+* A replayed bundle that reached a slice before its ``cm_flush`` carried an epoch that the slice did not yet have, so the slice dropped it and the compare later met records of two operations. The replay issues in cycle 13 of the failing operation and reaches the main slice input register at the end of cycle 14, one cycle after the flush has acted.
+* With the error flags left out of the match, a double error in the shared scratchpad read commits wrong data (design review E3).
+* A sequencer that did not rewind on a flush presented the next operation to the compare out of issue order.
+* One epoch bit is enough. Every path is in order, and a second flush needs a record pair of the new epoch at the compare, which can come only after every older record.
+* In the message model a slice can take a new bundle before an earlier ``cm_commit``, so its commit buffer can hold more operations than the ring. The buffer depth is set by timing and is checked in the pipeline model.
+
+Decisions taken in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification does not state the following, and the models fix them as listed.
+The RTL must follow them, or the models must be rerun with the change.
+
+* A commit-buffer slot freed at a clock edge takes the write stage's new entry at the same edge. Without this the main copy needs nine entries.
+* An entry is freed at the end of cycle 16 of its operation in both copies, three cycles after the cycle of its ``cm_commit``.
+* A flush drops the pipeline and every commit-buffer entry, including committed entries that are still forwarding, and lets the bank write register finish. This is safe because the first replayed read samples the bank at the end of cycle 15 of the failing operation, and the last committed write lands at the end of cycle 13.
+* The sequencer issues the oldest uncommitted operation in the cycle in which ``sq_flush`` arrives, without a scoreboard check against the bundle in the issue register, which is of the old epoch.
+* The slice input register takes a bundle only when its epoch is the slice's, and the checker drops its two delay stages at a mismatch.
+* The replay's first bundle reaches each slice after that slice has acted on ``cm_flush``.
+* ``sq_fatal`` arrives with the flush of the last permitted mismatch, and after it the checker compares nothing.
+* After a core reset the sender starts again from the oldest operation without a committed result, and the sequencer leaves reset after the sender.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The data-in link and the VIN words kept in the ring, the store buffer and a load behind a store, the accumulators, the result stream and the APB registers (retry limit changes, ``FAULT_CLEAR`` and the arming of injections).
+* More than one core reset, more than two faults and the design's sizes. The protocol model was also run once with the retry limit of 3 and three faults, for 741,080 states in 18 s with no error.
+* Fairness. The liveness check proves that completion or ``fault_fatal`` stays reachable from every state, not that every run reaches it.
+* The exact cycle timing in the protocol model, which the pipeline model covers.
+* In the pipeline model, operations that write no register (NOP, VOUT, VST) and the second operand. Their entries match no read, as writes to the other register already do. Adding NOP as a third operation took the model past ten million states without finishing in five minutes.
+* The load data path, the ECC correction and the accumulator forwarding.
+* An idle sender. Full rate is the case that fills the buffer.
+* The replay of exactly the same operations. After a flush the model issues any operations, which include the replay.
+
+Bench tests from the counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample is a case for the top-level testbench.
+Cycles count from the first operation's arrival at the west port, as in the cycle table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 22 18
+
+   * - Case
+     - Sequence
+     - Check
+     - Bench run
+   * - Reader at every distance
+     - A register write, then readers of it at distances 1 to 12 under full-rate traffic. Readers at distance 10 and 11 take the value from the commit buffer in cycles 15 and 16 of the writer, and the reader at 12 from the bank.
+     - Every result right, ``fault_mismatch`` low (a stale read in one copy only would mismatch)
+     - ``dependent``
+   * - Full commit buffer
+     - Operations back to back with no stall, so that every main-copy entry is in use, and a reader at distance 11.
+     - No mismatch and the right results
+     - ``dependent`` (every operation takes an entry at full rate)
+   * - Distance 1
+     - ``VADD r0, r1, r1`` directly followed by ``VOUT r0``.
+     - One cycle of wait, the new r0, 14 cycles to the east port
+     - ``hazards``, ``dependent``
+   * - Flush behind a commit
+     - A, B and C one a cycle (C outputs A's result), with a mismatch on B's compare alone, so that B's ``cm_flush`` arrives at the edge at which the macro takes A's bank write.
+     - B and C replayed and committed once each, C outputs A's value
+     - not a test yet: the record injection cannot be aimed at B alone from APB
+   * - Old bundles after a flush
+     - Operations in every cycle with a record injection on one of them. The operations issued in cycles 11 and 12 of the failing one reach the shadow slice input registers after ``cm_flush``.
+     - Each result exactly once, in issue order
+     - ``mismatch_one``
+   * - Replay ordering
+     - A record injection with ``COUNT`` 1 in a stream at full rate.
+     - The replay commits without a second mismatch, and the stream stays in issue order
+     - ``mismatch_one``
+   * - Credits across a core reset
+     - ``rst_n`` asserted with operations in the FIFO and a credit in flight, then released.
+     - No credit in reset, exactly six after release, full rate again
+     - ``core_reset`` (the variant in which the sender leaves reset one cycle early is not a test yet)
+   * - Shared double error
+     - ``INJECT`` SPAD with DOUBLE, then VLD of that line and a VOUT.
+     - ``fault_mismatch``, no commit of the load, ``fault_fatal`` after the retry limit
+     - ``spad_errors``
+
 Floorplan
 ---------
 
@@ -283,14 +463,14 @@ Channels between partitions are at most 12 um wide and hold the top's repeaters 
 
 First estimate, from the flop counts (5,200 scan flops in a slice at 0.36 um2 each, 7,300 in the top):
 
-========== ============================ =========================
-Level      Estimate                     Outline
-========== ============================ =========================
-vpu_slice  26,000 cells, 53% start      about 95 x 90 um
-vpu_checker 19,000 cells, 52% start     about 55 x 192 um
-top strip  9,000 to 13,000 cells        about 36 um wide
-tranent_vpu                             about 315 x 202 um (1.56:1)
-========== ============================ =========================
+============= ============================== ==========================
+Level         Estimate                       Outline
+============= ============================== ==========================
+vpu_slice     26,000 cells, 53% start        about 95 x 90 um
+vpu_checker   19,000 cells, 52% start        about 55 x 192 um
+top strip     9,000 to 13,000 cells          about 36 um wide
+tranent_vpu                                  about 315 x 202 um (1.56:1)
+============= ============================== ==========================
 
 Trial synthesis sets the final sizes at 53% (slice) and 52% (checker) starting utilization, and the outline is fixed at RTL freeze.
 

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan.
+Each worked concrete cases through the plan and reported only faults that it could show with a failing case.
+The findings fall into three groups: ordinary operation (O), limits, errors and mode changes (E), and budgets (B).
+The limits, errors and mode changes were covered by three findings, not five, and scan and mode changes were not reported on, so they had no review.
+The specification (doc/plan.rst) holds every fix below.
+
+Bench runs are named by their plusarg (``+test=NAME``) in the top-level testbench. Model checks are the two models that ``make model`` runs.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - ADD r1 issued in cycle 1 and SUB r4 = r1 - r5 issued in cycle 4: the old scoreboard released SUB once ADD left execute, but SUB selected its operands when ADD's result was in no forwarding source. Both copies computed the same wrong r4, and it committed.
+     - serious
+     - The second execute register feeds the operand stage and execute 1. The stall rule is a distance of two cycles.
+     - Pipeline model (every distance); bench run ``dependent`` (distances 1 to 12)
+   * - O2
+     - A 6-entry commit buffer with a registered commit and a macro that returns the old word on a read during write: a reader at distance 10 or 11 takes a stale value in the main copy only, so error-free traffic mismatches and replays.
+     - serious
+     - Eight entries, with the depth derived in the specification from the commit arrival and the macro's read-during-write behaviour.
+     - Pipeline model (eight entries pass, six fail); bench run ``dependent`` at full rate with ``fault_mismatch`` required low
+   * - O3
+     - An accumulator read that waits for the MAC's commit: 16 MACs, an accumulator read and a VOUT per output run at 0.58 operations a cycle, and the VOUT's latency is 27 cycles.
+     - serious
+     - VACCR reads the working accumulator, forwarded from the accumulate stage.
+     - Bench run ``workload`` (``macs_per_cycle``, ``latency_cycles``); bench run ``hazards``
+   * - O4
+     - A 4-entry FIFO equals the credit loop, so one more register in the sender or the credit path gives 0.8 operations a cycle.
+     - minor
+     - Six entries per link.
+     - Bench run ``vin_credit`` (a sender with one extra cycle in its loop)
+   * - O5
+     - The single-port scratchpad stalls a load that meets a store commit, so VST and VLD streams run at 0.73 to 0.92 operations a cycle.
+     - minor
+     - A 2-entry store buffer in the checker that writes in a free port cycle and forwards to a matching load, with the sequencer holding a load that would overflow it.
+     - Bench run ``loadstore`` (alternating stores and loads, rate printed)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Three operations queued and a credit in flight when ``rst_n`` is asserted: the FIFO clears, no credit is sent, and after release the sender holds none and never sends again.
+     - serious
+     - The receiver grants every credit after its reset ends, one per free entry. A sender's count is zero in reset, and the senders share ``rst_n``.
+     - Protocol model (credits across a core reset); bench run ``core_reset``
+   * - E2
+     - A mismatch in cycle 12 gives a replayed result in cycle 25, and the old safety outputs said nothing until the replay ended or the third attempt failed (cycle 37).
+     - serious
+     - ``fault_mismatch`` rises in cycle 13 of the failing operation. The bound holds without mismatch, and the specification states the replay latency.
+     - Bench runs ``mismatch_one`` (fault within 16 cycles of arrival, replayed result) and ``mismatch_fatal``
+   * - E3
+     - A double error in a scratchpad line, or a wrong line from a stuck address bit, gives equal writes in both copies, which commit silently.
+     - serious
+     - A record with an error flag never commits and counts as a mismatch. The check bits of the scratchpad and of the register bank cover the address.
+     - Bench runs ``spad_errors`` and ``bank_errors`` (double error: a fault and no commit)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A, B using A, and a VOUT of B took 17 cycles, and a MAC, accumulator read and VOUT took 26, against the bound of 16.
+     - serious
+     - The bound is defined for an operation that does not wait, and the stalls shrink (O1, O3). The specification's latency table gives a worst-case row for each hazard.
+     - Bench runs ``workload`` (``latency_cycles``) and ``hazards`` (each hazard's latency)
+   * - B2
+     - Six commit-buffer entries cap register writes at 0.75 to 0.86 operations a cycle.
+     - serious
+     - As O2.
+     - As O2
+   * - B3
+     - A slice of 88 x 77 um cannot hold 26,000 cells at 53%: 5,200 scan flops at 0.36 um2 and the rest at about 0.1 um2 need about 90 x 90 um.
+     - serious
+     - The slice is re-derived as about 95 x 90 um and the outline as about 315 x 202 um. Trial synthesis sets the final size.
+     - Layout check script on the placed slice (utilization)
+   * - B4
+     - A sequencer strip of 25 um holds the top's 7,300 flops at 72% before any logic.
+     - serious
+     - About 36 um.
+     - Layout check script on the placed top (utilization)
+   * - B5
+     - 400 ps of insertion at the result register against a budget from the clock pin leaves no room for the ECO's 470 ps, unless the top's tree balances the partitions' insertion delay.
+     - serious
+     - Each partition's insertion is budgeted at about 200 ps at SS, the top drives its clock pins early by that amount, the port registers arrive within the port-register window, and the 120 ps ECO margin counts from the mean arrival.
+     - Port-register skew and insertion script, and the east output slack with 470 ps applied as a trial, at the first full pass (not run yet)
+   * - B6
+     - The three scratchpad macros fit in no single row or column of a 50 x 176 um checker, and a stacked pair leaves too few M4 tracks for the west pins.
+     - minor
+     - Staggered macros with each data macro's pins facing the compare logic, a taller checker, and more than 100 um of each edge free for pins. The shadow's load delay stands in the top's channel.
+     - Layout check script on the placed checker (keep-outs, pin edges)
