@@ -1,0 +1,29 @@
+LEVELS := vpu_slice vpu_checker tranent_vpu
+
+include tools/tools.mk
+-include flow/synth.mk
+-include flow/layout.mk
+-include model/model.mk
+-include tb/bench.mk
+
+.PHONY: all
+all: $(addprefix place-,$(LEVELS))
+
+# CONTINUOUS INTEGRATION
+SIGNOFF_CORES := 8
+CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$$level.function || exit 1; \
+	done
+
+ci-layout: place-vpu_slice check-vpu_slice check-vpu_slice-bad eq-vpu_slice
+
+ci-early: place-vpu_slice synth-vpu_checker synth-tranent_vpu
+	signoff run signoff/vpu_slice.toml --early build/vpu_slice/place.def -j $(SIGNOFF_CORES) --out build/signoff/vpu_slice.early
+	signoff run signoff/vpu_checker.toml --early build/vpu_checker/synth.v -j $(SIGNOFF_CORES) --out build/signoff/vpu_checker.early
+	signoff run signoff/tranent_vpu.toml --early build/tranent_vpu/synth.v -j $(SIGNOFF_CORES) --out build/signoff/tranent_vpu.early

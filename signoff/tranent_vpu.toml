@@ -1,0 +1,61 @@
+include = "signoff/tranent_vpu.limits.toml"
+design = "designs/tranent_vpu.json"
+
+[files]
+synth = "build/tranent_vpu/synth.v"
+def = "build/tranent_vpu/final.def"
+gds = "build/tranent_vpu/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tranent_vpu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tranent_vpu_shift.sdc"]
+
+# HARDENED PARTITIONS
+[[macro]]
+name = "vpu_slice"
+lef = "build/vpu_slice/vpu_slice.lef"
+gds = "build/vpu_slice/final.gds"
+lib = { slow = "build/vpu_slice/vpu_slice_SS.lib", typical = "build/vpu_slice/vpu_slice_TT.lib", fast = "build/vpu_slice/vpu_slice_FF.lib" }
+
+[[macro]]
+name = "vpu_checker"
+lef = "build/vpu_checker/vpu_checker.lef"
+gds = "build/vpu_checker/final.gds"
+lib = { slow = "build/vpu_checker/vpu_checker_SS.lib", typical = "build/vpu_checker/vpu_checker_TT.lib", fast = "build/vpu_checker/vpu_checker_FF.lib" }
+
+# MACROS INSIDE THE PARTITIONS
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.*"]
+reason = "request and acknowledge toggles of the APB handshake, one synchronizer each way"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched into chains after the floorplan"

@@ -1,0 +1,55 @@
+include = "signoff/vpu_slice.limits.toml"
+design = "designs/vpu_slice.json"
+
+[files]
+synth = "build/vpu_slice/synth.v"
+def = "build/vpu_slice/final.def"
+gds = "build/vpu_slice/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vpu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vpu_slice_shift.sdc"]
+
+# PORT BUDGETS
+# Every partition port meets a register inside; 60% of the period is outside (specification, Port budgets of the partitions)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+# MACROS ELSEWHERE IN THE BENCH
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched into chains after the floorplan"
