@@ -49,11 +49,13 @@ set_output_delay {*}$apb -max 3000 [get_ports {prdata* pready pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {prdata* pready pslverr}]
 
 # Scan
-# Chain 71 holds the flops on pclk and is timed against that clock. The other
-# 71 chains are on clk.
+# The last chain (79) holds the flops on pclk and is timed against that clock.
+# Chains 0 to 78 are on clk: twelve for each slice, eight for the checker and
+# the top's own 23.
+set apb_chain 79
 set core_scan_in scan_en
 set core_scan_out {}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -61,10 +63,10 @@ set_input_delay {*}$core -max 3000 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 3000 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$apb -max 3000 [get_ports {scan_in[71]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[71]}]
-set_output_delay {*}$apb -max 3000 [get_ports {scan_out[71]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[71]}]
+set_input_delay {*}$apb -max 3000 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb -min 0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb -max 3000 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb -min 0 [get_ports "scan_out\[$apb_chain\]"]
 
 # RESETS
 # Both resets are asserted asynchronously and released through two-stage

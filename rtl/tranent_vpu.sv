@@ -25,8 +25,8 @@ module tranent_vpu #(
   output logic                fault_mismatch,
   output logic                fault_fatal,
   input  logic                scan_en,
-  input  logic [71:0]         scan_in,
-  output logic [71:0]         scan_out
+  input  logic [79:0]         scan_in,
+  output logic [79:0]         scan_out
 );
 
   localparam int W = 16 * LANES;   // slice width
@@ -369,7 +369,8 @@ module tranent_vpu #(
   );
 
   // TOP-LEVEL SCAN
-  // The top's own chains are stitched after layout. Until then their outputs are held low.
-  assign scan_out[71:56] = 16'd0;
+  // The top's own chains, 23 on clk (56 to 78) and one on pclk (79), are stitched after
+  // layout. Until then their outputs are held low.
+  assign scan_out[79:56] = 24'd0;
 
 endmodule

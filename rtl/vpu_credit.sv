@@ -7,12 +7,16 @@ module vpu_credit #(
   input  logic stop,      // fault_fatal
   input  logic valid,     // link valid from the port
   input  logic freed,     // one entry freed this cycle
-  output logic accept,
+  output logic accept,    // the transfer in the west input register is taken
   output logic credit
 );
 
   logic [2:0] owed;
+  logic       valid_west;
+  logic       credit_last;
   logic [2:0] sender_count;
+  logic [2:0] sender_count_next;
+  logic       sender_ready;
 
   // RETURN
   // One credit a cycle while any is owed. Both outcomes of freed are formed first, because
@@ -30,15 +34,29 @@ module vpu_credit #(
     end
   end
 
+  // WEST INPUT REGISTER
+  // The port goes straight to a flop, without reset, so that the input budget is spent on
+  // wire alone. The credit check follows one cycle later, and sender_ready is zero in reset.
+  always_ff @(posedge clk)
+    valid_west <= valid;
+
   // SENDER COUNT
-  // A valid that arrives while the sender holds no credit is a protocol error and is dropped.
-  assign accept = valid && (sender_count != 3'd0);
+  // The count trails the port by one cycle: in the cycle after a transfer it holds the
+  // sender's count of the transfer's own cycle. A valid that arrived while the sender held
+  // no credit is a protocol error and is dropped.
+  assign accept = valid_west && sender_ready;
+  assign sender_count_next = sender_count + {2'b00, credit_last} - {2'b00, accept};
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      credit_last <= 1'b0;
       sender_count <= 3'd0;
-    else
-      sender_count <= sender_count + {2'b00, credit} - {2'b00, accept};
+      sender_ready <= 1'b0;
+    end else begin
+      credit_last <= credit;
+      sender_count <= sender_count_next;
+      sender_ready <= sender_count_next != 3'd0;
+    end
   end
 
 endmodule

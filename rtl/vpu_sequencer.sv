@@ -46,7 +46,6 @@ module vpu_sequencer #(
   localparam logic [5:0] VOUT = 6'h1B;
 
   // OPERATION CLASS
-  // Decoded at the west edge, so that the hazard check reads it from a register.
   // {writes_reg, src_a, src_b, vin, load, store}
   function automatic logic [5:0] decode(input logic [5:0] opcode);
     logic two_operand;
@@ -104,51 +103,45 @@ module vpu_sequencer #(
   );
 
   // WEST INPUT REGISTERS
-  logic                 op_west_valid;
+  // Every west port meets its flop with nothing but the clock gate in between. Parity and
+  // the operation class are formed behind the register, in the cycle of the FIFO write.
+  logic                 op_west_clk;
   logic [63:0]          op_west_data;
   logic [1:0]           op_west_par;
   logic [5:0]           op_west_class;
-  logic                 op_west_clk;
-  logic                 din_west_valid;
+  logic                 din_west_clk;
   logic [DIN_BITS-1:0]  din_west_data;
   logic [DIN_WORDS-1:0] din_west_par;
-  logic                 din_west_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      op_west_valid <= 1'b0;
-      din_west_valid <= 1'b0;
-    end else begin
-      op_west_valid <= op_accept;
-      din_west_valid <= din_accept;
-    end
-  end
-
+  // The gates open on any valid, also one sent without a credit, because the credit check
+  // comes a cycle later. Such a word is loaded but never pushed.
   vpu_clock_gate u_op_west_gate (
     .clk         (clk),
-    .enable      (op_accept),
+    .enable      (op_valid),
     .test_enable (scan_en),
     .gated_clk   (op_west_clk)
   );
 
-  always_ff @(posedge op_west_clk) begin
+  always_ff @(posedge op_west_clk)
     op_west_data <= op_data;
-    op_west_par <= {^op_data[63:32], ^op_data[31:0]};
-    op_west_class <= decode(op_data[5:0]);
-  end
 
   vpu_clock_gate u_din_west_gate (
     .clk         (clk),
-    .enable      (din_accept),
+    .enable      (din_valid),
     .test_enable (scan_en),
     .gated_clk   (din_west_clk)
   );
 
-  always_ff @(posedge din_west_clk) begin
+  always_ff @(posedge din_west_clk)
     din_west_data <= din_data;
+
+  // PARITY AND CLASS
+  assign op_west_par = {^op_west_data[63:32], ^op_west_data[31:0]};
+  assign op_west_class = decode(op_west_data[5:0]);
+
+  always_comb
     for (int word = 0; word < DIN_WORDS; word++)
-      din_west_par[word] <= ^din_data[32*word +: 32];
-  end
+      din_west_par[word] = ^din_west_data[32*word +: 32];
 
   // INPUT FIFOS
   logic                 op_head_valid;
@@ -162,7 +155,7 @@ module vpu_sequencer #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (op_west_valid),
+    .push       (op_accept),
     .push_data  ({op_west_class, op_west_par, op_west_data}),
     .pop        (op_pop),
     .head_valid (op_head_valid),
@@ -175,7 +168,7 @@ module vpu_sequencer #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (din_west_valid),
+    .push       (din_accept),
     .push_data  ({din_west_par, din_west_data}),
     .pop        (din_pop),
     .head_valid (din_head_valid),
