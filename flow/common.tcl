@@ -33,6 +33,7 @@ proc read_design {top path} {
     .def {
       read_libraries
       read_def $path
+      restore_core_area
     }
     .odb {
       read_db $path
@@ -42,6 +43,20 @@ proc read_design {top path} {
       error "cannot read a design from $path"
     }
   }
+}
+
+# A DEF holds no core area, so the reader takes the extent of the rows, which
+# ends short of a block that stands against the edge of the core. Every level
+# keeps one margin on all four sides, and the rows start at the lower left
+# corner of the core, so the core is the die less that margin.
+proc restore_core_area {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set rows [$block getCoreArea]
+  set x [expr {[$rows xMin] - [$die xMin]}]
+  set y [expr {[$rows yMin] - [$die yMin]}]
+  $block setCoreArea [odb::new_Rect [expr {[$die xMin] + $x}] [expr {[$die yMin] + $y}] \
+    [expr {[$die xMax] - $x}] [expr {[$die yMax] - $y}]]
 }
 
 proc connect_supplies {} {
@@ -287,16 +302,20 @@ proc report_placement {prefix} {
     -format end -digits 1 > ${prefix}_endpoints.rpt
 
   # The flow SDC leaves scan_en free, so its paths are timed at the core
-  # period here although they shift at 10 ns. The functional figures leave
-  # them out.
-  set_false_path -setup -from [get_ports scan_en]
+  # period here although they shift at 10 ns. The functional figures hold it
+  # at 0, as the functional mode of sign-off does.
+  set_case_analysis 0 [get_ports scan_en]
   set functional_wns [worst_slack -max]
   set functional_tns [total_negative_slack -max]
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > ${prefix}_functional_paths.rpt
-  unset_path_exceptions -setup -from [get_ports scan_en]
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+    -format end -digits 1 > ${prefix}_functional_endpoints.rpt
+  unset_case_analysis [get_ports scan_en]
 
+  set die [$block getDieArea]
   set lines {}
+  lappend lines [format "%-22s %.3f x %.3f" die_um [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
   lappend lines [format "%-22s %.1f" wns_ps $wns]
   lappend lines [format "%-22s %.1f" tns_ps $tns]
   lappend lines [format "%-22s %.1f" functional_wns_ps $functional_wns]

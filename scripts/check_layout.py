@@ -5,6 +5,7 @@ import re
 import sys
 from collections import defaultdict
 
+import odb
 import openroad
 
 # TARGETS
@@ -13,7 +14,6 @@ APB = ("pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "prdat
 LEVELS = {
     "vpu_slice": {
         "utilization": 53.0,
-        "chains": 12,
         "layers": ("M5", "M5"),
         "edges": {"iss_": "west", "wr_": "east", "ld_": "east", "cm_": "east",
                   "scan_": "south", "clk": "south", "rst_n": "south"},
@@ -22,7 +22,6 @@ LEVELS = {
     },
     "vpu_checker": {
         "utilization": 52.0,
-        "chains": 8,
         "layers": ("M5", "M5"),
         "edges": {"m0_wr_": "west", "m1_wr_": "west", "s0_wr_": "west", "s1_wr_": "west",
                   "ld_": "west", "cm_": "west", "sq_": "west", "res_": "east", "fault_": "north",
@@ -33,7 +32,7 @@ LEVELS = {
     },
     "tranent_vpu": {
         "utilization": None,
-        "chains": 16,
+        "aspect": (1.5, 1.7),
         "layers": ("M7", "M7"),
         "edges": dict({"op_": "west", "din_": "west", "res_": "east", "fault_": "north",
                        "scan_": "south", "clk": "south", "rst_n": "south"},
@@ -65,6 +64,14 @@ class Layout:
         self.block = self.design.getBlock()
         self.dbu = self.block.getDbUnitsPerMicron()
 
+        # A DEF holds no core area, so it is taken again as in the flow: the
+        # die less the margin at the lower left corner of the rows.
+        die = self.block.getDieArea()
+        rows = self.block.getCoreArea()
+        x = rows.xMin() - die.xMin()
+        y = rows.yMin() - die.yMin()
+        self.core = odb.Rect(die.xMin() + x, die.yMin() + y, die.xMax() - x, die.yMax() - y)
+
     def um(self, value):
         return value / self.dbu
 
@@ -79,7 +86,7 @@ def is_physical(inst):
 
 
 def utilization(layout):
-    core = layout.block.getCoreArea()
+    core = layout.core
     core_area = layout.um(core.dx()) * layout.um(core.dy())
     cells = sum(area(layout, inst) for inst in layout.block.getInsts() if not is_physical(inst))
     return 100.0 * cells / core_area
@@ -147,7 +154,7 @@ def facing(inst):
 def check_macros(layout, target, errors):
     halo_x = target["halo"][0] * layout.dbu
     halo_y = target["halo"][1] * layout.dbu
-    core = layout.block.getCoreArea()
+    core = layout.core
     centre_x = (core.xMin() + core.xMax()) / 2
     blocks = macros(layout)
     for inst in blocks:
@@ -305,6 +312,17 @@ def feeds_block(net):
     return False
 
 
+def port_ranges(indices):
+    """Port indices as runs, such as 56-78 81."""
+    runs = []
+    for index in sorted(indices):
+        if runs and index == runs[-1][1] + 1:
+            runs[-1][1] = index
+        else:
+            runs.append([index, index])
+    return " ".join(f"{low}-{high}" if high > low else f"{low}" for low, high in runs)
+
+
 def check_chains(layout, target, errors, figures):
     """Trace every chain from its scan_in port to a scan_out port."""
     ports = {}
@@ -315,13 +333,20 @@ def check_chains(layout, target, errors, figures):
     flops = [inst for inst in layout.block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
     chained = set()
     lengths = []
-    for name in sorted(ports):
+    own = 0
+    ports_of = {}
+    for name in sorted(ports, key=lambda port: int(PORT_BIT.match(port).group(2))):
         if not name.startswith("scan_in"):
+            continue
+        index = PORT_BIT.match(name).group(2)
+        if f"scan_out[{index}]" not in ports:
+            errors.append(f"{name} has no scan_out[{index}]")
             continue
         net = ports[name].getNet()
         # A partition's chains at the top are checked with the partition.
         if net is not None and feeds_block(net):
             continue
+        own += 1
         chain = []
         end = None
         while net is not None and end is None:
@@ -343,9 +368,13 @@ def check_chains(layout, target, errors, figures):
         if end is None:
             errors.append(f"chain from {name} reaches no scan_out port")
             continue
+        if end != f"scan_out[{index}]":
+            errors.append(f"chain from {name} ends at {end}")
         clocks = {clock_source(inst) for inst in chain}
         if len(clocks) > 1:
             errors.append(f"chain from {name} mixes clocks {sorted(map(str, clocks))}")
+        for clock in clocks:
+            ports_of.setdefault(str(clock), []).append(int(index))
         if len(chain) > MAX_CHAIN:
             errors.append(f"chain from {name} holds {len(chain)} flops, over {MAX_CHAIN}")
         if chain:
@@ -358,9 +387,12 @@ def check_chains(layout, target, errors, figures):
     missing = [inst.getName() for inst in flops if inst.getName() not in chained]
     if missing:
         errors.append(f"{len(missing)} scan flops are in no chain, first {missing[0]}")
-    if len(lengths) != target["chains"]:
-        errors.append(f"{len(lengths)} chains, the level has {target['chains']}")
+    # Every scan port pair of the level's own carries one chain.
+    if len(lengths) != own:
+        errors.append(f"{len(lengths)} chains on {own} scan port pairs")
+    figures["scan_ports"] = own
     figures["chains"] = len(lengths)
+    figures["chain_ports"] = ", ".join(f"{clock} {port_ranges(indices)}" for clock, indices in sorted(ports_of.items()))
     figures["longest_chain"] = max(lengths) if lengths else 0
     figures["scan_flops"] = len(flops)
 
@@ -452,6 +484,12 @@ def main():
     figures["placed_utilization_pct"] = utilization(placed)
     die = placed.block.getDieArea()
     figures["die_um"] = f"{placed.um(die.dx()):.3f} x {placed.um(die.dy()):.3f}"
+    if "aspect" in target:
+        aspect = die.dx() / die.dy()
+        figures["aspect"] = aspect
+        low, high = target["aspect"]
+        if not low <= aspect <= high:
+            errors.append(f"outline is {aspect:.2f}:1 (width to height), outside {low} to {high}")
     check_pins(placed, target, errors)
     check_macros(placed, target, errors)
     if "channel" in target:

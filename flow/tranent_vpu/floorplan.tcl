@@ -16,25 +16,29 @@ lassign [block_size u_checker] checker_width checker_height
 # OUTLINE
 # From west to east: the sequencer strip, the main column, the shadow column
 # and the checker, as the data flows. The slices stand two to a column with a
-# channel between the rows, and the checker is exactly as tall as a column.
-# The strip holds the top's own cells at the starting utilization.
-set utilization 0.55
-set margin 4.32
+# channel between the rows, and the checker is exactly as tall as a column and
+# as the core. The strip holds the top's own cells at the starting
+# utilization. Block origins sit on a 0.432 um grid, where the sites and the
+# partitions' M5 tracks meet the top's.
+set utilization 0.53
+set margin 2.16
 set halo 1.08
 set channel [expr {$checker_height - 2 * $slice_height}]
+set core_height $checker_height
 set cell_area [lindex [design_area] 0]
-set strip_width [snap [expr {$cell_area / $utilization / $checker_height}] 0.432]
-set die_height [expr {$checker_height + 2 * $margin}]
-set main_x [expr {$margin + $strip_width + $halo}]
+set strip_width [expr {$cell_area / $utilization / $core_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set main_x [snap [expr {$margin + $strip_width + $halo}] 0.432]
 set shadow_x [expr {$main_x + $slice_width + $channel}]
 set checker_x [expr {$shadow_x + $slice_width + $channel}]
-set die_width [snap [expr {$checker_x + $checker_width + $margin}] 0.432]
-puts [format "Outline: top cells %.1f um2, strip %.3f um, channels %.3f um, die %.3f x %.3f um" \
-  $cell_area $strip_width $channel $die_width $die_height]
+set die_width [expr {$checker_x + $checker_width + $margin}]
+set strip_east [expr {$main_x - $halo}]
+puts [format "Outline: top cells %.1f um2, strip %.3f um, channels %.3f um, die %.3f x %.3f um (%.2f:1)" \
+  $cell_area [expr {$strip_east - $margin}] $channel $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 2.16 2.16 [expr {$die_width - 2.16}] [expr {$die_height - 2.16}]]
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layers
 
@@ -62,7 +66,6 @@ block_macro_halos $halo $halo
 # fault outputs leave north over the checker. Scan, clock and reset come from
 # the south, the clock in the channel between the main and shadow columns.
 set clock_x [expr {$main_x + $slice_width + $channel / 2}]
-set strip_east [expr {$margin + $strip_width}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.288} -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x + 0.96}] 0] -pin_size {0.024 0.288} -force_to_die_boundary
 set_io_pin_constraint -pin_names {op_* din_*} -region left:*

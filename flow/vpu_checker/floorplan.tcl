@@ -4,10 +4,11 @@ set block [ord::get_db_block]
 set out_dir $::env(LEVEL_DIR)
 
 # OUTLINE
-# The checker spans both slice rows and the channel between them, and its
-# width follows from the area at the starting utilization.
+# The checker spans both slice rows (97.2 um each) and the 10.8 um channel
+# between them, and its width follows from the area at the starting
+# utilization.
 set utilization 0.52
-set die_height 192.24
+set die_height 205.2
 set margin 2.16
 lassign [design_area] cell_area macro_area
 set core_height [expr {$die_height - 2 * $margin}]
@@ -26,9 +27,13 @@ set_layers
 # The two data macros are staggered on either side of the compare logic with
 # their pins facing it: the low half against the west edge in the north, the
 # high half against the east edge in the south. The check-bit macro stands
-# north of the high half, held off the east edge so that the result pins and
-# their register keep a strip of rows there. Each of the west and east edges
-# then keeps over 100 um free for pins.
+# north of the high half with its pins facing west. Each of the west and east
+# edges then keeps over 100 um free for pins.
+#
+# The check-bit macro is held off the east edge by its halo alone, so that
+# the column between it and the low half stays about 10 um wide for the low
+# half's data on its way to the west pins. A 6.48 um strip at the edge left
+# 5 um there, and the checker did not route.
 proc find_macro {pattern} {
   set found [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
   if {[llength $found] != 1} {
@@ -45,13 +50,12 @@ set halo_y 1.08
 set data_width 16.72
 set data_height 84.0
 set check_height 42.0
-set result_strip 6.48
 set core_right [expr {$die_width - $margin}]
 set core_top [expr {$die_height - $margin}]
 
 set low_y [expr {$margin + [snap_down [expr {$core_top - $data_height - $margin}] 0.27]}]
 set high_x [expr {$margin + [snap_down [expr {$core_right - $data_width - $margin}] 0.054]}]
-set check_x [expr {$margin + [snap_down [expr {$core_right - $data_width - $result_strip - $margin}] 0.054]}]
+set check_x [expr {$margin + [snap_down [expr {$core_right - $data_width - $halo_x - $margin}] 0.054]}]
 set check_y [expr {$margin + [snap [expr {$data_height + 2 * $halo_y}] 0.27]}]
 place_macro -macro_name $data_low -location [list $margin $low_y] -orientation MY -exact
 place_macro -macro_name $data_high -location [list $high_x $margin] -orientation R0 -exact

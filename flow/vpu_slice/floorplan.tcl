@@ -4,10 +4,11 @@ set block [ord::get_db_block]
 set out_dir $::env(LEVEL_DIR)
 
 # OUTLINE
-# The height is fixed so that two slices and a channel match the checker, and
-# the width follows from the area at the starting utilization.
+# The height is chosen so that the top comes out at about 1.6:1 with two
+# slices and a channel as tall as the checker, and the width follows from the
+# area at the starting utilization.
 set utilization 0.53
-set die_height 90.72
+set die_height 97.2
 set margin 2.16
 lassign [design_area] cell_area macro_area
 set core_height [expr {$die_height - 2 * $margin}]
