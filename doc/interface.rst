@@ -34,8 +34,8 @@ Port                Dir   Width  Edge  Meaning
 ``fault_mismatch``  out   1      north a mismatch was seen (sticky), registered on ``clk``
 ``fault_fatal``     out   1      north retry limit reached (sticky until ``rst_n``), registered on ``clk``
 ``scan_en``         in    1      south scan shift enable, also the clock gates' test enable
-``scan_in``         in    72     south scan chain inputs
-``scan_out``        out   72     south scan chain outputs
+``scan_in``         in    80     south scan chain inputs
+``scan_out``        out   80     south scan chain outputs
 =================== ===== ====== ===== ===========================================================
 
 Input delays are 380 ps on the west ports and output delays 380 ps on the east and fault ports, both after the ``clk`` edge.

@@ -103,8 +103,8 @@ The table is the main copy's timing. The shadow copy runs the same stages two cy
 ===== ================== ===================================================================
 Cycle Where              Stage
 ===== ================== ===================================================================
-0     top                west input register, parity of each 32-bit word
-1     top                input FIFO bypass or read, hazard check, issue register
+0     top                west input register
+1     top                parity of each 32-bit word, input FIFO bypass or read, hazard check, issue register
 2     top to slice       slice input register; load request registered in the checker
 3     slice              decode, register bank read address (sampled by the macro at the end)
 4     slice              macro read, syndrome; scratchpad macro read in the checker
@@ -214,7 +214,7 @@ A replay starts from the oldest uncommitted operation, two cycles after the flus
 Protection
 ----------
 
-* Each 32-bit word of an operation and of a data-in word gets an even parity bit in the west input register. Each slice checks the parity of the operation and of its half of the data-in word. A parity error sets the record's parity flag.
+* Each 32-bit word of an operation and of a data-in word gets an even parity bit, computed from the west input register's output and carried with the word from then on. Each slice checks the parity of the operation and of its half of the data-in word. A parity error sets the record's parity flag.
 * Each register bank macro holds a pair of lanes (32 bits) and 7 SEC-DED check bits, 39 of its 46 bits.
   The check bits cover the 5-bit register address as well, so a read of the wrong entry shows as an error.
 * The scratchpad line is 256 data bits and 56 check bits (SEC-DED on each 32-bit word), whose check bits cover the 8-bit line address.
@@ -461,7 +461,7 @@ The shadow's records are the late ones at the checker, so the shadow column sits
 The main records absorb their two cycles of delay in the checker and cross the shadow column on M6 and M7.
 Channels between partitions are at most 12 um wide and hold the top's repeaters and the shadow's load delay.
 
-First estimate, from the flop counts (5,200 scan flops in a slice at 0.36 um2 each, 7,300 in the top):
+The first estimate came from the flop counts (5,200 scan flops in a slice at 0.36 um2 each, 7,300 in the top). The outlines derived from synthesis are in "Layout through placement" below.
 
 ============= ============================== ==========================
 Level         Estimate                       Outline
@@ -482,6 +482,149 @@ The top routes on M1 to M7, joins the partitions' M5 straps from M6, and is fed 
 Static IR drop is shared as 2% at the top and 1% in each partition.
 Per-macro power for IR analysis is 0.8 mW (32x46), 4 mW (256x128) and 2.5 mW (256x64).
 
+Layout through placement
+------------------------
+
+Each level is floorplanned from its synthesized netlist, with every flop counted at the size of its scan twin, because the scan swap follows the floorplan.
+The outlines below come from the current netlists and follow the RTL until it is frozen.
+The figures are from global placement at SS with ideal clocks, and the macros are timed by their typical views.
+
+Outlines
+~~~~~~~~
+
+The top is built from the partitions up, so its aspect ratio is set by one choice, the height of the slice.
+The rows are 0.27 um and the M4 pitch is 0.048 um, so heights are whole multiples of 2.16 um and block origins lie on a 0.432 um grid.
+Every level keeps a core margin of 2.16 um on all four sides.
+
+The areas at the starting utilization give the cores:
+
+=========== =============== ================ ========== =============== ================= ===========
+Level       Cells (um2)     Macros (um2)     Target     Core (um2)      Outline (um)      Measured
+=========== =============== ================ ========== =============== ================= ===========
+vpu_slice   4,419.8         817.2 (8 macros) 53%        9,881           110.592 x 97.200  53.06%
+vpu_checker 1,231.8         3,511.2 (3)      52%        9,121           49.680 x 205.200  52.05%
+top strip   4,477.5 (own)                    53%        8,448           41.256 x 205.200
+tranent_vpu                 53,192 (blocks)                             339.120 x 209.520 1.62:1
+=========== =============== ================ ========== =============== ================= ===========
+
+For a slice of height h and a channel c of 10.8 um, with margin m and a block halo of 1.08 um:
+
+* the checker and the top's core are 2h + c tall, and the die is 2m taller,
+* the slice is 9,881 / (h - 2m) + 2m wide, the checker 9,121 / (2h + c - 2m) + 2m and the strip 8,448 / (2h + c),
+* the top is m + strip + 1.08 + 2 slices + 2c + checker + m wide.
+
+A slice of 97.2 um (45 steps of 2.16 um) gives 339.12 x 209.52 um, or 1.62:1.
+The next step, 99.36 um, gives a narrower slice (108.3 um) and 1.55:1, so we take 97.2 um.
+The slice is then 8.2 um narrower and 6.5 um taller than in the first round (118.8 x 90.7 um).
+
+The sequencer strip is sized from the top's own cells, which are mostly its 9,811 scan flops (3,576 um2 as SDFH twins).
+The plan's first estimate of 36 um was for 7,300 flops, and the strip is now 41.3 um wide.
+
+Lane slice
+~~~~~~~~~~
+
+The eight bank macros are split into four lane-pair columns, each a quarter of the core wide.
+The two read copies of a pair are written with the same word, so the floorplan pairs them by the net on their first write-data pin.
+Copy A stands against the north edge of the core and copy B against the south edge, each centred in its quarter and mirrored (MY), so that its pins face east into the lanes between the two rows of macros.
+The halo is 2.16 um in x and 1.08 um in y. Rows are cut under it and a placement blockage covers it.
+Taps stand every 25 um along the rows, and the farthest cell is 12.5 um from a tap, rows beside the macros included.
+
+Checker
+~~~~~~~
+
+The data macro of the low half stands against the west edge in the north, and the data macro of the high half against the east edge in the south, each with its pins towards the compare logic in the middle (MY and R0).
+The check-bit macro stands just north of the high half with its pins facing west, held off the east edge by its halo alone (2.16 um).
+The column between it and the low half is then 9.7 um wide where the two overlap in height (y = 118.8 to 130.6 um), and the low half's load data passes through it to the west pins.
+With the check-bit macro 6.48 um off the edge, as in the first round, that column was 5.4 um wide on the narrower checker and the checker did not route.
+The result register is placed north of the check-bit macro, beside the result pins.
+Each data macro takes 84 um of its edge, so the west and east edges keep about 118 um free for pins.
+
+Top
+~~~
+
+From west to east the top holds the sequencer strip (41.3 um), the main column, the shadow column and the checker, with channels of 10.8 um between the columns and between the two rows of slices.
+The checker and the slice columns fill the core from its south edge to its north edge.
+Lanes 0 to 7 (slice 0 of each copy) take the north row, which is also where the checker keeps the low half of the scratchpad.
+The partitions are placed R0 as hard blocks, from the abstracts and Liberty views of their placed databases (one Liberty view per corner).
+The result nets run from the checker's pins straight to the east pins and carry no buffers.
+
+A DEF holds no core area, and reading one back takes the extent of the rows, which at the top ends west of the checker.
+The flow sets the core back to the die less the margin after every DEF it reads, so that the power grid and the macro checks see the whole core.
+
+Pins
+~~~~
+
+================================================== ======= ======= =======================================
+Ports                                              Level   Edge    Placement
+================================================== ======= ======= =======================================
+``iss_*``                                          slice   west    between the macro rows
+``wr_*``, ``ld_*``, ``cm_*``                       slice   east    between the macro rows
+``scan_*``, ``clk``, ``rst_n``                     slice   south   gap between the middle macros
+``m0_wr_*`` to ``s1_wr_*``, ``ld_*``, ``cm_*``,    checker west    below the low data macro
+``sq_*``
+``res_*``                                          checker east    above the high data macro, middle half
+``fault_*``                                        checker north
+``scan_*``, ``clk``, ``rst_n``                     checker south
+``op_*``, ``din_*``                                top     west
+``res_*``                                          top     east    middle half, facing the checker's pins
+APB ports                                          top     north   over the strip
+``fault_*``                                        top     north   over the checker
+``scan_*``, ``clk``, ``rst_n``                     top     south   clock in the main-to-shadow channel
+================================================== ======= ======= =======================================
+
+Signal pins are on M4 (west and east) and M5 (north and south), two tracks apart.
+
+Power grid
+~~~~~~~~~~
+
+The partitions route on M1 to M5.
+Their rails on M1 and M2 follow the rows, and straps on M5 (0.12 um wide, 5.4 um pitch) cross them and form the partition's supply pins.
+The macros' supply pins are M4 bars across their whole width, and the M5 straps that pass over a macro drop onto them.
+The top adds M6 straps (0.288 um, 5.4 um pitch) that join the partitions' M5 pins, and M7 straps (0.544 um, 10.8 um pitch) that feed them and are the top's supply pins.
+Vias between M6 and M7 are spaced at 0.078 um to meet the V6 spacing rule.
+
+Scan
+~~~~
+
+Every plain flop becomes its scan twin (SDFH, of the same drive and threshold voltage) after the floorplan.
+After a first timing-driven placement, the flops of each clock domain are split into strips from west to east, and each strip forms one chain that runs north along its west half and back south along its east half, so that both ends lie near the south edge.
+The chains take the scan ports that the netlist leaves free, so their number follows the width of the scan ports.
+The clock with the most flops takes the lowest free ports, so the top's chains on ``clk`` take ports 56 to 78 and its chain on ``pclk`` takes port 79.
+A synchronizer's first stage is always followed in its chain by its second stage, so it never ends a chain.
+Every scan flop and clock gate takes its test enable from ``scan_en`` through a buffer tree built by location, with 24 loads on the last level and 8 above it.
+A second placement then makes room for the chains and the tree.
+
+=========== ========== ====== ============== ========================
+Level       Scan flops Chains Longest chain  Test-enable tree levels
+=========== ========== ====== ============== ========================
+vpu_slice   5,709      12     476            4
+vpu_checker 2,404      8      301            4
+tranent_vpu 9,811      24     423            5
+=========== ========== ====== ============== ========================
+
+The top's four other flops are the stages of the two reset synchronizers, which have no scan twin.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+=========== ============== ============== =========== ======= ===== ===================================
+Level       Functional WNS WNS with       Utilization Cells   Flops Routability estimate
+            (ps)           scan_en (ps)
+=========== ============== ============== =========== ======= ===== ===================================
+vpu_slice   +17.8          +17.8          54.36%      26,381  5,709 126% at worst, 3% of die over 100%
+vpu_checker +78.9          +56.1          52.52%      6,765   2,404 119% at worst, 2% of die over 100%
+tranent_vpu +55.1          -95.1          84.94%      23,948  9,815 126% at worst, 0% of die over 100%
+=========== ============== ============== =========== ======= ===== ===================================
+
+Every level meets timing in functional mode, with ``scan_en`` held at 0 as in the sign-off functional mode, and no TNS.
+The flow SDC leaves ``scan_en`` free, so its paths are timed at the core period although they shift at 10 ns.
+The utilization of the top counts the partitions as macros.
+
+* In the slice the reset register at the port removed every path from ``rst_n``. The worst path now runs from the commit buffer's retire pointer through the write-data select and the SEC-DED encoder to a bank macro's write data.
+* The worst path of the top runs inside the sequencer, from the ring slot register to the data-in FIFO's count.
+* At the top the failing scan_en paths reach the far end of the test-enable tree, where one upper branch takes 266 ps. They are closed after the clock tree.
+* Each level takes under a minute through placement, in under 0.6 GB.
+
 Clocking and scan
 -----------------
 
@@ -497,10 +640,13 @@ Chains are stitched by location, at most 500 flops each, with the clock domains 
 =========== ======== ===================================
 Level       Chains   Top-level bits
 =========== ======== ===================================
-vpu_slice   12 each  48 in all
-vpu_checker 8        8
-top         16       16 (15 on ``clk``, 1 on ``pclk``)
+vpu_slice   12 each  0 to 47
+vpu_checker 8        48 to 55
+top         24       56 to 78 on ``clk``, 79 on ``pclk``
 =========== ======== ===================================
+
+The plan first counted 7,300 flops in the top and gave it 16 chains.
+Synthesis gave 9,815 (the ring alone holds 5,376), so the top has 24 chains and the scan ports are 80 bits wide.
 
 LVT is the base Vt and SLVT is held to 35% of cells.
 
