@@ -3,6 +3,7 @@ LEVELS := vpu_slice vpu_checker tranent_vpu
 include tools/tools.mk
 -include flow/synth.mk
 -include flow/layout.mk
+-include flow/checks.mk
 -include model/model.mk
 -include tb/bench.mk
 

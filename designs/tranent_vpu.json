@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "constraints/tranent_vpu_func.sdc",
-      "constraints/tranent_vpu_shift.sdc"
+      "constraints/tranent_vpu.sdc"
     ]
   },
   "goal": {

@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "constraints/vpu_checker_func.sdc",
-      "constraints/vpu_checker_shift.sdc"
+      "constraints/vpu_checker.sdc"
     ]
   },
   "goal": {

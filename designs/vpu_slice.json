@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "constraints/vpu_slice_func.sdc",
-      "constraints/vpu_slice_shift.sdc"
+      "constraints/vpu_slice.sdc"
     ]
   },
   "goal": {
