@@ -2,7 +2,7 @@
 .DEFAULT_GOAL := all
 
 # TOOLS
-SIM     := poppy sim
+SIM     := poppy sim --threads 2 --build-threads 4
 PNR     := laypnr -exit -no_splash -threads 4
 SYNTH   := gatesyn
 EQCHECK := eqcheck
