@@ -22,7 +22,7 @@ ci-function:
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$$level.function || exit 1; \
 	done
 
-ci-layout: place-vpu_slice check-vpu_slice check-vpu_slice-bad eq-vpu_slice
+ci-layout: place-vpu_slice check-vpu_slice check-vpu_slice-bad eq-vpu_slice scan-vpu_slice scan-vpu_slice-bad xcheck-rtl
 
 ci-early: place-vpu_slice synth-vpu_checker synth-tranent_vpu
 	signoff run signoff/vpu_slice.toml --early build/vpu_slice/place.def -j $(SIGNOFF_CORES) --out build/signoff/vpu_slice.early
