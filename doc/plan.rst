@@ -631,6 +631,11 @@ Clocking and scan
 Each partition has one clock tree, and the top's tree balances the sequencer's registers against the partitions' insertion delay.
 Port budgets count from the mean clock arrival at the registers, so the west input registers in the top and the result registers in the checker must arrive within the port-register window of that mean.
 Each partition's insertion delay is budgeted at about 200 ps at SS, and the top drives its clock pins early by that amount.
+
+The budget is an estimate from the slice, the larger partition.
+Its 5,700 flops, 8 macros and 71 clock gates lie within 110 x 97 um, so a tree of strong buffers with a fan-out of about 20 needs four levels below the clock pin (20 to the fourth power is 160,000 sinks at most, 8,000 at three levels, so three full levels and a partial fourth).
+At SS a level takes about 35 to 45 ps with its wire on M5, the run from the pin at the south edge to the centre of the block about 20 ps, and a clock gate on a gated branch about 30 ps.
+That gives 160 to 230 ps, so we budget 200 ps for both partitions, and the tree builder's own figure after the clock tree replaces it.
 The SRAM clock pins hang on the register tree.
 
 Every register bank and pipeline stage with an enable uses an ICG (``vpu_clock_gate``), whose test enable is ``scan_en``.
