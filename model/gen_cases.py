@@ -30,6 +30,15 @@ INJECT_BANK = 2
 INJECT_SPAD = 4
 INJECT_DOUBLE = 8
 
+# APB WRITES BETWEEN OPERATIONS
+ADDR_RETRY_LIMIT = 0x008
+ADDR_INJECT = 0x00C
+QUIET = 50                 # idle cycles before such a write, so that every older operation has committed
+
+# SIZES
+RING_ENTRIES = 16          # replay ring of the sequencer
+BUFFER_ENTRIES = 8         # commit buffer of a slice
+
 ALU_OPS = [VADD, VSUB, VADDS, VSUBS, VAND, VOR, VXOR, VMIN, VMAX, VSLL, VSRL, VSRA, VMUL]
 UNUSED_OPCODES = [0x0D, 0x0E, 0x0F, 0x14, 0x17, 0x1C, 0x2A, 0x3F]
 EDGE_VALUES = [-32768, -32767, -16384, -256, -2, -1, 0, 1, 2, 255, 16384, 32766, 32767]
@@ -48,6 +57,20 @@ class Segment:
         self.previous_rd = None
         self.inject = 0
         self.flags = 0
+        self.writes = []
+
+    def write(self, address, data):
+        """An APB write that the testbench makes before the next operation, once the unit is idle."""
+        self.writes.append((len(self.ops), address, data))
+
+    def arm(self, value):
+        self.write(ADDR_INJECT, value)
+
+    def pad_to(self, position, period, **options):
+        """NOPs until the next operation is at the given position modulo the period."""
+        while len(self.ops) % period != position % period:
+            self.add(NOP, **options)
+            options = {}
 
     def lanes(self, edge=0.3):
         return [self.rng.choice(EDGE_VALUES) if self.rng.random() < edge
@@ -75,6 +98,8 @@ class Segment:
             shamt = self.rng.randrange(32)
         if line is None:
             line = self.rng.randrange(256)
+        if self.writes and self.writes[-1][0] == len(self.ops):
+            gap = max(gap, QUIET)
         word = encode(opcode, rd, ra, rb, shamt, line, self.rng.getrandbits(30))
         control = gap & GAP_MASK
         control |= latency << LATENCY_SHIFT
@@ -110,19 +135,31 @@ def play(unit, segment):
     for word in segment.din:
         unit.push_data(word)
     start = len(unit.results)
+    writes = list(segment.writes)
     for index, word in enumerate(segment.ops):
+        while writes and writes[0][0] == index:
+            _, address, data = writes.pop(0)
+            if unit.fatal:
+                raise ValueError("%s: APB write after fault_fatal" % segment.name)
+            if address == ADDR_INJECT:
+                unit.inject(data)
+            elif address == ADDR_RETRY_LIMIT:
+                unit.set_retry_limit(data)
         was_fatal = unit.fatal
         unit.execute(word)
         if unit.fatal and not was_fatal:
             segment.flags |= ENDS_FATAL
             if not segment.ctl[index] & FAULT:
                 raise ValueError("%s: operation %d ends in fault_fatal but is not marked" % (segment.name, index))
+    if writes:
+        raise ValueError("%s: APB write after the last operation" % segment.name)
     results = unit.results[start:]
 
     # Count file: sizes, the three core counters after the segment, the INJECT
-    # value written before it and the segment flags.
+    # value written before it, the segment flags and the number of APB writes.
     counts = [len(segment.ops), len(segment.din), len(results), unit.commits,
-              unit.mismatches, unit.corrected, segment.inject, segment.flags]
+              unit.mismatches, unit.corrected, segment.inject, segment.flags,
+              len(segment.writes)]
     return results, counts
 
 
@@ -140,6 +177,8 @@ def write_segment(directory, segment, results, counts):
     write_hex(base + ".din.hex", segment.din, 64)
     write_hex(base + ".res.hex", results, 64)
     write_hex(base + ".count.hex", counts, 8)
+    write_hex(base + ".apb.hex", [index << 44 | address << 32 | data
+                                  for index, address, data in segment.writes], 16)
 
 
 def mark_first_recorded(segment):
@@ -335,6 +374,20 @@ def loadstore(generator):
         segment.add(VLD, rd=26, line=line, gap=4)
         segment.add(NOP)
         segment.vout(26)
+
+    # A load of a line whose store is still uncommitted behind a younger store to another
+    # line. Each round is 17 operations long, so the older store meets every ring entry.
+    for index in range(16):
+        segment.add(VST, ra=14, line=160 + index)
+    segment.pad_to(0, RING_ENTRIES, gap=20)
+    for index in range(RING_ENTRIES):
+        segment.add(VST, ra=12, line=160 + index, gap=4 if index == 0 else 0)
+        segment.add(VST, ra=13, line=180 + index)
+        segment.add(VLD, rd=27, line=160 + index)
+        segment.add(NOP)
+        segment.vout(27)
+        for _ in range(RING_ENTRIES - 4):
+            segment.add(NOP)
     return [segment]
 
 
@@ -393,7 +446,114 @@ def mismatch_one(generator):
     for index in range(16):
         fault.vout(index)
     mark_first_recorded(fault)
-    return [setup, fault]
+
+    accumulate = accumulator_restore(generator)
+    replay = vin_replay(generator, len(setup.ops) + len(fault.ops) + len(accumulate.ops))
+    walk = replay_walk(generator)
+    return [setup, fault, accumulate, replay, walk]
+
+
+def replay_walk(generator):
+    """Two mismatches on one operation, with replays that wait in issue.
+
+    The first block replays a chain of register dependences. In the second the failing operation
+    is a VLD behind stores and loads, and at its second flush the store-buffer model is full,
+    because flushed stores stay in its count, so that flush issues nothing at once.
+    """
+    segment = Segment("mismatch_one_walk", generator)
+    for line in range(8):
+        segment.add(VST, ra=line, line=line)
+    segment.arm(INJECT_REC | 2 << 4 | 70 << 8)
+    segment.alu(VADD, 20, 0, 1)
+    for index in range(14):
+        segment.alu(VADD, 21 + index % 8, 20 + index % 8, index % 16)
+    for index in range(8):
+        segment.vout(20 + index)
+
+    segment.arm(INJECT_REC | 2 << 4 | 71 << 8)
+    segment.add(VLD, rd=16, line=0)
+    segment.add(VST, ra=9, line=40)
+    segment.add(VST, ra=10, line=41)
+    segment.add(VST, ra=11, line=42)
+    for index in range(10):
+        segment.add(VLD, rd=17 + index % 4, line=1 + index % 6)
+    segment.add(VST, ra=12, line=43)
+    for index in range(6):
+        segment.add(VLD, rd=21 + index % 4, line=2 + index)
+    for index in range(16, 25):
+        segment.vout(index)
+    for line in range(40, 44):
+        segment.add(VLD, rd=26, line=line, gap=4)
+        segment.add(NOP)
+        segment.vout(26)
+    return segment
+
+
+def accumulator_restore(generator):
+    """Flushes that restore the working accumulators from the committed ones.
+
+    Every flush resets the commit-buffer pointers, and the failing operation is replayed into
+    entry 0. In each block the last committed accumulator update before the next flush sits in
+    a different entry, behind a large update in the same entry and followed by register writes.
+    The next block's failing VACCR then reads the restored value, which is small enough to be
+    exact without saturation, and a VMAC in flight at the flush must be counted once. Each block
+    has its own operands, so that a value left from an earlier block never looks right.
+    """
+    segment = Segment("mismatch_one_accumulate", generator)
+    small = [[generator.randint(-90, 90) for _ in range(LANES)] for _ in range(4)]
+    large = [[generator.choice((-1, 1)) * generator.randint(20000, 32767) for _ in range(LANES)]
+             for _ in range(2)]
+    for index, lanes in enumerate(small):
+        segment.vin(16 + index, lanes)
+    segment.vin(24, large[0])
+    segment.vin(25, large[1])
+    writable = list(range(26, 32))
+    readable = list(range(16))
+    small_pairs = [(18, 19), (16, 18), (17, 19), (16, 19), (17, 18), (18, 18), (19, 17), (16, 16)]
+    large_pairs = [(24, 25), (25, 25), (24, 24), (25, 24)]
+
+    for block, entry in enumerate([5, 2, 7, 0, 3, 6, 1, 4, None]):
+        count = (0, 2, 1)[block % 3]            # COUNT 0 acts as 1
+        segment.arm(INJECT_REC | count << 4 | (29 * block + 3) % 128 << 8)
+        segment.add(VACCR, rd=20, shamt=0)
+        segment.vout(20)
+        if entry is None:
+            break
+        segment.add(VMAC, ra=16, rb=17)
+        segment.add(VACCR, rd=21, shamt=0)
+        segment.vout(21)
+        start = len(segment.ops) - 5
+        position = entry + BUFFER_ENTRIES if entry < 5 else entry
+        while len(segment.ops) - start < position:
+            segment.filler(writable, readable)
+        segment.add(VMACZ, ra=large_pairs[block % 4][0], rb=large_pairs[block % 4][1])
+        for _ in range(BUFFER_ENTRIES - 1):
+            segment.filler(writable, readable)
+        segment.add(VMACZ, ra=small_pairs[block][0], rb=small_pairs[block][1])
+        for _ in range(4):
+            segment.filler(writable, readable)
+        segment.vout(segment.previous_rd)
+    for index in list(range(22)) + [26, 31]:
+        segment.vout(index)
+    return segment
+
+
+def vin_replay(generator, base):
+    """VINs behind a failing operation, replayed with the data-in words that the ring kept.
+
+    base is the number of operations issued since the core reset, which sets the ring entry of
+    the next operation. The three blocks put the replayed VINs in every entry.
+    """
+    segment = Segment("mismatch_one_replay", generator)
+    for block, entry in enumerate((0, 6, 11)):
+        segment.pad_to(entry - base, RING_ENTRIES)
+        segment.arm(INJECT_REC | 1 << 4 | (41 * block + 90) % 128 << 8)
+        segment.vout(3)
+        for index in range(12):
+            segment.vin(16 + index)
+        for index in range(12):
+            segment.vout(16 + index)
+    return segment
 
 
 def mismatch_fatal(generator):
@@ -418,7 +578,31 @@ def mismatch_fatal(generator):
         after.alu(VADDS, 8 + index, index, (index + 1) % 8)
     for index in range(16):
         after.vout(index)
-    return [setup, fault, after]
+
+    # Limit 2: single mismatches, after idle times one cycle apart, commit on replay, and two
+    # mismatches on one operation are fatal.
+    two = Segment("mismatch_fatal_two", generator)
+    two.write(ADDR_RETRY_LIMIT, 2)
+    for block in range(4):
+        two.arm(INJECT_REC | 1 << 4 | (17 * block + 2) << 8)
+        two.add(NOP, gap=QUIET + block)
+        two.vout(block)
+        two.alu(VXOR, 20 + block, block, block + 4)
+        two.vout(20 + block)
+    two.arm(INJECT_REC | 2 << 4 | 99 << 8)
+    two.add(NOP)
+    two.vout(7, fault=True)
+    two.vout(6)
+
+    # Limit 0 acts as 1.
+    zero = Segment("mismatch_fatal_zero", generator)
+    load_registers(zero, range(4))
+    zero.vout(0)
+    zero.write(ADDR_RETRY_LIMIT, 0)
+    zero.arm(INJECT_REC | 1 << 4 | 127 << 8)
+    zero.vout(3, fault=True)
+    zero.vout(2)
+    return [setup, fault, after, two, zero]
 
 
 def bank_errors(generator):
@@ -447,13 +631,32 @@ def bank_errors(generator):
     overall.add(VSLL, rd=12, ra=11, shamt=3)
     overall.vout(12)
 
+    # A single error at every bit of the stored word, read through copy A (ra) and copy B (rb).
+    sweep = Segment("bank_errors_sweep", generator)
+    for bit in range(39):
+        target = 16 + bit % 8
+        sweep.arm(INJECT_BANK | bit << 8)
+        sweep.vin(target)
+        sweep.vout(target, gap=20)
+        sweep.alu(VSUB, 24 + bit % 8, bit % 8, target)
+        sweep.vout(24 + bit % 8)
+
+    # A later INJECT write that arms nothing must not move an armed bank injection.
+    rearm = Segment("bank_errors_rearm", generator)
+    rearm.arm(INJECT_BANK | 6 << 8)
+    rearm.arm(INJECT_DOUBLE | 21 << 8)
+    rearm.vin(14)
+    rearm.vout(14, gap=20)
+    rearm.alu(VADD, 15, 14, 14)
+    rearm.vout(15)
+
     double = Segment("bank_errors_double", generator)
     double.inject = INJECT_BANK | INJECT_DOUBLE | 9 << 8
     double.vin(13, gap=10)
     double.vout(2, gap=30)
     double.vout(13, fault=True)
     double.vout(3)
-    return [setup, data, check, overall, double]
+    return [setup, data, check, overall, sweep, rearm, double]
 
 
 def spad_errors(generator):
@@ -478,6 +681,16 @@ def spad_errors(generator):
     check.add(NOP)
     check.vout(12)
 
+    # A single error at every bit of the stored word of data word 0.
+    sweep = Segment("spad_errors_sweep", generator)
+    for bit in range(39):
+        loaded = 16 + bit % 8
+        sweep.arm(INJECT_SPAD | bit << 8)
+        sweep.add(VST, ra=bit % 8, line=128 + bit)
+        sweep.add(VLD, rd=loaded, line=128 + bit, gap=20)
+        sweep.add(NOP)
+        sweep.vout(loaded)
+
     double = Segment("spad_errors_double", generator)
     double.inject = INJECT_SPAD | INJECT_DOUBLE | 20 << 8
     double.add(VST, ra=3, line=11, gap=10)
@@ -487,7 +700,7 @@ def spad_errors(generator):
     double.add(VLD, rd=14, line=11, fault=True)
     double.add(NOP)
     double.vout(14)
-    return [setup, data, check, double]
+    return [setup, data, check, sweep, double]
 
 
 def mixed_traffic(segment, length):
@@ -526,6 +739,8 @@ def core_reset(generator):
     load_registers(after, range(8))
     for index in range(8):
         after.alu(VMUL, 8 + index, index, 7 - index, shamt=generator.randrange(16))
+    # The flush restores the committed accumulators, which the reset must have cleared.
+    after.arm(INJECT_REC | 1 << 4 | 45 << 8)
     after.add(VMAC, ra=1, rb=2)
     after.add(VACCR, rd=16, shamt=4)
     after.add(NOP)
@@ -570,7 +785,20 @@ def apb_regs(generator):
     fault.vout(2)
     fault.vout(3)
     mark_first_recorded(fault)
-    return [program, after, fault]
+
+    # A double error left in r5, then a core reset too short for the APB side to see, under
+    # an access that it answers with an error. The limit of 1 must reach the core again.
+    store = Segment("apb_regs_store", generator)
+    load_registers(store, range(4))
+    store.arm(INJECT_BANK | INJECT_DOUBLE | 17 << 8)
+    store.vin(5)
+    store.vout(1, gap=20)
+
+    stale = Segment("apb_regs_stale", generator)
+    stale.vout(2, gap=10)
+    stale.vout(5, gap=20, fault=True)
+    stale.vout(3)
+    return [program, after, fault, store, stale]
 
 
 def hazards(generator):
@@ -630,7 +858,9 @@ RUNS = {
 }
 
 # Core resets and retry limits between segments, as the testbench applies them.
-CORE_RESET_BEFORE = {"mismatch_fatal_after", "core_reset_after", "apb_regs_after"}
+CORE_RESET_BEFORE = {"mismatch_fatal_after", "mismatch_fatal_zero", "core_reset_after", "apb_regs_after",
+                     "apb_regs_store"}
+IDLE_RESET_BEFORE = {"apb_regs_stale"}
 RETRY_LIMIT_BEFORE = {"apb_regs_after": 1, "apb_reset_fault": 3}
 
 
@@ -650,6 +880,8 @@ def main():
         for segment in build(generator):
             if segment.name in CORE_RESET_BEFORE:
                 unit.reset_core()
+            if segment.name in IDLE_RESET_BEFORE:
+                unit.reset_core(keep_storage=True)
             if segment.name in RETRY_LIMIT_BEFORE:
                 unit.set_retry_limit(RETRY_LIMIT_BEFORE[segment.name])
             if segment.inject:

@@ -231,9 +231,14 @@ class VectorUnit:
         self.retry_limit = 3
         self.reset_core()
 
-    def reset_core(self):
-        self.registers = [None] * REGISTERS
-        self.scratchpad = [None] * SCRATCHPAD_LINES
+    def reset_core(self, keep_storage=False):
+        """Reset the core. A reset while the unit is idle may keep the register bank and
+        the scratchpad, stored errors included, because neither array is cleared."""
+        if not keep_storage:
+            self.registers = [None] * REGISTERS
+            self.scratchpad = [None] * SCRATCHPAD_LINES
+            self.bank_fault = {}
+            self.spad_fault = {}
         self.accumulators = [0] * LANES
         self.data_in = deque()
         self.results = []
@@ -244,8 +249,6 @@ class VectorUnit:
         self.record_inject = None
         self.bank_inject = None
         self.spad_inject = None
-        self.bank_fault = {}
-        self.spad_fault = {}
 
     # APB REGISTERS
     def set_retry_limit(self, value):
