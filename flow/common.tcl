@@ -16,8 +16,19 @@ proc read_libraries {} {
 }
 
 # The cell libraries go first because they set the units (ps, fF), and the
-# macros' views in ns come after them.
+# macros' views in ns come after them. From the clock tree on, a session times
+# the slow and the fast corner together when TIMING_CORNERS names them, each
+# with its own list in LIBS_<corner>.
 proc read_liberties {} {
+  if {[info exists ::env(TIMING_CORNERS)] && [llength $::env(TIMING_CORNERS)] > 1} {
+    define_corners {*}$::env(TIMING_CORNERS)
+    foreach corner $::env(TIMING_CORNERS) {
+      foreach lib $::env(LIBS_$corner) {
+        read_liberty -corner $corner $lib
+      }
+    }
+    return
+  }
   foreach lib $::env(LIBS) {
     read_liberty $lib
   }
@@ -163,6 +174,23 @@ proc hold_scan_enable_tree {} {
   set_dont_touch [get_nets scan_en_tree_*]
 }
 
+# CLOCK TREE
+
+# Insertion delay, skew and the mean arrival at the registers, by corner
+proc report_clock_tree {path} {
+  set lines {}
+  with_output_to_variable text { report_clock_latency -digits 1 }
+  lappend lines $text
+  foreach corner [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : {{}}}] {
+    set scene [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    with_output_to_variable text { report_clock_skew -digits 1 {*}$scene }
+    lappend lines "Corner $corner" $text
+    lappend lines [format "Mean arrival at the registers: %.1f" [mean_clock_arrival clk $corner]]
+  }
+  write_lines $path $lines
+  puts [join $lines \n]
+}
+
 # CHECKS
 
 proc check_constrained {report} {
@@ -257,30 +285,28 @@ proc write_lines {path lines} {
   close $file
 }
 
-# Timing, utilization and cell counts of a placed block, and the worst paths
-# for the RTL owners.
-proc report_placement {prefix} {
+# Cell counts and areas by kind, over the core
+proc count_cells {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
-  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-  set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 repeaters 0 taps 0 macros 0]
-  set cell_area 0.0
-  set tap_area 0.0
-  set macro_area 0.0
+  set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 repeaters 0 taps 0 fillers 0 macros 0]
+  set areas [dict create core [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}] cells 0.0 taps 0.0 macros 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     set area [master_area $master]
     if {[$master isBlock]} {
       dict incr counts macros
-      set macro_area [expr {$macro_area + $area}]
+      dict set areas macros [expr {[dict get $areas macros] + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       dict incr counts taps
-      set tap_area [expr {$tap_area + $area}]
+      dict set areas taps [expr {[dict get $areas taps] + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $name]} {
+      dict incr counts fillers
     } else {
       dict incr counts cells
-      set cell_area [expr {$cell_area + $area}]
+      dict set areas cells [expr {[dict get $areas cells] + $area}]
       if {[regexp {^(BUF|INV|HB|CKINV)} $name]} {
         dict incr counts repeaters
       } elseif {[regexp {^ICG} $name]} {
@@ -293,6 +319,33 @@ proc report_placement {prefix} {
       }
     }
   }
+  list $counts $areas
+}
+
+proc area_lines {counts areas} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core [dict get $areas core]
+  set cells [dict get $areas cells]
+  set macros [dict get $areas macros]
+  set lines {}
+  lappend lines [format "%-22s %.3f x %.3f" die_um [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+  lappend lines [format "%-22s %.1f" core_area_um2 $core]
+  lappend lines [format "%-22s %.1f" cell_area_um2 $cells]
+  lappend lines [format "%-22s %.1f" macro_area_um2 $macros]
+  lappend lines [format "%-22s %.2f" utilization_pct [expr {100 * ($cells + $macros) / $core}]]
+  lappend lines [format "%-22s %.2f" utilization_taps_pct [expr {100 * ($cells + [dict get $areas taps] + $macros) / $core}]]
+  dict for {key value} $counts {
+    lappend lines [format "%-22s %d" $key $value]
+  }
+  return $lines
+}
+
+# Timing, utilization and cell counts of a placed block, and the worst paths
+# for the RTL owners.
+proc report_placement {prefix} {
+  lassign [count_cells] counts areas
+  dict unset counts fillers
 
   set wns [worst_slack -max]
   set tns [total_negative_slack -max]
@@ -313,24 +366,73 @@ proc report_placement {prefix} {
     -format end -digits 1 > ${prefix}_functional_endpoints.rpt
   unset_case_analysis [get_ports scan_en]
 
-  set die [$block getDieArea]
-  set lines {}
-  lappend lines [format "%-22s %.3f x %.3f" die_um [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
-  lappend lines [format "%-22s %.1f" wns_ps $wns]
-  lappend lines [format "%-22s %.1f" tns_ps $tns]
-  lappend lines [format "%-22s %.1f" functional_wns_ps $functional_wns]
-  lappend lines [format "%-22s %.1f" functional_tns_ps $functional_tns]
-  lappend lines [format "%-22s %.1f" core_area_um2 $core_area]
-  lappend lines [format "%-22s %.1f" cell_area_um2 $cell_area]
-  lappend lines [format "%-22s %.1f" macro_area_um2 $macro_area]
-  lappend lines [format "%-22s %.2f" utilization_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-  lappend lines [format "%-22s %.2f" utilization_taps_pct [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
-  dict for {key value} $counts {
-    lappend lines [format "%-22s %d" $key $value]
-  }
+  set lines [area_lines $counts $areas]
+  set lines [linsert $lines 1 \
+    [format "%-22s %.1f" wns_ps $wns] \
+    [format "%-22s %.1f" tns_ps $tns] \
+    [format "%-22s %.1f" functional_wns_ps $functional_wns] \
+    [format "%-22s %.1f" functional_tns_ps $functional_tns]]
   if {[llength [info procs report_routability]]} {
     lappend lines [format "%-22s %s" routable [report_routability $prefix]]
   }
   write_lines ${prefix}_summary.txt $lines
   puts [join $lines \n]
+}
+
+# Setup and hold by corner after the clock tree, with the worst paths of
+# each, utilization and cell counts. Setup is judged at SS and hold at FF.
+proc report_stage {prefix} {
+  set corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : {{}}}]
+  set lines {}
+  foreach corner $corners {
+    set scene [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    set tag [expr {$corner eq "" ? "" : "_[string tolower $corner]"}]
+    lappend lines [format "%-22s %.1f" setup_wns${tag}_ps [worst_slack -max {*}$scene]]
+    lappend lines [format "%-22s %.1f" setup_tns${tag}_ps [total_negative_slack -max {*}$scene]]
+    lappend lines [format "%-22s %.1f" hold_wns${tag}_ps [worst_slack -min {*}$scene]]
+    lappend lines [format "%-22s %.1f" hold_tns${tag}_ps [total_negative_slack -min {*}$scene]]
+  }
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > ${prefix}_limits.rpt
+
+  set_case_analysis 0 [get_ports scan_en]
+  lappend lines [format "%-22s %.1f" functional_wns_ps [worst_slack -max]]
+  lappend lines [format "%-22s %.1f" functional_hold_ps [worst_slack -min]]
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_functional_setup.rpt
+  unset_case_analysis [get_ports scan_en]
+
+  lassign [count_cells] counts areas
+  set lines [concat [lrange [area_lines $counts $areas] 0 0] $lines [lrange [area_lines $counts $areas] 1 end]]
+  write_lines ${prefix}_summary.txt $lines
+  puts [join $lines \n]
+}
+
+# Markers in a report of the global or the detailed router
+proc count_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Extracted parasitics reach the timer through a SPEF file, read once for
+# each corner of the session. ASAP7 has one set of extraction rules, so every
+# corner reads the same file.
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  if {[info exists ::env(TIMING_CORNERS)] && [llength $::env(TIMING_CORNERS)] > 1} {
+    foreach corner $::env(TIMING_CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
 }

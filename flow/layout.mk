@@ -8,6 +8,7 @@ CORNERS        := SS TT FF
 # Hard blocks of the top, from the partitions' placed databases
 block_lefs = $(if $(filter tranent_vpu,$(1)),$(foreach p,$(PARTITIONS),$(LAYOUT_DIR)/$(p)/$(p).lef))
 block_libs = $(if $(filter tranent_vpu,$(1)),$(foreach p,$(PARTITIONS),$(LAYOUT_DIR)/$(p)/$(p)_$(2).lib))
+block_gds  = $(if $(filter tranent_vpu,$(1)),$(foreach p,$(PARTITIONS),$(LAYOUT_DIR)/$(p)/final.gds))
 
 layout_lefs = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(call block_lefs,$(1))
 layout_libs = $(SS_LIBS) $(SS_DRIVER_LIB) $(MACRO_LIBS) $(call block_libs,$(1),SS)
@@ -48,7 +49,8 @@ define input_sum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-stage_files = synth.v floorplan.sum floorplan.odb pdn.sum pdn.odb place.sum place.odb views.sum
+stage_files = synth.v floorplan.sum floorplan.odb pdn.sum pdn.odb place.sum place.odb cts.sum cts.odb \
+  route.sum route.odb final.sum final.odb final.gds views.sum
 .NOTINTERMEDIATE: $(addprefix $(LAYOUT_DIR)/%/,$(stage_files))
 
 tool_settings = $(PNR) $(OPENROAD) $(call layout_lefs,$(1)) $(call layout_libs,$(1)) $(DONT_USE_CELLS)
@@ -110,28 +112,83 @@ $(LAYOUT_DIR)/%/place.png: $(LAYOUT_DIR)/%/place.odb flow/image.tcl
 	  $(OPENROAD) flow/image.tcl > $(LAYOUT_DIR)/$*/image.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/$*/image.log; exit 1; }
 
+# CLOCK TREE, ROUTING AND FINAL DATABASE
+# From the clock tree on, every session times the slow and the fast corner
+# together, setup at SS and hold at FF.
+
+timing_env = TIMING_CORNERS="SS FF" LIBS_SS="$(call layout_libs,$(1))" \
+  LIBS_FF="$(FF_LIBS) $(FF_DRIVER_LIB) $(MACRO_LIBS) $(call block_libs,$(1),FF)"
+timing_settings = $(call tool_settings,$(1)) $(FF_LIBS) $(FF_DRIVER_LIB) $(call block_libs,$(1),FF)
+
+.PHONY: $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
+$(addprefix cts-,$(LEVELS)): cts-%: $(LAYOUT_DIR)/%/cts.odb
+$(addprefix route-,$(LEVELS)): route-%: $(LAYOUT_DIR)/%/route.odb
+$(addprefix final-,$(LEVELS)): final-%: $(LAYOUT_DIR)/%/final.odb $(LAYOUT_DIR)/%/final.gds
+
+$(LAYOUT_DIR)/%/cts.sum: $(LAYOUT_DIR)/%/place.odb layout-inputs
+	$(call input_sum,$(call timing_settings,$*),$< $(call common_inputs,$*) flow/$*/cts.tcl)
+
+$(LAYOUT_DIR)/%/cts.odb: $(LAYOUT_DIR)/%/cts.sum
+	$(call run_pnr,$*,cts,$(LAYOUT_DIR)/$*/place.odb,flow/$*/cts.tcl,$(call timing_env,$*))
+	@cat $(LAYOUT_DIR)/$*/cts_summary.txt
+
+$(LAYOUT_DIR)/%/route.sum: $(LAYOUT_DIR)/%/cts.odb layout-inputs
+	$(call input_sum,$(call timing_settings,$*),$< $(call common_inputs,$*) flow/$*/route.tcl)
+
+$(LAYOUT_DIR)/%/route.odb: $(LAYOUT_DIR)/%/route.sum
+	$(call run_pnr,$*,route,$(LAYOUT_DIR)/$*/cts.odb,flow/$*/route.tcl,$(call timing_env,$*))
+	@cat $(LAYOUT_DIR)/$*/route_summary.txt
+
+$(LAYOUT_DIR)/%/final.sum: $(LAYOUT_DIR)/%/route.odb layout-inputs
+	$(call input_sum,$(call timing_settings,$*),$< $(call common_inputs,$*) flow/$*/final.tcl)
+
+$(LAYOUT_DIR)/%/final.odb: $(LAYOUT_DIR)/%/final.sum
+	$(call run_pnr,$*,final,$(LAYOUT_DIR)/$*/route.odb,flow/$*/final.tcl,$(call timing_env,$*))
+	@cat $(LAYOUT_DIR)/$*/final_summary.txt
+
+# GDS
+# KLayout reads the final DEF through the platform's layer map and takes each
+# cell's layout from the kit's GDS, and at the top each partition's from its
+# own final GDS. The SRAM models ship no layout, so their cells stay empty and
+# sign-off takes them as black boxes by their LEF pins.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeram_.* fakeregfile_.*
+
+$(LAYOUT_DIR)/%/final.gds: $(LAYOUT_DIR)/%/final.odb scripts/stream_gds.py
+	@echo "$*: GDS"
+	@/usr/bin/time -f "gds %e s %M kB" -o $(LAYOUT_DIR)/$*/gds.time \
+	  $(KLAYOUT_PYTHON) scripts/stream_gds.py --tech $(KLAYOUT_TECH) $(call lef_args,$*) \
+	  $(foreach gds,$(CELL_GDS) $(call block_gds,$*),--gds $(gds)) $(foreach name,$(GDS_ALLOW_EMPTY),--allow-empty '$(name)') \
+	  --def $(LAYOUT_DIR)/$*/final.def --top $* --out $@ > $(LAYOUT_DIR)/$*/gds.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/$*/gds.log; exit 1; }
+
+$(LAYOUT_DIR)/tranent_vpu/final.gds: $(call block_gds,tranent_vpu)
+
 # PARTITION VIEWS
-# An abstract LEF and one Liberty view per corner for the top, each corner in
-# a session of its own, from the SDC without its port drivers.
+# An abstract LEF and one Liberty view per corner for the top, from the routed
+# database, each corner in a session of its own and from the SDC without its
+# port drivers.
 
 corner_libs = $($(1)_LIBS) $(MACRO_LIBS)
 
 define partition_views
 .PHONY: views-$(1)
-place-$(1): views-$(1)
+final-$(1): views-$(1)
 views-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib)
 
-$(LAYOUT_DIR)/$(1)/views.sum: $(LAYOUT_DIR)/$(1)/place.odb layout-inputs
+$(LAYOUT_DIR)/$(1)/views.sum: $(LAYOUT_DIR)/$(1)/final.odb layout-inputs
 	$$(call input_sum,$$(call tool_settings,$(1)) $$(foreach c,$(CORNERS),$$(call corner_libs,$(c))),$$< \
 	  $$(call common_inputs,$(1)) flow/views.tcl)
 
 $(LAYOUT_DIR)/$(1)/$(1).lef: $(LAYOUT_DIR)/$(1)/views.sum
 	@grep -v '^ *set_driving_cell' $(call layout_sdc,$(1)) > $(LAYOUT_DIR)/$(1)/views.sdc
-	$$(call run_pnr,$(1),views_lef,$(LAYOUT_DIR)/$(1)/place.odb,flow/views.tcl,\
+	$$(call run_pnr,$(1),views_lef,$(LAYOUT_DIR)/$(1)/final.odb,flow/views.tcl,\
 	  SDC=$(LAYOUT_DIR)/$(1)/views.sdc)
 
 $(LAYOUT_DIR)/$(1)/$(1)_%.lib: $(LAYOUT_DIR)/$(1)/$(1).lef
-	$$(call run_pnr,$(1),views_$$*,$(LAYOUT_DIR)/$(1)/place.odb,flow/views.tcl,\
+	$$(call run_pnr,$(1),views_$$*,$(LAYOUT_DIR)/$(1)/final.odb,flow/views.tcl,\
 	  VIEW_CORNER=$$* LIBS="$$(call corner_libs,$$*)" SDC=$(LAYOUT_DIR)/$(1)/views.sdc)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
@@ -160,3 +217,14 @@ $(addsuffix -bad,$(addprefix check-,$(LEVELS))): check-%-bad: $(LAYOUT_DIR)/%/pl
 	else \
 	  echo "check-$*-bad: failed as expected"; \
 	fi
+
+# README PICTURE
+# A small picture of the placed top for the README, made from the current
+# build and committed with the run that it shows.
+.PHONY: picture
+picture: $(LAYOUT_DIR)/tranent_vpu/place.odb
+	@mkdir -p doc/images
+	@env QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=1500 LEFS="$(call layout_lefs,tranent_vpu)" \
+	  DEF_IN=$(LAYOUT_DIR)/tranent_vpu/place.def IMAGE_OUT=doc/images/tranent_vpu_place.png \
+	  $(OPENROAD) flow/image.tcl > $(LAYOUT_DIR)/tranent_vpu/picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/tranent_vpu/picture.log; exit 1; }

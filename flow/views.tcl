@@ -1,3 +1,4 @@
+set ::clock_tree_built 1
 source flow/$::env(LEVEL)/setup.tcl
 
 set name $::env(LEVEL)
@@ -5,9 +6,10 @@ set out_dir $::env(LEVEL_DIR)
 
 if {[info exists ::env(VIEW_CORNER)]} {
   # TIMING VIEW
-  # Wires are estimated from the placement, and the clock is ideal.
+  # From the routed database with extracted wires and the built clock tree,
+  # so that the arcs carry the partition's own insertion delay.
   set corner $::env(VIEW_CORNER)
-  estimate_parasitics -placement
+  time_extracted $out_dir/views_$corner.spef
   write_timing_model -library_name ${name}_$corner -cell_name $name $out_dir/${name}_$corner.lib
 } else {
   # ABSTRACT

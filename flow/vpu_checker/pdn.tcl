@@ -5,12 +5,14 @@ set out_dir $::env(LEVEL_DIR)
 # CORE GRID
 # Rails on M1 and M2 follow the rows, and M5 straps carry both supplies
 # across them. The straps are the partition's supply pins, which the top
-# joins from its M6 straps.
+# joins from its M6 straps. They end at the core, because the signal pins
+# on the north and south edges are M5 too, and straps taken on to the die
+# edge shorted four scan pins and scan_en there.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -47,7 +47,11 @@ set core_left $margin
 set core_right [expr {$die_width - $margin}]
 set core_top [expr {$die_height - $margin}]
 set pitch [expr {($core_right - $core_left) / 4}]
-set north_y [expr {$margin + [snap_down [expr {$core_top - $macro_height - $margin}] 0.27]}]
+# The router reaches the macros' M4 pins only when a macro's origin lies on
+# the M4 track pitch of 0.048 um. Copy A therefore stands flush with the top
+# of the core, as copy B does with its bottom, and not on the row grid,
+# which left all 330 pins of the north macros without an access point.
+set north_y [snap_down [expr {$core_top - $macro_height}] 0.048]
 foreach pair $pairs lane_pair {0 1 2 3} {
   set x [expr {$core_left + [snap_down [expr {($lane_pair + 0.5) * $pitch - $macro_width / 2}] 0.054]}]
   place_macro -macro_name [lindex $pair 0] -location [list $x $north_y] -orientation MY -exact
