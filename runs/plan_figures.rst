@@ -1,0 +1,78 @@
+The plan's own figures
+======================
+
+Some targets of the plan are not sign-off limits, and ``make plan-figures`` holds every level to them.
+It reads the floorplan DEF of the layout flow, the routed DEF and ``report.json`` of the level's sign-off run, and for the top the flat timing of ``make flat-timing``.
+A figure that the sign-off report already judges is printed from the report with its verdict, and is not measured again.
+The bounds stand in one table at the head of ``scripts/plan_figures.py``.
+
+============================== =============================================== ===================================== ==========================
+Figure                         Bound                                           Source                                Judged by
+============================== =============================================== ===================================== ==========================
+Starting utilization           53% (slice), 52% (checker), within 0.5 points   floorplan DEF                         this check
+Final utilization              printed against the starting target             routed DEF, and sign-off's figure     not judged
+SLVT share of logic cells      at most 35%, each level and all levels together routed DEFs                           this check
+Channels between partitions    at most 12 um                                   the top's routed DEF and block LEFs   this check
+Port-register skew             5% of the period (47.1 ps at 943 ps)            sign-off report, ``port_skew`` items  sign-off
+Insertion delay, partitions    at most 200 ps at SS                            sign-off report (mean clock arrival)  this check
+Insertion delay, at the top    at most 200 ps at SS                            flat timing, behind each clock pin    this check
+Port-register skew, flat top   5% of each clock's period                       flat timing, every clock register     this check
+============================== =============================================== ===================================== ==========================
+
+Utilization counts cells and macros over the core, without taps, fillers and decaps, as the layout check in CI does, so the starting and final figures compare directly.
+Sign-off's own figure also counts the taps and is printed beside ours.
+The SLVT share counts the logic cells of the routed DEF, the clock tree included and fillers left out.
+At the top it is also given over all levels, with each slice counted once for each of its four copies.
+
+At the top, sign-off counts only the top's own registers for its port skew, so the checker's result registers, which drive the east port, are never judged there.
+The flat timing sees them, and the check takes the mean arrival over every register of the clock in the flat design.
+The registers on port paths are those that the top's data ports reach, leaving out the clock, reset and scan ports.
+A partition's insertion delay at the top is the mean arrival at its registers less the arrival at the first cell behind its clock pin.
+
+Results
+-------
+
+Both partitions were run from their sign-off runs kept as ``build/signoff/LEVEL.full`` (``PLAN_LEVELS="vpu_slice vpu_checker"`` and ``--run``).
+All 20 figures pass.
+
+=============================== ================== ================== ===============================
+Figure                          vpu_slice          vpu_checker        Bound
+=============================== ================== ================== ===============================
+Starting utilization            53.06%             52.05%             53% / 52%, within 0.5 points
+Final utilization               58.88% (59.53%)    56.07% (56.64%)    not judged (sign-off's figure)
+SLVT share                      8.8% (2,749)       1.7% (184)         at most 35%
+Port-register skew, func SS     15.3 ps            9.4 ps             47.1 ps (sign-off: pass)
+Port-register skew, func FF     8.2 ps             5.7 ps             47.1 ps (sign-off: pass)
+Port registers                  533                1,187
+Insertion delay at SS           176.8 ps           146.0 ps           at most 200 ps
+=============================== ================== ================== ===============================
+
+An earlier sign-off run of the slice, before its last layout change, gave 5.5% SLVT and 190.0 ps of insertion.
+The tree and the repairs take the slice from 53.1% to 58.9% and the checker from 52.1% to 56.1%.
+
+The checker's tree is 54 ps shorter than the budget and the slice's 23 ps.
+If the top drives every clock pin 200 ps early, as the plan puts it, the checker's result registers arrive 54 ps ahead of the top's input registers, which is more than the 47.1 ps window.
+The top's tree must therefore take each partition's own insertion delay from its Liberty view, and the flat figures at the top will show whether it did.
+
+The top is only placed.
+From its placed DEF (``--def tranent_vpu=build/tranent_vpu/place.def``) all six channels are 10.80 um, the top's own cells are 4.4% SLVT (1,057 of 23,948) and all levels together 5.1% (8,049 of 158,754).
+Its clock figures need a routed top and were read only to try the script.
+
+Damaged copy
+------------
+
+``make plan-figures-bad`` runs a copy of the script with the SLVT bound set to 1% and passes only if that figure fails.
+On the slice:
+
+::
+
+   FAIL vpu_slice: SLVT share of cells: 5.5% (1,698 of 31,086) (at most 1.0%)
+   plan-figures-bad: failed as expected
+
+Not checked
+-----------
+
+* The top's figures (its channels in the routed DEF, its sign-off port skew, the flat insertion delays and port-register skew) wait for the routed top and its sign-off run.
+* The top's strip has no starting utilization of its own in this check. Its figure over the whole core, with the partitions as macros, is printed without a bound (83.94%).
+* Final utilization has no bound in the plan and is only printed.
+* The insertion budget is judged as an upper bound. A tree much shorter than 200 ps shows up only in the top's flat port-register skew.
