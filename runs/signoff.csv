@@ -1,0 +1,31 @@
+name,figure,value
+vpu_checker,bench_latency_cycles,13
+vpu_checker,bench_macs_per_cycle,16
+vpu_checker,bench_ops_per_cycle,1
+vpu_checker,cell_area_um2,1598.54
+vpu_checker,core_area_um2,9111.92
+vpu_checker,die_area_um2,10194.3
+vpu_checker,excepted_endpoints,0
+vpu_checker,exceptions,2
+vpu_checker,hold_slack_ns,0.005766
+vpu_checker,period_ns,0.943
+vpu_checker,power_mw,23.3723
+vpu_checker,setup_slack_ns,0.119346
+vpu_checker,synth_cells,6272
+vpu_checker,timed_endpoints,11480
+vpu_checker,wire_length_um,91254
+vpu_slice,bench_latency_cycles,13
+vpu_slice,bench_macs_per_cycle,16
+vpu_slice,bench_ops_per_cycle,1
+vpu_slice,cell_area_um2,5006.49
+vpu_slice,core_area_um2,9870.54
+vpu_slice,die_area_um2,10749.5
+vpu_slice,excepted_endpoints,0
+vpu_slice,exceptions,2
+vpu_slice,hold_slack_ns,0.003778
+vpu_slice,period_ns,0.943
+vpu_slice,power_mw,65.8258
+vpu_slice,setup_slack_ns,0.028001
+vpu_slice,synth_cells,25153
+vpu_slice,timed_endpoints,24106
+vpu_slice,wire_length_um,222856
