@@ -48,6 +48,7 @@ route-c1   2026-12-20 bd17a6c+ vpu_checker detailed route fails   n/a           
 signoff-c1 2026-12-20 85c2cd9+ vpu_checker sign-off FAIL (3)      +115.5 (2)     +5.8 (2) 0        0         1,598     56.1%     layout_checker.rst
 signoff-c2 2026-12-20 85c2cd9+ vpu_checker sign-off, recorded (3) +119.4 (2)     +5.8 (2) 0        0         1,599     56.1%     layout_checker.rst
 route-t1   2026-12-20 85c2cd9+ tranent_vpu GDS, sign-off not run  +79.8 / -229.5 +2.3     0        0         6,620     87.1% (4) layout_top.rst
+signoff-c3 2026-12-20 631d7e8+ vpu_checker SIGNOFF PASS           +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_checker.rst
 ========== ========== ======== =========== ====================== ============== ======== ======== ========= ========= ========= ==================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.
