@@ -23,7 +23,7 @@ Timer
 -----
 
 The sessions run in the place-and-route tool's timer (``FLAT_TIMER``, by default the tool of ``tools/tools.mk``).
-We compared it with OpenSTA (``sta``) on the slice alone and on a first flat top.
+We compared it with OpenSTA (``sta``) on the slice alone, and on the placed top with the routed partitions below it and no parasitics of its own.
 
 =============================== ================= ================== ========================
 Case                            Sign-off          Place-and-route    OpenSTA
@@ -34,17 +34,20 @@ Slice, func FF setup / hold     198.68 / 4.85     198.98 / 4.88
 Checker, func SS setup / hold   115.49 / 23.25    115.17 / 21.39
 Checker, func FF setup / hold   213.36 / 5.80     213.11 / 5.75
 Slice, one session              n/a               3 s, 0.3 GB        47 s, 0.66 GB
-Top (placed), one session       n/a               18 s, 1.05 GB      crashed after 870 s, 3.8 GB
+Placed top, one session         n/a               18 s, 1.05 GB      crashed after 870 s, 3.8 GB
 =============================== ================= ================== ========================
 
 The place-and-route tool's timer is 4.6 ps pessimistic on the slice's worst setup path, which ends at a register bank macro's write data behind two slow nets, and within 2 ps of sign-off everywhere else.
-OpenSTA matches sign-off on the slice, but it stopped with a segmentation fault while writing the path reports of the flat top, so it cannot serve as the default.
+OpenSTA matches sign-off on the slice, but it stopped with a segmentation fault while writing the path reports of the placed top, so it cannot serve as the default.
 A margin of a few picoseconds over sign-off is therefore expected from this check, and a failure within 5 ps should be confirmed in ``sta`` on the same inputs (``FLAT_TIMER="sta -no_splash -exit"``).
 
 Results
 -------
 
-Only the two partitions were routed and signed off in this round, so the check ran on each of them alone (``FLAT_LEVEL=vpu_slice`` and ``vpu_checker``, with ``--run LEVEL=build/signoff/LEVEL.full``).
+Partitions
+~~~~~~~~~~
+
+Each partition was first timed alone from its sign-off run, kept as ``build/signoff/LEVEL.full`` (``FLAT_LEVEL=LEVEL`` and ``--run LEVEL=build/signoff/LEVEL.full``).
 Both pass, with no failing endpoint and no loaded driver left without parasitics.
 
 =========== ===== ====== ========== ========= ========================
@@ -62,11 +65,43 @@ vpu_checker shift FF     6836.11    5.75
 
 The four sessions of a partition take 11 s together.
 In each, 675 drivers (slice) and 809 (checker) carry no parasitics, and none of them has a load: they are unused carry outputs of full adders and unused macro outputs.
+A rebuild of the slice from a clean copy of the sources gave the same figures to the last digit.
+A later sign-off run of the slice, after a further layout change, gives 27.58 ps of setup and 18.60 ps of hold at SS, and 3.78 ps of hold at FF, and still passes.
 
-The top has no clock tree and no routing yet.
-To try the linking and the partition parasitics, we timed its placed netlist with the routed partitions below it and without parasitics of its own (``--netlist tranent_vpu=build/tranent_vpu/place.v --spef tranent_vpu=none``, which the script reports as a failure).
-All 646,385 instances linked, and every net inside the five partition copies took its parasitics: the only unannotated drivers there were the same unloaded outputs as in the partitions alone.
-The slack of that run (setup -471 ps, hold -986 ps at SS) comes from the unbuffered top clock net and means nothing yet.
+Top, run route-t1
+~~~~~~~~~~~~~~~~~
+
+The top has not been signed off yet, so its first flat run took the routed netlists and the router's parasitics (``final.v`` and ``final.spef`` of the layout flow) of run route-t1, for all three levels, through ``--netlist`` and ``--spef``.
+Its partitions have the same cell counts, utilization and SLVT share as the layouts above.
+All 1,032,177 instances (fillers included) linked, and none of the 3,039 drivers without parasitics has a load.
+The four sessions took 103 s.
+
+===== ====== ========== ========= ================= =====================================
+Mode  Corner Setup (ps) Hold (ps) Failing endpoints Failing paths across a boundary
+===== ====== ========== ========= ================= =====================================
+func  SS     29.50      17.12     0                 0
+func  FF     296.06     2.33      0                 0
+shift SS     426.28     17.12     0                 0
+shift FF     661.11     2.33      0                 0
+===== ====== ========== ========= ================= =====================================
+
+The worst setup path lies inside every slice copy, from the commit buffer's retire pointer to a bank macro's write data, at 29.5 ps.
+That is 8.8 ps less than the slice timed alone in the same timer.
+In the flat run the slice's tree is driven by the top's tree and not by an ideal edge at its pin, and both its launch and capture branches change; we have not split the difference further.
+The worst hold path lies in the top's sequencer and ends at the scan input of a replay ring entry.
+
+=============== =========================== ============================ ==============================
+Copy            Worst setup across, SS (ps) Worst hold across, FF (ps)   Mean arrival, SS / FF (ps)
+=============== =========================== ============================ ==============================
+u_slice_main0   110.73                      49.59                        294.3 / 192.5
+u_slice_main1   167.92                      18.90                        284.8 / 187.0
+u_slice_shadow0 96.87                       46.79                        292.7 / 192.4
+u_slice_shadow1 233.46                      12.35                        286.9 / 181.9
+u_checker       117.80                      19.85                        288.5 / 185.5
+top (own)                                                                290.1 / 189.0
+=============== =========================== ============================ ==============================
+
+The top's tree balances well against the partitions: the mean arrivals of all six groups lie within 9.5 ps of each other at SS.
 
 Damaged copy
 ------------
@@ -82,12 +117,32 @@ On the slice:
    flat-timing-bad: failed as expected
 
 The setup slack moved by exactly the 283 ps taken from the period.
+On the top of run route-t1 the same copy gave:
+
+::
+
+   func   SS      1032177    -253.50 -741380.22     5738      17.12       0.00        0              139
+   FAIL func SS: setup slack -253.50 ps, 5738 failing endpoints
+   FAIL func SS: 139 failing paths cross a partition boundary, worst -186.13 ps from u_slice_shadow0/decode_din[82]$_DFF_P_/QN to scan_out[28]
+   flat-timing-bad: failed as expected
+
 In a separate trial a SPEF cut off after 20 MB stopped both sessions at the reader, and the check failed with their exit codes.
+
+Within make signoff
+-------------------
+
+``make signoff`` runs this check after the three sign-off runs.
+In its first run, from a clean copy of the sources, the top had no clock tree stage yet, so its layout and sign-off were not built and the check failed on the missing inputs:
+
+::
+
+   FAIL tranent_vpu: build/signoff/tranent_vpu/layout/final.v is missing
+   flat-timing: FAIL (inputs missing)
 
 Not checked
 -----------
 
-* The top has not been timed flat with its own parasitics and clock tree. ``make flat-timing`` fails until ``build/signoff/tranent_vpu`` holds a sign-off run of the routed top.
-* The partition results above come from sign-off runs kept as ``build/signoff/LEVEL.full``. The make target reads ``build/signoff/LEVEL``, which ``make signoff`` writes.
+* The top was timed from the layout flow's netlists and the router's parasitics, not from sign-off's extraction. ``make flat-timing`` fails until ``build/signoff/tranent_vpu`` holds a sign-off run of the routed top.
+* The partition results come from sign-off runs kept as ``build/signoff/LEVEL.full``. The make target reads ``build/signoff/LEVEL``, which ``make signoff`` writes.
 * Crosstalk is not timed, as in sign-off.
 * A path that leaves a partition and comes back into the same level is counted as crossing only if its start and end differ. The partition ports are registered on both sides, so no such path exists in this design.

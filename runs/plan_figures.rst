@@ -48,15 +48,36 @@ Insertion delay at SS           176.8 ps           146.0 ps           at most 20
 =============================== ================== ================== ===============================
 
 An earlier sign-off run of the slice, before its last layout change, gave 5.5% SLVT and 190.0 ps of insertion.
+A later run, after a further change, gave 7.0% SLVT, 59.00% final utilization and 181.4 ps, and all ten figures of the slice still pass.
 The tree and the repairs take the slice from 53.1% to 58.9% and the checker from 52.1% to 56.1%.
 
 The checker's tree is 54 ps shorter than the budget and the slice's 23 ps.
 If the top drives every clock pin 200 ps early, as the plan puts it, the checker's result registers arrive 54 ps ahead of the top's input registers, which is more than the 47.1 ps window.
-The top's tree must therefore take each partition's own insertion delay from its Liberty view, and the flat figures at the top will show whether it did.
+The top's tree must therefore take each partition's own insertion delay from its Liberty view, and the flat figures below show that it did.
 
-The top is only placed.
-From its placed DEF (``--def tranent_vpu=build/tranent_vpu/place.def``) all six channels are 10.80 um, the top's own cells are 4.4% SLVT (1,057 of 23,948) and all levels together 5.1% (8,049 of 158,754).
-Its clock figures need a routed top and were read only to try the script.
+Top, run route-t1
+~~~~~~~~~~~~~~~~~
+
+The top has no sign-off run yet.
+We ran the check on the routed DEFs of run route-t1 and on the flat timing of that build (``LAYOUT_DIR``, ``--def`` and ``--flat``), so the figures that come from sign-off reports could not be read and failed, as they must.
+The rest pass.
+
+=============================================== ====================================== ==================
+Figure                                          Value                                  Bound
+=============================================== ====================================== ==================
+Channels between the partitions                 10.80 um, all six                      at most 12 um
+SLVT share, top's own cells                     9.1% (3,751 of 41,388)                 at most 35%
+SLVT share, all levels                          8.4% (14,932 of 177,021)               at most 35%
+Insertion delay behind the clock pin, SS        171.2 to 172.1 ps (slices), 140.8 ps   at most 200 ps
+                                                (checker)
+Port-register skew, flat, ``clk`` at SS         10.1 ps, 0 of 583 over                 47.1 ps
+Port-register skew, flat, ``clk`` at FF         4.2 ps, 0 of 583 over                  47.1 ps
+Port-register skew, flat, ``pclk`` at SS / FF   1.1 / 0.7 ps, 0 of 96 over             500 ps
+Final utilization (partitions as macros)        87.06% (83.94% at the floorplan)       not judged
+=============================================== ====================================== ==================
+
+The 583 port registers on ``clk`` are the top's west input and credit registers and the checker's result and fault registers.
+The worst of them is a west input register, 10.1 ps from the mean of 289.7 ps, so the top's tree has taken the partitions' own insertion delays from their views and not a fixed 200 ps.
 
 Damaged copy
 ------------
@@ -72,7 +93,7 @@ On the slice:
 Not checked
 -----------
 
-* The top's figures (its channels in the routed DEF, its sign-off port skew, the flat insertion delays and port-register skew) wait for the routed top and its sign-off run.
+* The top's sign-off port skew, and all of its figures from sign-off's own netlist and extraction, wait for its sign-off run.
 * The top's strip has no starting utilization of its own in this check. Its figure over the whole core, with the partitions as macros, is printed without a bound (83.94%).
 * Final utilization has no bound in the plan and is only printed.
 * The insertion budget is judged as an upper bound. A tree much shorter than 200 ps shows up only in the top's flat port-register skew.
