@@ -111,7 +111,7 @@ Budgets
      - 400 ps of insertion at the result register against a budget from the clock pin leaves no room for the ECO's 470 ps, unless the top's tree balances the partitions' insertion delay.
      - serious
      - Each partition's insertion is budgeted at about 200 ps at SS, the top drives its clock pins early by that amount, the port registers arrive within the port-register window, and the 120 ps ECO margin counts from the mean arrival.
-     - Port-register skew and insertion script, and the east output slack with 470 ps applied as a trial, at the first full pass (not run yet)
+     - The plan-figure check (port-register skew and insertion delay of each partition: slice 176.8 ps, checker 146.0 ps at SS against 200 ps). The east output slack with 470 ps applied as a trial is not run yet
    * - B6
      - The three scratchpad macros fit in no single row or column of a 50 x 176 um checker, and a stacked pair leaves too few M4 tracks for the west pins.
      - minor
