@@ -81,9 +81,19 @@ The check has since been taken out of the testbench, and the first run of power 
 
 Away from the bank macros the drop stayed under 4 mV.
 Sign-off draws each macro's 0.8 mW at the middle of its supply pins, which are M4 bars 0.096 um wide, and the only M5 straps over a macro crossed it 0.7 to 2.0 um from its middle.
-The drop followed that distance almost exactly, about 7 mV for every um, from 8.0 mV at the macro with the nearest strap to 13.7 mV.
+The drop grew with that distance, from 8.0 mV at the macro with the nearest strap (0.66 um) to 13.7 mV (1.95 um).
 Extra M5 straps of a macro grid over each macro were cut off from the core grid, and the grid check failed.
-The power grid now sets the offset of the core straps so that a strap pair passes within 0.65 um of the middle of every bank macro, and the straps end at the core, as in the checker.
+We then chose the offset of the core straps so that a strap pair passes within 0.65 um of the middle of every bank macro, and let the straps end at the core, as in the checker.
+That run (signoff-s4) passed everything else and still missed on drop:
+
+::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 1.1986 % (at most 1), 8.39 mV at u_regbank.u_copy_a.g_pair[3].u_regfile.u_macro (95.11, 86.784)
+           fail drop/VSS: 1.1937 % (at most 1), 8.36 mV at u_regbank.u_copy_a.g_pair[0].u_regfile.u_macro (15.406, 86.016)
+
+Its current map shows why: sign-off draws 0.87 mA from the middle of each of a macro's eleven M4 bars, and with one strap crossing a bar, the via there (11.8 ohm a cut) takes about 5 mV before the bar adds 4.4 mV for every um.
+No offset can bring that under 7 mV for all eight macros, so the straps are now at half the pitch (2.7 um), and two pairs cross every macro.
 
 Results
 -------
