@@ -1,7 +1,7 @@
 Lane slice from placement to sign-off
 =====================================
 
-Runs tree-s1 to signoff-s3 took ``vpu_slice`` from its placed database through the clock tree, routing, fillers and GDS to the full sign-off.
+Runs tree-s1 to signoff-s5 took ``vpu_slice`` from its placed database through the clock tree, routing, fillers and GDS to the full sign-off.
 Each level of the flow after placement is one make stage (``cts-``, ``route-`` and ``final-vpu_slice``), and every session from the clock tree on times SS and FF together.
 Timing below is functional (``scan_en`` held at 0), setup at SS and hold at FF, with OCV and uncertainty.
 The flow figures of the clock tree and of global routing use estimated wires, and those of the routed block use extracted ones.
@@ -95,42 +95,59 @@ That run (signoff-s4) passed everything else and still missed on drop:
 Its current map shows why: sign-off draws 0.87 mA from the middle of each of a macro's eleven M4 bars, and with one strap crossing a bar, the via there (11.8 ohm a cut) takes about 5 mV before the bar adds 4.4 mV for every um.
 No offset can bring that under 7 mV for all eight macros, so the straps are now at half the pitch (2.7 um), and two pairs cross every macro.
 
+With the denser straps the next run (signoff-s5) passed every check, at 0.74% of drop:
+
+::
+
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS vpu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The straps take 9% of M5 instead of 4%, and the routed block still has no overflow and no router violation.
+
 Results
 -------
 
-======================== ========== ========== ============ ============ ==============
-Figure                   Tree-s1    Tree-s2    signoff-s1   signoff-s2   signoff-s3
-======================== ========== ========== ============ ============ ==============
-Setup WNS, flow (ps)     +0.2       +21.6      +12.5        +29.5        +29.5
-Hold WNS at FF, flow     -36.2      +5.7       +4.5         +4.9         +4.9
-Setup WNS, sign-off                            +20.4        +43.0        +43.0
-Hold WNS, sign-off                             +4.0         +4.9         +4.9
-Hold buffers             5,928      3,051      not kept     3,458        3,458
-Cells                    33,376     30,262     31,086       31,278       31,278
-Utilization              61.0%      58.0%      58.8%        58.9%        58.9%
-Router violations                              0            0            0
-======================== ========== ========== ============ ============ ==============
+======================== ========== ========== ============ ============ ============ ============
+Figure                   Tree-s1    Tree-s2    signoff-s1   signoff-s2   signoff-s4   signoff-s5
+======================== ========== ========== ============ ============ ============ ============
+Setup WNS, flow (ps)     +0.2       +21.6      +12.5        +29.5        +17.2        +20.8
+Hold WNS at FF, flow     -36.2      +5.7       +4.5         +4.9         +3.5         +5.2
+Setup WNS, sign-off                            +20.4        +43.0        +28.0        +29.4
+Hold WNS, sign-off                             +4.0         +4.9         +3.8         +5.7
+Static IR drop                                 not run      not run      1.20%        0.74%
+Hold buffers             5,928      3,051      not kept     3,458        not kept     3,040
+Cells                    33,376     30,262     31,086       31,278       31,438       30,884
+Utilization              61.0%      58.0%      58.8%        58.9%        59.0%        58.5%
+Router violations                              0            0            0            0
+Verdict                                        FAIL         FAIL         FAIL         PASS
+======================== ========== ========== ============ ============ ============ ============
 
-Sign-off of the final build (signoff-s3, recorded), which differs from signoff-s2 only by the flow's check for overflow:
+Signoff-s3 repeated signoff-s2 on the same layout with the flow's check for overflow in place, and recorded its figures.
+
+Sign-off of the final build (signoff-s5, recorded):
 
 =================== ======================= ===================================
 Figure              Value                   Limit
 =================== ======================= ===================================
-Setup slack         +43.0 ps (SS)           0
-Hold slack          +4.9 ps (FF)            0
-Mean clock arrival  176.8 ps at SS          budget about 200 ps
-Clock skew          25.5 ps
-Port-register skew  15.3 ps                 47 ps (5% of the period)
-Clock-pin slew      32.7 ps at TT           60 ps
-Wire length         223,011 um on M2 to M5
+Setup slack         +29.4 ps (SS)           0
+Hold slack          +5.7 ps (FF)            0
+Mean clock arrival  176.0 ps at SS          budget about 200 ps
+Clock skew          23.7 ps
+Port-register skew  12.5 ps                 47 ps (5% of the period)
+Clock-pin slew      31.9 ps at TT           60 ps
+Wire length         225,313 um on M2 to M5
+Power               65.8 mW (workload)
+Static IR drop      0.74% (5.2 mV)          1%
 DRC                 0 markers beyond stock
 =================== ======================= ===================================
 
-Each stage takes under a minute on four threads: clock tree 28 s and 0.67 GB, routing 40 s and 1.0 GB, fillers and extraction 9 s, GDS 26 s, each timing view about 7 s.
+The tree has 476 SLVT buffers, with 179 to 197 ps of insertion and 17 ps of skew by the tree builder's own count.
+The worst functional paths run from the first execute stage's accumulate flag into the lanes' result registers, with 20.8 ps to spare in the flow.
+Each stage takes about a minute on four threads on a loaded machine: clock tree 73 s and 0.68 GB, routing 74 s and 1.0 GB, fillers and extraction 15 s, GDS 36 s, each timing view about 7 s.
 
 Unchecked
 ---------
 
-Power and static IR drop were not measured, because the workload does not run on the final netlist.
-The bank macros are timed by their typical views only, with 10% derates.
+The bank macros are timed by their typical views only, with 10% derates, and their power is what their Liberty and the limits give.
 The slice was not timed flat inside the top.

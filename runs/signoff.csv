@@ -17,15 +17,15 @@ vpu_checker,wire_length_um,91254
 vpu_slice,bench_latency_cycles,13
 vpu_slice,bench_macs_per_cycle,16
 vpu_slice,bench_ops_per_cycle,1
-vpu_slice,cell_area_um2,5006.49
+vpu_slice,cell_area_um2,4959.81
 vpu_slice,core_area_um2,9870.54
 vpu_slice,die_area_um2,10749.5
 vpu_slice,excepted_endpoints,0
 vpu_slice,exceptions,2
-vpu_slice,hold_slack_ns,0.003778
+vpu_slice,hold_slack_ns,0.005742
 vpu_slice,period_ns,0.943
-vpu_slice,power_mw,65.8258
-vpu_slice,setup_slack_ns,0.028001
+vpu_slice,power_mw,65.844
+vpu_slice,setup_slack_ns,0.029436
 vpu_slice,synth_cells,25153
 vpu_slice,timed_endpoints,24106
-vpu_slice,wire_length_um,222856
+vpu_slice,wire_length_um,225313
