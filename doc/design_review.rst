@@ -117,3 +117,39 @@ Budgets
      - minor
      - Staggered macros with each data macro's pins facing the compare logic, a taller checker, and more than 100 um of each edge free for pins. The shadow's load delay stands in the top's channel.
      - Layout check script on the placed checker (keep-outs, pin edges)
+
+Second review of the plan
+-------------------------
+
+Four more cases were reported from a reading of the plan against the requirements, without a run.
+Each was turned into a bench case or an own check and run on the design as it stood; the column "Result" gives what that run showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 12 30 22
+
+   * - Id
+     - Failing case
+     - Result
+     - Fix
+     - Covered by
+   * - R1
+     - Three VSTs in consecutive cycles, then twelve VLDs of other lines in consecutive cycles: the third store commits while loads hold the scratchpad port, and a two-entry store buffer would lose it or a load.
+     - did not hold
+     - None needed. The sequencer already holds a VLD whose read would find its copy of the buffer occupancy full (specification, "Scratchpad and store buffer"), so the load waits a cycle and the buffer drains; the three lines read back their stored data.
+     - Bench run ``loadstore`` (the review's sequence, lines 200 to 202)
+   * - R2
+     - Hazard waits add up: five dependent register operations and a VOUT take 18 cycles from arrival to result, and VST, VLD of the same line and VOUT take 27, against the requirement's 16, which has no exemption for hazards.
+     - held; open
+     - Not built. It needs forwarding of ALU results at distance 1, store-to-load forwarding within each copy and a limit on queued operations (specification, "Pipeline and latency").
+     - Own check ``make latency-bound`` (fails: 18 and 27 cycles), listed in the pending list
+   * - R3
+     - The sequencer returned its six credits in the first cycles after reset, so a sender that left reset a few cycles later lost them and the link hung or ran below full rate.
+     - held for the plan
+     - The first credit now waits for the memory clear (R4), 296 cycles after the release, and the interface specification requires every sender to have left reset within 290 cycles.
+     - Bench run ``core_reset`` (senders leave reset six cycles after the core; all six credits and full traffic follow)
+   * - R4
+     - Register banks and scratchpad lines hold arbitrary words at power-up, different in each copy, so reading one that was never written mismatches and ends in ``fault_fatal``. The accumulators were already cleared by every core reset.
+     - held for the memories; the accumulators were already cleared
+     - A memory clear after every core reset: the sequencer issues VACCR to each register and VST of r0 to each line through the normal pipeline, before the first credit.
+     - Bench runs ``core_reset`` (reads of registers, lines and accumulators never written, after power-up and after a reset in mid-traffic) and ``apb_regs`` (a stored double error does not outlive a reset); the macro models start with random words in every run

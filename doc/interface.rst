@@ -48,7 +48,10 @@ Credit links
 ``op_`` and ``din_`` are independent credit links with six credits each.
 The sender's count is zero while ``rst_n`` is asserted, rises by one for each cycle with the credit output high, and falls by one for each cycle in which it drives valid.
 The sender may drive valid only with a count above zero.
-After the core leaves reset, each credit output is high for six cycles (not necessarily adjacent), one for each free FIFO entry, and afterwards once for each entry that the sequencer frees.
+After the core leaves reset, the sequencer first clears the register banks and the scratchpad (see "Resets" in the specification).
+Each credit output then goes high for six cycles (not necessarily adjacent), one for each free FIFO entry, and afterwards once for each entry that the sequencer frees.
+The first credit leaves 296 cycles after ``rst_n`` is released at the port, or 295 where the release falls late in a cycle, since the release passes a synchronizer.
+Every sender of either link must have left reset, with its count at zero, no later than 290 cycles after ``rst_n`` is released; a credit that reaches a sender still in reset is lost, and the link then runs with fewer credits until the next core reset.
 While ``rst_n`` is asserted, and from the cycle after ``fault_fatal`` rises until the next core reset, both credit outputs are low.
 A valid input while the core is in reset is ignored, and so is a valid input that arrives without a credit, which is a protocol error of the sender.
 
@@ -90,7 +93,7 @@ Offset  Name          Access Domain    Fields
 0x014   STATUS        RO     core      [0] ``fault_mismatch``, [1] ``fault_fatal``
 0x018   MISMATCHES    RO     core      [15:0] mismatches since the core reset, saturating
 0x01C   CORRECTED     RO     core      [15:0] committed operations with a corrected single error, saturating
-0x020   COMMITS       RO     core      [31:0] committed operations since the core reset, wrapping
+0x020   COMMITS       RO     core      [31:0] committed operations from the west link since the core reset, wrapping; the memory clear's own operations are not counted
 ======= ============= ====== ========= ==================================================================
 
 ``RETRY_LIMIT`` is held in the APB domain and copied into the core by the same handshake.
@@ -131,7 +134,8 @@ An APB access during a core reset, to a core register              ``pslverr``, 
 An APB write of RETRY_LIMIT during a core reset                    Completes without error, the core takes it after the reset
 A counter event in the cycle of a snapshot                        The order is free: the event may be in this read or the next
 A mismatch in the cycle of a FAULT_CLEAR write                     ``fault_mismatch`` stays high
-The first cycle after ``rst_n`` is released (synchronized)         No credit yet, inputs ignored; credits start within 4 cycles
+The first cycle after ``rst_n`` is released (synchronized)         No credit yet, inputs ignored; the memory clear runs, and credits start 296 cycles after the release
+A read of a register or scratchpad line not written since reset   Zero, with valid check bits, in both copies
 The first APB access after ``presetn`` is released                 Completes normally, APB-domain registers at their defaults
 ================================================================= ==============================================================
 

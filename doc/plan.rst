@@ -120,6 +120,15 @@ Cycle Where              Stage
 
 An operation that does not wait has its checked result at the east port 13 cycles after it arrived, within the bound of 16.
 The bound applies to the pipeline without mismatch, as the throughput figure does.
+
+The requirement states the bound of 16 cycles with no exemption for hazard waits, and the design misses it wherever waits add up to more than three cycles.
+This is open: a second review of the plan showed it (design review, case R2), and the own check ``make latency-bound`` plays the review's two cases on the RTL and fails, as listed in the pending list:
+
+* five dependent register operations and a VOUT, arriving one a cycle: the VOUT's result is 18 cycles after its arrival;
+* a VST, a VLD of the same line and a VOUT of the loaded register: 27 cycles.
+
+Meeting the bound for every sequence takes forwarding of ALU results at distance 1, forwarding of uncommitted store data to loads within each copy, and a limit on the operations that can queue behind a wait.
+Waits that remain after the first two (a multiply or accumulator read feeding the next operation) still accumulate in the input FIFO, so the third is needed as well. None of this is built.
 Issue is in order, so an operation that waits also delays every operation behind it.
 
 Hazards and their worst cases (arrival to result, for a VOUT of the waiting operation's result or for the waiting VOUT itself):
@@ -252,12 +261,18 @@ Resets
 Both resets are asserted asynchronously and released through a two-stage synchronizer in the top.
 The partitions get a registered synchronous copy of the core reset.
 
-* A core reset alone clears the pipeline, the FIFOs, the ring, the store buffer, the accumulators, the credits and both fault outputs.
-  The register bank and the scratchpad are not cleared, and their contents are undefined after a reset in mid-traffic.
+* A core reset alone clears the pipeline, the FIFOs, the ring, the store buffer, the working and committed accumulators, the credits and both fault outputs.
   The APB registers keep their values, and the core takes them again when its reset ends.
+* Every core reset, the power-up reset included, is followed by a memory clear, so that both copies start from equal, validly encoded state.
+  Four cycles after it leaves reset, the sequencer pushes 288 operations of its own into the operation FIFO, one a cycle: VACCR with a shift of 0 to r0 to r31 (the accumulators are zero), then VST of r0 to lines 32 to 255 and 0 to 31.
+  They issue, commit and replay like operations from the west link, so every register bank copy and every scratchpad line holds an encoded zero afterwards, whatever the arrays held at power-up or before the reset.
+  Their commits do not count in ``COMMITS``. An injection armed over APB during the clear acts on the clear's operations.
+* Neither link returns a credit until the last clear operation has left the FIFO.
+  The first credit leaves 296 cycles after ``rst_n`` is released at the port (295 where the release falls late in a cycle).
+  Every sender must therefore have left reset within 290 cycles of the release, which the interface specification states; senders that share ``rst_n`` through their own synchronizers differ by a few cycles.
 * An APB reset alone returns the APB registers to their defaults. The core keeps running, and takes the defaults when the APB reset ends.
 * No link accepts a transfer while its domain is in reset: the credits are zero, ``res_valid`` is low, and an APB access to a core register is answered with ``pslverr``.
-* When the core leaves reset, the sequencer returns one credit for each free FIFO entry, six on each link, one a cycle.
+* When the memory clear is done, the sequencer returns one credit for each free FIFO entry, six on each link, one a cycle.
 
 Model checking
 --------------
@@ -391,6 +406,7 @@ What the models leave out
 * The load data path, the ECC correction and the accumulator forwarding.
 * An idle sender. Full rate is the case that fills the buffer.
 * The replay of exactly the same operations. After a flush the model issues any operations, which include the replay.
+* The memory clear after a core reset and the delay of the first credit behind it. Its operations are ordinary operations to the protocol, and the bench runs ``core_reset`` and ``apb_regs`` cover the clear itself.
 
 Bench tests from the counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,7 +449,7 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
    * - Credits across a core reset
      - ``rst_n`` asserted with operations in the FIFO and a credit in flight, then released.
      - No credit in reset, exactly six after release, full rate again
-     - ``core_reset`` (the variant in which the sender leaves reset one cycle early is not a test yet)
+     - ``core_reset`` (the senders leave reset six cycles after the core; the variant in which a sender leaves reset early is not a test yet)
    * - Shared double error
      - ``INJECT`` SPAD with DOUBLE, then VLD of that line and a VOUT.
      - ``fault_mismatch``, no commit of the load, ``fault_fatal`` after the retry limit

@@ -375,6 +375,21 @@ def loadstore(generator):
         segment.add(NOP)
         segment.vout(26)
 
+    # Review case: three stores in consecutive cycles, then twelve loads of other lines in
+    # consecutive cycles. The third store commits while loads hold the scratchpad port and
+    # the buffer is full; no store and no load may be lost.
+    segment.add(VST, ra=8, line=200, gap=20)
+    segment.add(VST, ra=9, line=201)
+    segment.add(VST, ra=10, line=202)
+    for index in range(12):
+        segment.add(VLD, rd=16 + index % 8, line=64 + index)
+    for index in range(8):
+        segment.vout(16 + index)
+    for line in (200, 201, 202):
+        segment.add(VLD, rd=26, line=line, gap=4)
+        segment.add(NOP)
+        segment.vout(26)
+
     # A load of a line whose store is still uncommitted behind a younger store to another
     # line. Each round is 17 operations long, so the older store meets every ring entry.
     for index in range(16):
@@ -731,11 +746,34 @@ def mixed_traffic(segment, length):
             segment.add(VLD, rd=generator.randrange(16, 32), line=generator.choice(sorted(stored)))
 
 
+def cleared_reads(segment, written=()):
+    """Reads of registers, scratchpad lines and accumulators that nothing has written since
+    the last core reset. The memory clear makes each of them zero in both copies."""
+    segment.alu(VADD, 20, 21, 22, gap=10)
+    segment.add(NOP)
+    segment.vout(20)
+    segment.add(VLD, rd=23, line=200)
+    segment.add(NOP)
+    segment.vout(23)
+    segment.add(VMAC, ra=24, rb=25)
+    segment.add(VACCR, rd=26, shamt=0)
+    segment.add(NOP)
+    segment.vout(26)
+    for register in written:
+        segment.vout(register)
+    for line in (0, 5, 255):
+        segment.add(VLD, rd=27, line=line)
+        segment.add(NOP)
+        segment.vout(27)
+
+
 def core_reset(generator):
     traffic = Segment("core_reset_traffic", generator)
+    cleared_reads(traffic)
     mixed_traffic(traffic, 600)
 
     after = Segment("core_reset_after", generator)
+    cleared_reads(after, written=(0, 7, 31))
     load_registers(after, range(8))
     for index in range(8):
         after.alu(VMUL, 8 + index, index, 7 - index, shamt=generator.randrange(16))
@@ -787,7 +825,8 @@ def apb_regs(generator):
     mark_first_recorded(fault)
 
     # A double error left in r5, then a core reset too short for the APB side to see, under
-    # an access that it answers with an error. The limit of 1 must reach the core again.
+    # an access that it answers with an error. The memory clear removes the stored error, and
+    # the limit of 1 must reach the core again.
     store = Segment("apb_regs_store", generator)
     load_registers(store, range(4))
     store.arm(INJECT_BANK | INJECT_DOUBLE | 17 << 8)
@@ -796,7 +835,10 @@ def apb_regs(generator):
 
     stale = Segment("apb_regs_stale", generator)
     stale.vout(2, gap=10)
-    stale.vout(5, gap=20, fault=True)
+    stale.vout(5, gap=20)
+    stale.arm(INJECT_BANK | INJECT_DOUBLE | 17 << 8)
+    stale.vin(6)
+    stale.vout(6, gap=20, fault=True)
     stale.vout(3)
     return [program, after, fault, store, stale]
 
@@ -842,6 +884,32 @@ def hazards(generator):
     return [segment]
 
 
+def latency_bound(generator):
+    """The requirement's bound of 16 cycles, applied to operations that wait for a hazard.
+    Not one of the sign-off runs: the design misses it (review case 2), and the own check
+    that plays it is listed as a miss."""
+    segment = Segment("latency_bound", generator)
+    load_registers(segment, range(16))
+    segment.add(VST, ra=0, line=0)
+
+    # Control: no hazard.
+    segment.vout(7, gap=20, latency=16, bound=True)
+
+    # Five register operations and a VOUT, each reading the result of the one before.
+    segment.alu(VADD, 20, 1, 2, gap=20)
+    segment.alu(VADD, 21, 20, 3)
+    segment.alu(VSUB, 22, 21, 4)
+    segment.alu(VMUL, 23, 22, 5, shamt=3)
+    segment.alu(VXOR, 24, 23, 6)
+    segment.vout(24, latency=16, bound=True)
+
+    # A store, a load of the same line and a VOUT of the loaded register.
+    segment.add(VST, ra=8, line=9, gap=20)
+    segment.add(VLD, rd=25, line=9)
+    segment.vout(25, latency=16, bound=True)
+    return [segment]
+
+
 RUNS = {
     "workload": (workload, 1),
     "dependent": (dependent, 2),
@@ -855,6 +923,7 @@ RUNS = {
     "apb_reset": (apb_reset, 10),
     "apb_regs": (apb_regs, 11),
     "hazards": (hazards, 12),
+    "latency_bound": (latency_bound, 13),
 }
 
 # Core resets and retry limits between segments, as the testbench applies them.
@@ -881,7 +950,7 @@ def main():
             if segment.name in CORE_RESET_BEFORE:
                 unit.reset_core()
             if segment.name in IDLE_RESET_BEFORE:
-                unit.reset_core(keep_storage=True)
+                unit.reset_core()
             if segment.name in RETRY_LIMIT_BEFORE:
                 unit.set_retry_limit(RETRY_LIMIT_BEFORE[segment.name])
             if segment.inject:

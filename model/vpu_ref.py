@@ -231,14 +231,13 @@ class VectorUnit:
         self.retry_limit = 3
         self.reset_core()
 
-    def reset_core(self, keep_storage=False):
-        """Reset the core. A reset while the unit is idle may keep the register bank and
-        the scratchpad, stored errors included, because neither array is cleared."""
-        if not keep_storage:
-            self.registers = [None] * REGISTERS
-            self.scratchpad = [None] * SCRATCHPAD_LINES
-            self.bank_fault = {}
-            self.spad_fault = {}
+    def reset_core(self):
+        """Reset the core. The memory clear that follows every core reset writes zero to
+        each register and scratchpad line, so a stored error does not outlive the reset."""
+        self.registers = [[0] * LANES for _ in range(REGISTERS)]
+        self.scratchpad = [[0] * LANES for _ in range(SCRATCHPAD_LINES)]
+        self.bank_fault = {}
+        self.spad_fault = {}
         self.accumulators = [0] * LANES
         self.data_in = deque()
         self.results = []
@@ -269,10 +268,7 @@ class VectorUnit:
         self.data_in.append(word)
 
     def read_register(self, index):
-        value = self.registers[index]
-        if value is None:
-            raise ModelError("register r%d read before it was written" % index)
-        return value
+        return self.registers[index]
 
     def execute(self, word):
         """Execute one operation; return the result word of a VOUT, else None."""
@@ -329,10 +325,7 @@ class VectorUnit:
                 raise ModelError("VIN without a data-in word")
             self._write_register(op.rd, unpack(self.data_in.popleft()))
         elif code == VLD:
-            lanes = self.scratchpad[op.line]
-            if lanes is None:
-                raise ModelError("line %d loaded before it was stored" % op.line)
-            self._write_register(op.rd, lanes)
+            self._write_register(op.rd, list(self.scratchpad[op.line]))
         elif code == VST:
             self.scratchpad[op.line] = self.read_register(op.ra)
             self.spad_fault.pop(op.line, None)

@@ -80,6 +80,7 @@ module tranent_vpu #(
   logic              sq_ld_valid;
   logic [7:0]        sq_ld_line;
   logic              sq_commit;
+  logic              commit_counted;
   logic              sq_flush;
   logic              sq_fatal;
 
@@ -112,7 +113,8 @@ module tranent_vpu #(
     .sq_ld_line     (sq_ld_line),
     .sq_commit      (sq_commit),
     .sq_flush       (sq_flush),
-    .sq_fatal       (sq_fatal)
+    .sq_fatal       (sq_fatal),
+    .commit_counted (commit_counted)
   );
 
   // APB REGISTERS
@@ -146,7 +148,7 @@ module tranent_vpu #(
     .fault_fatal        (fault_fatal),
     .sq_mismatch        (sq_mismatch),
     .sq_corrected       (sq_corrected),
-    .sq_commit          (sq_commit),
+    .sq_commit          (commit_counted),
     .sq_retry_limit     (sq_retry_limit),
     .sq_fault_clear     (sq_fault_clear),
     .sq_inject_arm      (sq_inject_arm),

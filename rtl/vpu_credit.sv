@@ -5,6 +5,7 @@ module vpu_credit #(
   input  logic clk,
   input  logic rst_n,
   input  logic stop,      // fault_fatal
+  input  logic hold,      // the memory clear after a core reset is still running
   input  logic valid,     // link valid from the port
   input  logic freed,     // one entry freed this cycle
   output logic accept,    // the transfer in the west input register is taken
@@ -20,9 +21,13 @@ module vpu_credit #(
 
   // RETURN
   // One credit a cycle while any is owed. Both outcomes of freed are formed first, because
-  // freed follows the hazard check and arrives late.
+  // freed follows the hazard check and arrives late. No credit leaves while the memory clear
+  // runs, so the first one leaves a fixed time after the reset ends.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      owed <= 3'(ENTRIES);
+      credit <= 1'b0;
+    end else if (hold) begin
       owed <= 3'(ENTRIES);
       credit <= 1'b0;
     end else if (stop) begin

@@ -32,14 +32,18 @@ module vpu_sequencer #(
   output logic [7:0]            sq_ld_line,
   input  logic                  sq_commit,
   input  logic                  sq_flush,
-  input  logic                  sq_fatal
+  input  logic                  sq_fatal,
+  output logic                  commit_counted   // a commit of an operation from the west link
 );
 
   localparam int DIN_BITS = 32 * LANES;
   localparam int DIN_WORDS = DIN_BITS / 32;
   localparam int OP_ENTRY = 72;     // {class, parity, operation}
   localparam int DIN_ENTRY = DIN_BITS + DIN_WORDS;
+  localparam int FIFO_ENTRIES = 6;
+  localparam int CLEAR_OPS = 32 + 256;
 
+  localparam logic [5:0] VACCR = 6'h13;
   localparam logic [5:0] VIN = 6'h18;
   localparam logic [5:0] VLD = 6'h19;
   localparam logic [5:0] VST = 6'h1A;
@@ -81,11 +85,13 @@ module vpu_sequencer #(
   logic din_accept;
   logic op_pop;
   logic din_pop;
+  logic clear_hold;
 
   vpu_credit u_op_credit (
     .clk    (clk),
     .rst_n  (rst_n),
     .stop   (sq_fatal),
+    .hold   (clear_hold),
     .valid  (op_valid),
     .freed  (op_pop),
     .accept (op_accept),
@@ -96,6 +102,7 @@ module vpu_sequencer #(
     .clk    (clk),
     .rst_n  (rst_n),
     .stop   (sq_fatal),
+    .hold   (clear_hold),
     .valid  (din_valid),
     .freed  (din_pop),
     .accept (din_accept),
@@ -143,6 +150,56 @@ module vpu_sequencer #(
     for (int word = 0; word < DIN_WORDS; word++)
       din_west_par[word] = ^din_west_data[32*word +: 32];
 
+  // MEMORY CLEAR
+  // After a core reset the sequencer writes every register and scratchpad line through the
+  // normal pipeline, so that both copies start from equal, validly encoded state. It pushes
+  // its own operations into the operation FIFO: VACCR with a shift of 0 to r0 to r31 (the
+  // accumulators are zero after the reset), then VST of r0 to lines 32 to 255 and 0 to 31.
+  // They issue, commit and replay like any other operation. Both links return their first
+  // credit once the last of them has left the FIFO, which is then empty. The first push waits
+  // four cycles, because the partitions leave reset a register stage after the sequencer; an
+  // operation from the west link cannot reach issue sooner either.
+  // The push, the hold and the FIFO entry are registers, formed a cycle ahead, so that none of
+  // them adds logic in front of the FIFO bypass and the hazard check.
+  logic [8:0]          clear_next;      // operations pushed so far
+  logic [8:0]          clear_next_d;
+  logic [2:0]          clear_queued;    // clear operations in the FIFO, which holds nothing else meanwhile
+  logic [2:0]          clear_queued_d;
+  logic [8:0]          clear_commits;   // commits of clear operations still to come
+  logic [2:0]          clear_start;     // cycles since the reset, as a shift register
+  logic                clear_push;
+  logic [63:0]         clear_op_d;
+  logic [OP_ENTRY-1:0] clear_entry;     // the FIFO entry that the next push writes
+
+  assign clear_next_d = clear_next + {8'd0, clear_push};
+  assign clear_queued_d = clear_hold ? clear_queued + {2'd0, clear_push} - {2'd0, op_pop} : clear_queued;
+  assign clear_op_d = clear_next_d < 9'd32
+                      ? {53'd0, clear_next_d[4:0], VACCR}
+                      : {30'd0, clear_next_d[7:0], 15'd0, 5'd0, VST};
+  assign commit_counted = sq_commit && clear_commits == 9'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_next <= 9'd0;
+      clear_queued <= 3'd0;
+      clear_commits <= 9'(CLEAR_OPS);
+      clear_start <= 3'd0;
+      clear_push <= 1'b0;
+      clear_hold <= 1'b1;
+    end else begin
+      clear_start <= {clear_start[1:0], 1'b1};
+      clear_next <= clear_next_d;
+      clear_queued <= clear_queued_d;
+      clear_push <= clear_start[2] && clear_next_d != 9'(CLEAR_OPS) && clear_queued_d != 3'(FIFO_ENTRIES);
+      clear_hold <= clear_next_d != 9'(CLEAR_OPS) || clear_queued_d != 3'd0;
+      if (sq_commit && clear_commits != 9'd0)
+        clear_commits <= clear_commits - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    clear_entry <= {decode(clear_op_d[5:0]), ^clear_op_d[63:32], ^clear_op_d[31:0], clear_op_d};
+
   // INPUT FIFOS
   logic                 op_head_valid;
   logic [OP_ENTRY-1:0]  op_head;
@@ -155,8 +212,8 @@ module vpu_sequencer #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (op_accept),
-    .push_data  ({op_west_class, op_west_par, op_west_data}),
+    .push       (op_accept || clear_push),
+    .push_data  (clear_hold ? clear_entry : {op_west_class, op_west_par, op_west_data}),
     .pop        (op_pop),
     .head_valid (op_head_valid),
     .head_data  (op_head)

@@ -77,7 +77,8 @@ def main():
         file.write("\n".join(sources + [TESTBENCH]) + "\n")
 
     log = os.path.join(args.work, "sim.log")
-    command = shlex.split(args.sim) + ["-f", file_list, "--top", TOP]
+    # +macro_x leaves the macro models' arrays unknown at the start, as four-state logic allows.
+    command = shlex.split(args.sim) + ["-f", file_list, "--top", TOP, "+macro_x"]
     print(" ".join(command), ">", log, flush=True)
     with open(log, "w") as output:
         try:

@@ -10,6 +10,15 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
+  // POWER-UP CONTENTS
+  // An array holds no defined value at power-up: every word starts random, and different in
+  // each instance. The four-state check passes +macro_x to start from unknown words instead.
+  initial begin
+    if (!$test$plusargs("macro_x"))
+      foreach (memory[index])
+        memory[index] = 128'({$urandom, $urandom, $urandom, $urandom});
+  end
+
   // A write replaces the word and the read port returns the old one at the same edge
   always_ff @(posedge clk) begin
     if (ce_in) begin
