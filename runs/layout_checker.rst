@@ -54,14 +54,7 @@ The first full run (signoff-c1) failed only on the testbench's ``scan_out`` chec
    ERROR ir           0 of 1 items passed
    ERROR record       0 of 1 items passed
 
-The check on ``scan_out`` has since been taken out of the testbench, and the third run (signoff-c3), on a build that the final flow scripts remade bit for bit, passed every check:
-
-::
-
-   PASS  gatesim      24 of 24 items passed
-   PASS  power        3 of 3 items passed
-   PASS  ir           2 of 2 items passed
-   SIGNOFF PASS vpu_checker: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+The check on ``scan_out`` has since been taken out of the testbench. The third run, signoff-c3, passed every check; its report lines and figures are in the record "Checker sign-off pass".
 
 Results
 -------
@@ -77,23 +70,6 @@ Cells                    8,653      not kept   10,520       10,521       10,521
 Router violations                              0            0            0
 Verdict                                        FAIL         FAIL         PASS
 ======================== ========== ========== ============ ============ ============
-
-Sign-off of the final build (signoff-c3, recorded), with the repair on global routes aiming 15 ps beyond zero as in the slice:
-
-=================== ======================= ===================================
-Figure              Value                   Limit
-=================== ======================= ===================================
-Setup slack         +119.4 ps (SS)          0
-Hold slack          +5.8 ps (FF)            0
-Mean clock arrival  145.5 ps at SS          budget about 200 ps
-Clock skew          14.2 ps
-Port-register skew  8.4 ps                  47 ps (5% of the period)
-Clock-pin slew      30.1 ps at TT           60 ps
-Wire length         91,254 um on M2 to M5
-Power               23.4 mW (workload)
-Static IR drop      0.28% (2.0 mV)          1%
-DRC                 0 markers beyond stock
-=================== ======================= ===================================
 
 The worst functional path runs from the main copy's second delay stage into the store buffer's check bits, with 110.8 ps to spare.
 The clock tree stage takes 11 s and 0.47 GB, routing 39 s and 0.73 GB, fillers and extraction 5 s, GDS 17 s.
