@@ -519,22 +519,22 @@ Level       Cells (um2)     Macros (um2)     Target     Core (um2)      Outline 
 =========== =============== ================ ========== =============== ================= ===========
 vpu_slice   4,419.8         817.2 (8 macros) 53%        9,881           110.592 x 97.200  53.06%
 vpu_checker 1,231.8         3,511.2 (3)      52%        9,121           49.680 x 205.200  52.05%
-top strip   4,477.5 (own)                    53%        8,448           41.256 x 205.200
-tranent_vpu                 53,192 (blocks)                             339.120 x 209.520 1.62:1
+top strip   4,526.0 (own)                    53%        8,540           41.688 x 205.200
+tranent_vpu                 53,192 (blocks)                             343.008 x 209.520 1.64:1
 =========== =============== ================ ========== =============== ================= ===========
 
 For a slice of height h and a channel c of 10.8 um, with margin m and a block halo of 1.08 um:
 
 * the checker and the top's core are 2h + c tall, and the die is 2m taller,
-* the slice is 9,881 / (h - 2m) + 2m wide, the checker 9,121 / (2h + c - 2m) + 2m and the strip 8,448 / (2h + c),
-* the top is m + strip + 1.08 + 2 slices + 2c + checker + m wide.
+* the slice is 9,881 / (h - 2m) + 2m wide, the checker 9,121 / (2h + c - 2m) + 2m and the strip 8,540 / (2h + c),
+* the top is m + strip + 1.08 + 2 slices + 2c + checker + 1.08 + 2.376 + m wide, where the last 3.456 um east of the checker is its halo and a column of rows for the buffers of the east pins.
 
-A slice of 97.2 um (45 steps of 2.16 um) gives 339.12 x 209.52 um, or 1.62:1.
+A slice of 97.2 um (45 steps of 2.16 um) gives 343.01 x 209.52 um, or 1.64:1.
 The next step, 99.36 um, gives a narrower slice (108.3 um) and 1.55:1, so we take 97.2 um.
 The slice is then 8.2 um narrower and 6.5 um taller than in the first round (118.8 x 90.7 um).
 
 The sequencer strip is sized from the top's own cells, which are mostly its 9,811 scan flops (3,576 um2 as SDFH twins).
-The plan's first estimate of 36 um was for 7,300 flops, and the strip is now 41.3 um wide.
+The plan's first estimate of 36 um was for 7,300 flops, and the strip is now 41.7 um wide, one grid step more since the memory clear went into the sequencer.
 
 Lane slice
 ~~~~~~~~~~
@@ -558,11 +558,14 @@ Each data macro takes 84 um of its edge, so the west and east edges keep about 1
 Top
 ~~~
 
-From west to east the top holds the sequencer strip (41.3 um), the main column, the shadow column and the checker, with channels of 10.8 um between the columns and between the two rows of slices.
+From west to east the top holds the sequencer strip (41.7 um), the main column, the shadow column and the checker, with channels of 10.8 um between the columns and between the two rows of slices.
 The checker and the slice columns fill the core from its south edge to its north edge.
 Lanes 0 to 7 (slice 0 of each copy) take the north row, which is also where the checker keeps the low half of the scratchpad.
 The partitions are placed R0 as hard blocks, from the abstracts and Liberty views of their placed databases (one Liberty view per corner).
-The result nets run from the checker's pins straight to the east pins and carry no buffers.
+East of the checker, beyond its halo, a column of rows 2.376 um wide runs the height of the core.
+It holds the buffer of each east pin, which sign-off requires at every port that switches, right beside its pin.
+Without the column the nearest free rows lay in the channel west of the checker, so each result net ran about 100 um over the checker to its buffer and back, with 370 ps slews and 105 ps of east output slack, below the ECO's margin of 120 ps.
+The result nets carry no buffer other than that one.
 
 A DEF holds no core area, and reading one back takes the extent of the rows, which at the top ends west of the checker.
 The flow sets the core back to the die less the margin after every DEF it reads, so that the power grid and the macro checks see the whole core.
@@ -629,15 +632,16 @@ Level       Functional WNS WNS with       Utilization Cells   Flops Routability 
 =========== ============== ============== =========== ======= ===== ===================================
 vpu_slice   +17.8          +17.8          54.36%      26,381  5,709 126% at worst, 3% of die over 100%
 vpu_checker +78.9          +56.1          52.52%      6,765   2,404 119% at worst, 2% of die over 100%
-tranent_vpu +55.1          -95.1          84.94%      23,948  9,815 126% at worst, 0% of die over 100%
+tranent_vpu -2.8           -158.5         84.88%      23,963  9,913 139% at worst, 1% of die over 100%
 =========== ============== ============== =========== ======= ===== ===================================
 
-Every level meets timing in functional mode, with ``scan_en`` held at 0 as in the sign-off functional mode, and no TNS.
+The partitions meet timing in functional mode, with ``scan_en`` held at 0 as in the sign-off functional mode, and no TNS.
+The top misses by 2.8 ps on five endpoints since the memory clear went into the sequencer (it had +55.1 ps before), and the repair after the clock tree closes it (+71 ps).
 The flow SDC leaves ``scan_en`` free, so its paths are timed at the core period although they shift at 10 ns.
 The utilization of the top counts the partitions as macros.
 
 * In the slice the reset register at the port removed every path from ``rst_n``. The worst path now runs from the commit buffer's retire pointer through the write-data select and the SEC-DED encoder to a bank macro's write data.
-* The worst path of the top runs inside the sequencer, from the ring slot register to the data-in FIFO's count.
+* The worst path of the top runs inside the sequencer, from the memory clear's hold register through the FIFO's write select and bypass to the data-in FIFO's read slot. The select drives all 72 bits of the entry.
 * At the top the failing scan_en paths reach the far end of the test-enable tree, where one upper branch takes 266 ps. They are closed after the clock tree.
 * Each level takes under a minute through placement, in under 0.6 GB.
 
@@ -683,5 +687,7 @@ ECO readiness
 -------------
 
 The base closes the west input and east output paths with at least 120 ps of setup slack at SS, measured from the mean clock arrival.
-The result bus spans no more than the middle half of the east edge, and its nets have no buffers at the top.
-The tightened budgets of 470 ps and the move of the result pins 40 um south can then close by rerouting and sizing within the 2% and 1% instance limits, with the clock tree untouched.
+The result bus spans no more than the middle half of the east edge.
+Sign-off requires a buffer at every port that switches, so each result net has exactly one buffer at the top, placed at its pin, and no other.
+The tightened budgets of 470 ps and the move of the result pins 40 um south can then close by rerouting, sizing and moving those 257 buffers with their pins, within the 2% and 1% instance limits and with the clock tree untouched.
+``make eco-trial`` times the west inputs and east outputs of the routed top at SS, at the base budget and with 470 ps applied as a trial (see the run record "ECO readiness trial").

@@ -59,3 +59,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into chains after the floorplan"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the APB registers are 32 bits wide and every byte address of a word selects that word, so the two byte-offset bits are not decoded"

@@ -5,6 +5,16 @@ set out_dir $::env(LEVEL_DIR)
 # CLOCK WIRES
 set_wire_rc -clock -layer M5
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, also where it meets a
+# partition's pin, so that the load and drive seen at the pin do not depend
+# on what lies behind it. The result nets are released for their buffers and
+# held again from the buffer to the pin; the ECO moves those buffers with
+# the pins.
+unset_dont_touch [get_nets res_*]
+buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
+set_dont_touch [get_nets res_*]
+
 # TREES
 # One tree for each clock. The partitions' timing views carry their own
 # insertion delay, which the tree builder balances the top's registers

@@ -31,7 +31,12 @@ set die_height [expr {$core_height + 2 * $margin}]
 set main_x [snap [expr {$margin + $strip_width + $halo}] 0.432]
 set shadow_x [expr {$main_x + $slice_width + $channel}]
 set checker_x [expr {$shadow_x + $slice_width + $channel}]
-set die_width [expr {$checker_x + $checker_width + $margin}]
+
+# A column of rows between the checker and the east margin holds the buffers
+# of the east pins, which must sit at their pins for the ECO's move. With the
+# halo it is 3.456 um wide (eight grid steps).
+set port_column 2.376
+set die_width [expr {$checker_x + $checker_width + $halo + $port_column + $margin}]
 set strip_east [expr {$main_x - $halo}]
 puts [format "Outline: top cells %.1f um2, strip %.3f um, channels %.3f um, die %.3f x %.3f um (%.2f:1)" \
   $cell_area [expr {$strip_east - $margin}] $channel $die_width $die_height [expr {$die_width / $die_height}]]

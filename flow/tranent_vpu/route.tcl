@@ -17,13 +17,16 @@ estimate_parasitics -global_routing
 report_stage $out_dir/route_global_first
 
 # REPAIR ON GLOBAL ROUTES
-# Setup in functional mode and hold in both, as after the tree.
+# Setup in functional mode and hold in both, as after the tree. Detailed
+# routing took 6.7 ps of hold from the scan paths between replay ring entries
+# at FF (5.0 ps after global routing, -1.7 ps after detailed routing), so the
+# hold margin here is 12 ps.
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repaired.rpt

@@ -11,8 +11,9 @@ read_sdc_strict $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The result nets run from the checker's pins straight to the east pins,
-# without buffers, so that moving the pins later needs only new wires.
+# The result nets run from the checker's pins to the east pins with one
+# buffer each, at the pin from the clock tree on, so that moving the pins
+# later needs only new wires and the moved buffers.
 set_dont_touch [get_nets res_*]
 
 # The top routes on M1 to M7, over the partitions on M6 and M7. Before the
