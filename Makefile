@@ -4,6 +4,7 @@ include tools/tools.mk
 -include flow/synth.mk
 -include flow/layout.mk
 -include flow/checks.mk
+-include flow/eco_trial.mk
 -include flow/signoff.mk
 -include model/model.mk
 -include tb/bench.mk
