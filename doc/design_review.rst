@@ -141,7 +141,7 @@ Each was turned into a bench case or an own check and run on the design as it st
    * - R2
      - Hazard waits add up: five dependent register operations and a VOUT take 18 cycles from arrival to result, and VST, VLD of the same line and VOUT take 27, against the requirement's 16, which has no exemption for hazards.
      - held; open
-     - Not built. It needs forwarding of ALU results at distance 1, store-to-load forwarding within each copy and a limit on queued operations (specification, "Pipeline and latency").
+     - Not built. Forwarding of ALU results at distance 1 and of stores to loads would remove most waits, but a chain of dependent multiplies keeps one wait each, so a burst of D such operations needs D <= 4 credits, which leaves the credit loop no margin (O4). The specification ("Pipeline and latency") records the conflict.
      - Own check ``make latency-bound`` (fails: 18 and 27 cycles), listed in the pending list
    * - R3
      - The sequencer returned its six credits in the first cycles after reset, so a sender that left reset a few cycles later lost them and the link hung or ran below full rate.

@@ -127,8 +127,11 @@ This is open: a second review of the plan showed it (design review, case R2), an
 * five dependent register operations and a VOUT, arriving one a cycle: the VOUT's result is 18 cycles after its arrival;
 * a VST, a VLD of the same line and a VOUT of the loaded register: 27 cycles.
 
-Meeting the bound for every sequence takes forwarding of ALU results at distance 1, forwarding of uncommitted store data to loads within each copy, and a limit on the operations that can queue behind a wait.
-Waits that remain after the first two (a multiply or accumulator read feeding the next operation) still accumulate in the input FIFO, so the third is needed as well. None of this is built.
+Forwarding of ALU results at distance 1 and of uncommitted store data to loads within each copy would remove most waits, but not all.
+A multiply or an accumulator read has its result at the end of execute 2, and a multiply that uses it needs it at the start of execute 1, so a chain of dependent multiplies keeps one wait per operation.
+The sender may hold its credits and send a burst, so with D credits a burst of D dependent multiplies leaves the last one waiting D - 1 cycles.
+The bound then needs D - 1 <= 3, or four credits, which equals the four-cycle credit loop and leaves no margin for one more register in the loop (review finding O4).
+The bound and the credit margin therefore cannot both hold with a two-stage multiplier, and the choice between them is open. None of the forwarding is built.
 Issue is in order, so an operation that waits also delays every operation behind it.
 
 Hazards and their worst cases (arrival to result, for a VOUT of the waiting operation's result or for the waiting VOUT itself):

@@ -48,28 +48,29 @@ On route-t4 that register arrived 4 ps after the one nearest the mean once the S
 The trial picks the register again after reading the SPEF and sets both budgets from it, so its figures count from the register nearest the mean with extracted parasitics.
 
 The 5% derates apply to that register's clock path as to any other.
-On route-t6 an input is launched at the register's late arrival (325.6 ps) and an output is captured at its early arrival (280.6 ps), each about 22 ps from the mean of 303.1 ps.
+On route-t7 an input is launched at the register's late arrival (325.6 ps) and an output is captured at its early arrival (280.6 ps), each about 22 ps from the mean of 303.1 ps.
 Part of that comes back on the east paths as reconvergence credit.
 Against an ideal clock edge at the mean, the figures below are therefore conservative by about 20 ps.
 
 Results
 -------
 
-We ran the trial on three routed tops.
-The first two are flow builds without port buffers at the top, and the third is the build of commit 51eaadc, on which sign-off run signoff-t4 was made.
+We ran the trial on five routed tops.
+Runs route-t2 and route-t4 have no port buffers at the top, and route-t7 is the build of commit 51eaadc, on which sign-off run signoff-t4 was made.
 
-========= ================================================ ========= ========= ========= ========= ======= =======
-Run       Top                                              West      West      East      East      Mean    Result
-                                                           base (ps) 470 (ps)  base (ps) 470 (ps)  (ps)
-========= ================================================ ========= ========= ========= ========= ======= =======
-route-t2  no port buffers                                  214.3     124.3     273.6     183.6     302.5   pass
-route-t4  no port buffers, memory clear in the sequencer   258.4     168.4     293.8     203.8     292.0   pass
-route-t5  port buffers, placed west of the checker         258.3     168.3     104.7     14.7      337.8   fail
-route-t6  port buffers in the column east of the checker   260.0     170.0     222.5     132.5     303.1   pass
-========= ================================================ ========= ========= ========= ========= ======= =======
+========= ======================================================= ========= ========= ========= ========= ======= =======
+Run       Top                                                     West      West      East      East      Mean    Result
+                                                                  base (ps) 470 (ps)  base (ps) 470 (ps)  (ps)
+========= ======================================================= ========= ========= ========= ========= ======= =======
+route-t2  no port buffers                                         214.3     124.3     273.6     183.6     302.5   pass
+route-t4  no port buffers, memory clear in the sequencer          258.4     168.4     293.8     203.8     292.0   pass
+route-t5  port buffers, but none on the result nets (dont_touch)  258.3     168.3     294.5     204.5     340.9   pass
+route-t6  port buffers, result buffers west of the checker        280.2     190.2     104.7     14.7      337.8   fail
+route-t7  port buffers in the column east of the checker          260.0     170.0     222.5     132.5     303.1   pass
+========= ======================================================= ========= ========= ========= ========= ======= =======
 
 The trial slack is exactly 90 ps below the base in every group, as it must be for an external delay that adds straight to the path.
-Run route-t5 is the reason for the column of rows east of the checker (specification, "Top"): with no free row there, the result buffers were placed in the channel west of the checker, and each result net ran over the checker to its buffer and back.
+Run route-t6 is the reason for the column of rows east of the checker (specification, "Top"): with no free row there, the result buffers were placed in the channel west of the checker, and each result net ran over the checker to its buffer and back.
 Each session takes 6 s and 0.58 GB.
 
 With the margin at 2000 ps both groups fail and the session exits with 1, as ``eco-trial-bad`` requires::
@@ -78,7 +79,7 @@ With the margin at 2000 ps both groups fail and the session exits with 1, as ``e
     ECO east base_ps 222.5 trial_ps 132.5 margin_ps 2000 FAIL
     eco-trial-bad: failed as expected
 
-On route-t6 the worst west path runs from ``op_valid`` to the enable of the sequencer's west clock gate, a clock gating check::
+On route-t7 the worst west path runs from ``op_valid`` to the enable of the sequencer's west clock gate, a clock gating check::
 
     380.0  705.6 ^ input external delay
       8.2  713.8 ^ op_valid (in)
@@ -104,4 +105,4 @@ What was not checked
 * The move of the result pins 40 um south is not part of the trial. Only the budgets change.
 * Hold was not timed again, because the ECO changes only the maximum delays.
 * The earlier tops were run with ``LAYOUT_DIR`` and ``ECO_DIR`` pointing at their own builds.
-* The figures of route-t2 and route-t4 were measured before the port buffers and the east column existed and are kept for comparison only.
+* The figures of route-t2 to route-t6 come from builds that were replaced and are kept for comparison only.
