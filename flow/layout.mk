@@ -96,7 +96,7 @@ $(addprefix place-,$(LEVELS)): place-%: $(LAYOUT_DIR)/%/place.odb $(LAYOUT_DIR)/
 
 $(LAYOUT_DIR)/%/place.sum: $(LAYOUT_DIR)/%/pdn.odb layout-inputs
 	$(call input_sum,$(call tool_settings,$*),$< $(call common_inputs,$*) flow/$*/place.tcl \
-	  flow/$*/place_scan.tcl scripts/scan_stitch.py)
+	  flow/$*/place_scan.tcl flow/place_scan.tcl scripts/scan_stitch.py)
 
 $(LAYOUT_DIR)/%/place.odb: $(LAYOUT_DIR)/%/place.sum
 	$(call run_pnr,$*,place_plain,$(LAYOUT_DIR)/$*/pdn.odb,flow/$*/place.tcl)
@@ -126,21 +126,21 @@ $(addprefix route-,$(LEVELS)): route-%: $(LAYOUT_DIR)/%/route.odb
 $(addprefix final-,$(LEVELS)): final-%: $(LAYOUT_DIR)/%/final.odb $(LAYOUT_DIR)/%/final.gds
 
 $(LAYOUT_DIR)/%/cts.sum: $(LAYOUT_DIR)/%/place.odb layout-inputs
-	$(call input_sum,$(call timing_settings,$*),$< $(call common_inputs,$*) flow/$*/cts.tcl)
+	$(call input_sum,$(call timing_settings,$*),$< $(call common_inputs,$*) flow/$*/cts.tcl flow/cts.tcl)
 
 $(LAYOUT_DIR)/%/cts.odb: $(LAYOUT_DIR)/%/cts.sum
 	$(call run_pnr,$*,cts,$(LAYOUT_DIR)/$*/place.odb,flow/$*/cts.tcl,$(call timing_env,$*))
 	@cat $(LAYOUT_DIR)/$*/cts_summary.txt
 
 $(LAYOUT_DIR)/%/route.sum: $(LAYOUT_DIR)/%/cts.odb layout-inputs
-	$(call input_sum,$(call timing_settings,$*),$< $(call common_inputs,$*) flow/$*/route.tcl)
+	$(call input_sum,$(call timing_settings,$*),$< $(call common_inputs,$*) flow/$*/route.tcl flow/route.tcl)
 
 $(LAYOUT_DIR)/%/route.odb: $(LAYOUT_DIR)/%/route.sum
 	$(call run_pnr,$*,route,$(LAYOUT_DIR)/$*/cts.odb,flow/$*/route.tcl,$(call timing_env,$*))
 	@cat $(LAYOUT_DIR)/$*/route_summary.txt
 
 $(LAYOUT_DIR)/%/final.sum: $(LAYOUT_DIR)/%/route.odb layout-inputs
-	$(call input_sum,$(call timing_settings,$*),$< $(call common_inputs,$*) flow/$*/final.tcl)
+	$(call input_sum,$(call timing_settings,$*),$< $(call common_inputs,$*) flow/$*/final.tcl flow/final.tcl)
 
 $(LAYOUT_DIR)/%/final.odb: $(LAYOUT_DIR)/%/final.sum
 	$(call run_pnr,$*,final,$(LAYOUT_DIR)/$*/route.odb,flow/$*/final.tcl,$(call timing_env,$*))
