@@ -252,16 +252,18 @@ def main():
         sys.exit(f"{len(unclocked)} scan flops have no clock, first {unclocked[0]}")
 
     # A synchronizer's first stage is a flop fed from a flop of another
-    # domain. It goes into the chain right ahead of its second stage, so that
-    # it only ever drives that stage and never ends a chain.
+    # domain, a scan flop or not (the reset synchronizers have no scan twin).
+    # It goes into the chain right ahead of its second stage, so that it only
+    # ever drives that stage and never ends a chain.
     by_name = {flop.getName(): flop for flop in flops}
     first_stage = {}
     for flop in flops:
         source = source_through_repeaters(input_of(flop, "D").getNet())
         if source is None or isinstance(source, odb.dbBTerm):
             continue
-        upstream = source.getInst().getName()
-        if upstream in by_name and domain[upstream] != domain[flop.getName()]:
+        upstream = source.getInst()
+        clocked = input_of(upstream, "CLK") is not None
+        if clocked and clock_domain(upstream) != domain[flop.getName()]:
             second = [inst for inst in loads_through_repeaters(output_of(flop).getNet())
                       if inst.getName() in by_name]
             if len(second) != 1 or domain[second[0].getName()] != domain[flop.getName()]:

@@ -68,7 +68,11 @@ def main():
     if len(layout.top_cells()) != 1:
         sys.exit("more than one top cell: " + ", ".join(cell.name for cell in layout.top_cells()))
 
-    layout.write(args.out)
+    # The writer stamps the current time into the file unless told not to,
+    # and then no two builds of one database have the same sums.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: {len(wanted)} cells under {args.top}")
 
 

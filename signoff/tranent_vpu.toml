@@ -50,8 +50,24 @@ reason = "both resets are asserted asynchronously and released through two-stage
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.*"]
-reason = "request and acknowledge toggles of the APB handshake, one synchronizer each way"
+from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the APB handshake, one two-stage synchronizer each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2", "u_apb_reset_sync.stage2"]
+to = ["u_regs.u_core_ready_sync.stage1", "u_regs.u_apb_ready_sync.stage1"]
+reason = "each domain's synchronized reset is a level that the other domain reads through a two-stage synchronizer, to know that its side is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_index", "u_regs.hold_write", "u_regs.hold_data", "u_regs.hold_bit", "u_regs.hold_retry"]
+reason = "the APB side holds the access in these registers from the request toggle until the acknowledge returns; the core side takes them only in the cycle after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot", "u_regs.response_error"]
+reason = "the core side holds the read value and the error flag from its acknowledge toggle until the next request; the APB side takes them only after the synchronized acknowledge toggle changes"
 
 # SCAN
 [[inserted]]
