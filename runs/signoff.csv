@@ -24,7 +24,7 @@ vpu_slice,excepted_endpoints,0
 vpu_slice,exceptions,2
 vpu_slice,hold_slack_ns,0.005742
 vpu_slice,period_ns,0.943
-vpu_slice,power_mw,65.844
+vpu_slice,power_mw,64.469
 vpu_slice,setup_slack_ns,0.029436
 vpu_slice,synth_cells,25153
 vpu_slice,timed_endpoints,24106
