@@ -149,6 +149,8 @@ signoff: | $(call flat_libs,SS) $(call flat_libs,FF)
 	$(call signoff_step,scan-vpu_checker,$(call signoff_check,vpu_checker,scan-vpu_checker))
 	$(call signoff_step,scan-tranent_vpu,$(call signoff_check,tranent_vpu,scan-tranent_vpu))
 	$(call signoff_step,xcheck,$(call signoff_check,tranent_vpu,xcheck))
+	$(call signoff_step,eco-trial,$(MAKE) --no-print-directory eco-trial)
+	$(call signoff_step,latency-bound,$(MAKE) --no-print-directory latency-bound)
 
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_LOG_DIR)/summary.txt
 	@failed=$$(awk '$$2 == "FAIL"' $(SIGNOFF_LOG_DIR)/summary.txt | grep -c .); \
