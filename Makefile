@@ -14,7 +14,7 @@ all: $(addprefix place-,$(LEVELS))
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_CORES := 8
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
