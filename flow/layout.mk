@@ -219,12 +219,12 @@ $(addsuffix -bad,$(addprefix check-,$(LEVELS))): check-%-bad: $(LAYOUT_DIR)/%/pl
 	fi
 
 # README PICTURE
-# A small picture of the placed top for the README, made from the current
+# A small picture of the routed top for the README, made from the current
 # build and committed with the run that it shows.
 .PHONY: picture
-picture: $(LAYOUT_DIR)/tranent_vpu/place.odb
+picture: $(LAYOUT_DIR)/tranent_vpu/final.odb
 	@mkdir -p doc/images
-	@env QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=1500 LEFS="$(call layout_lefs,tranent_vpu)" \
-	  DEF_IN=$(LAYOUT_DIR)/tranent_vpu/place.def IMAGE_OUT=doc/images/tranent_vpu_place.png \
+	@env QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=1000 LEFS="$(call layout_lefs,tranent_vpu)" \
+	  DEF_IN=$(LAYOUT_DIR)/tranent_vpu/final.def IMAGE_OUT=doc/images/tranent_vpu_final.png \
 	  $(OPENROAD) flow/image.tcl > $(LAYOUT_DIR)/tranent_vpu/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/tranent_vpu/picture.log; exit 1; }

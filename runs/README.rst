@@ -53,6 +53,21 @@ power-s1   2026-12-20 631d7e8+ vpu_slice   power and IR only (5)   n/a          
 signoff-s4 2026-12-20 631d7e8+ vpu_slice   sign-off FAIL, IR 1.20% +28.0 (2)      +3.8 (2) 0        0         5,006     59.0%     layout_slice.rst
 signoff-s5 2026-12-20 7a28978  vpu_slice   SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     layout_slice.rst
 route-t2   2026-12-20 7a28978  tranent_vpu GDS, sign-off not run   +53.4 / -117.1 +4.5     0        0         6,649     87.1% (4) layout_top.rst
+signoff-c4 2026-12-20 3d78a1f  vpu_checker SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
+signoff-s6 2026-12-20 3d78a1f  vpu_slice   sign-off FAIL, record   +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
+signoff-s7 2026-12-20 51eaadc  vpu_slice   SIGNOFF PASS, recorded  +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
+route-t3   2026-12-20 3d78a1f+ tranent_vpu GDS, hold fails         +91.7 / -114.4 -1.7     0        0         6,495     86.8% (4) signoff_top.rst
+route-t4   2026-12-20 3d78a1f+ tranent_vpu GDS                     +88.6 / -99.7  +0.7     0        0         n/a       87.6% (4) signoff_top.rst
+signoff-t1 2026-12-20 3d78a1f+ tranent_vpu sign-off FAIL, stopped  n/a            n/a      0        0         n/a       87.6% (4) signoff_top.rst
+route-t5   2026-12-20 3d78a1f+ tranent_vpu GDS                     +80.7 / -165.2 +4.2     0        0         n/a       87.0% (4) signoff_top.rst
+route-t6   2026-12-20 3d78a1f+ tranent_vpu GDS                     +84.0 / -181.7 +6.5     0        0         6,668     87.0% (4) signoff_top.rst
+signoff-t3 2026-12-20 3d78a1f+ tranent_vpu sign-off FAIL, stopped  n/a            n/a      0        0         6,668     87.0% (4) signoff_top.rst
+route-t7   2026-12-20 51eaadc  tranent_vpu GDS                     +54.6 / -80.1  +6.7     0        0         6,970     86.6% (4) signoff_top.rst
+signoff-t4 2026-12-20 51eaadc  tranent_vpu sign-off FAIL, stopped  n/a            n/a      0        0         6,970     86.6% (4) signoff_top.rst
+route-t8   2026-12-20 d73c847  tranent_vpu GDS                     +30.5 / -216.4 +6.3     0        0         7,287     87.0% (4) signoff_top.rst
+signoff-c5 2026-12-20 d73c847  vpu_checker SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
+signoff-s8 2026-12-20 d73c847  vpu_slice   SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
+signoff-t5 2026-12-20 d73c847  tranent_vpu sign-off FAIL (6)       +39.3 (2)      +6.5 (2) 0        0         7,287     87.0% (4) signoff_top.rst
 ========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.
@@ -60,3 +75,4 @@ route-t2   2026-12-20 7a28978  tranent_vpu GDS, sign-off not run   +53.4 / -117.
 (3) Only gate-level simulation, power and IR drop failed, all at the testbench's check that ``scan_out`` stays low, which the final netlist's chains do not meet. They stood in the pending list until that check was taken out of the testbench.
 (4) Over the whole core, with the partitions counted as macros.
 (5) A run of power and IR drop alone on the build of signoff-s3, once the testbench no longer stopped at ``scan_out``. Drop at the bank macros was 1.95% on VDD and 2.07% on VSS.
+(6) Only levels and record failed (the partitions' runs were not yet written, and the top had no recorded figures), with the mutant bar for all logic open (83.3%).

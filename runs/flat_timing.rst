@@ -139,10 +139,33 @@ In its first run, from a clean copy of the sources, the top had no clock tree st
    FAIL tranent_vpu: build/signoff/tranent_vpu/layout/final.v is missing
    flat-timing: FAIL (inputs missing)
 
+On the sign-off runs of commit d73c847
+--------------------------------------
+
+With every level signed off on one commit (signoff-s8, signoff-c5 and signoff-t5), the check read sign-off's own routed netlists and extracted parasitics of all three levels, a copy of those run folders taken before the top's recording run (``SIGNOFF_DIR=build/signoff_snap``):
+
+::
+
+   mode   corner    cells  setup WNS        TNS  failing   hold WNS        TNS  failing  across, failing
+   func   SS       182335      27.47       0.00        0      15.60       0.00        0                0
+   func   FF       182335     284.68       0.00        0       1.88       0.00        0                0
+   shift  SS       182335     554.23       0.00        0      15.60       0.00        0                0
+   shift  FF       182335     734.32       0.00        0       1.88       0.00        0                0
+   flat-timing: PASS (4 sessions of tranent_vpu)
+
+The worst setup path lies inside each slice (the accumulate select into the lane result, +27.47 ps at SS), as in the slice's own sign-off (+29.4 ps).
+The worst hold path at FF has 1.88 ps; at SS it runs from ``din_valid`` into the data-in credit's west register.
+The partitions' insertion delays in the top, taken from the flat clock arrivals, are 170.8 to 173.3 ps for the slices and 141.5 ps for the checker, and no path that crosses a partition boundary fails.
+``make flat-timing-bad`` on the same inputs failed as required:
+
+::
+
+   FAIL func SS: setup slack -255.53 ps, 5836 failing endpoints
+   flat-timing-bad: failed as expected
+
 Not checked
 -----------
 
-* The top was timed from the layout flow's netlists and the router's parasitics, not from sign-off's extraction. ``make flat-timing`` fails until ``build/signoff/tranent_vpu`` holds a sign-off run of the routed top.
-* The partition results come from sign-off runs kept as ``build/signoff/LEVEL.full``. The make target reads ``build/signoff/LEVEL``, which ``make signoff`` writes.
+* The figures above come from the snapshot of run signoff-t5. The recording run signoff-t6 built nothing, so its netlists and parasitics are the same files.
 * Crosstalk is not timed, as in sign-off.
 * A path that leaves a partition and comes back into the same level is counted as crossing only if its start and end differ. The partition ports are registered on both sides, so no such path exists in this design.

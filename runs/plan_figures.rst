@@ -90,10 +90,26 @@ On the slice:
    FAIL vpu_slice: SLVT share of cells: 5.5% (1,698 of 31,086) (at most 1.0%)
    plan-figures-bad: failed as expected
 
+On the sign-off runs of commit d73c847
+--------------------------------------
+
+With the top's sign-off run in place (signoff-t5, read from the snapshot ``build/signoff_snap``) and the flat timing of the same runs, all 51 figures pass:
+
+::
+
+   tranent_vpu  SLVT share of cells                         6.0% (2,899 of 48,238)    at most 35.0%
+   tranent_vpu  port-register skew/func/SS/clk              11.6 ps, mean 313.0 ps    at most 47.1 ps
+   tranent_vpu  insertion delay of u_slice_main0, func_SS    170.8 ps                  at most 200 ps
+   tranent_vpu  insertion delay of u_checker, func_SS        141.5 ps                  at most 200 ps
+   tranent_vpu  SLVT share, all levels                      4.8% (8,832 of 182,295)   at most 35.0%
+   plan-figures: PASS (51 figures, 0 failed)
+
+The partitions' own insertion delays at SS are 176.0 ps (slice) and 145.5 ps (checker), and every channel is 10.80 um.
+``make plan-figures-bad`` failed on the top's SLVT share against a bound of 1%, as required.
+
 Not checked
 -----------
 
-* The top's sign-off port skew, and all of its figures from sign-off's own netlist and extraction, wait for its sign-off run.
 * The top's strip has no starting utilization of its own in this check. Its figure over the whole core, with the partitions as macros, is printed without a bound (83.94%).
 * Final utilization has no bound in the plan and is only printed.
 * The insertion budget is judged as an upper bound. A tree much shorter than 200 ps shows up only in the top's flat port-register skew.

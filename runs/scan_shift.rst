@@ -55,11 +55,29 @@ About half the bits are wrong, as expected for a random stream against a constan
 In a separate trial we lengthened one chain of the checker's chain list by a flop and shortened another.
 Both failed from their first compared cycle, so an error of one in the length does not pass.
 
+Routed netlists
+---------------
+
+After the memory clear went into the sequencer, every level was run again on its routed netlist (``final.v``) with ``make scan-LEVEL CHECK_STAGE=final``, on commit 3d78a1f with the top's hold margin of 12 ps (the top's build behind sign-off run signoff-t1).
+The chain lists of placement still match: the tree and the hold repair add buffers on the chains but change no order.
+
+=========== ====== ========== ============= ====== ==============================================
+Level       Chains Scan flops Lengths       Result Damaged copy (``-bad``)
+=========== ====== ========== ============= ====== ==============================================
+vpu_slice   12     5,709      475 to 476    pass   chain 5 fails, 93 of 200 bits, as required
+vpu_checker 8      2,404      300 to 301    pass   chain 3 fails, 99 of 201 bits, as required
+tranent_vpu 80     35,149     99 to 476     pass   chain 60 fails, 138 of 250 bits, as required
+=========== ====== ========== ============= ====== ==============================================
+
+::
+
+   tranent_vpu: 80 of 80 chains pass, 35149 scan flops: PASS
+   chain 60  tranent_vpu       length  426  FAIL  138 of 250 bits wrong, 0 unknown, first at cycle 427
+   scan-tranent_vpu-bad: failed as expected
+
 Not checked
 -----------
 
-* Only the placed netlists were run. The routed ones need ``CHECK_STAGE=final`` and a chain list that still matches them.
-* The top's placed netlist is older than its latest synthesis, so the top must be run again once it is placed again.
 * The simulation has no delays, so shift timing at 100 MHz is left to the shift-mode timing runs.
 * Capture with ``scan_en`` at 0 and the clock gates' test enable in capture are not exercised.
 * The simulator keeps a pool of worker threads. The top's run took about 2.5 cores on average, and ``SIM`` sets no thread limit.

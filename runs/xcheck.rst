@@ -45,6 +45,14 @@ pslverr         9                9                    0, 0
 The netlist run took 5.3 s and 0.63 GB, and the RTL run under a second.
 The netlists were the copies in ``build/checks/snapshot`` (``LAYOUT_DIR=build/checks/snapshot``), the same ones that the scan shift used.
 
+Routed netlists
+---------------
+
+With the memory clear in the sequencer, the macro models start with random words in the testbench runs, and the check passes ``+macro_x`` so that they still start unknown here.
+We ran ``make xcheck CHECK_STAGE=final`` on the routed netlists of all three levels (the top's build behind sign-off run signoff-t1, commit 3d78a1f with the top's hold margin of 12 ps) and ``make xcheck-rtl`` on the same commit.
+Both pass with the first-known cycles of the table above, and the judged window (cycles 64 to 618) covers the whole clear, whose credits follow 296 cycles after the release.
+The ``ID`` read returns ``0x54500100`` at cycle 548 with no wait state.
+
 Damaged copy
 ------------
 
