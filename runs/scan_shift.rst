@@ -58,7 +58,7 @@ Both failed from their first compared cycle, so an error of one in the length do
 Routed netlists
 ---------------
 
-After the memory clear went into the sequencer, every level was run again on its routed netlist (``final.v``) with ``make scan-LEVEL CHECK_STAGE=final``, on commit 3d78a1f with the top's hold margin of 12 ps (the top's build behind sign-off run signoff-t1).
+After the memory clear went into the sequencer, every level was run again on its routed netlist (``final.v``) with ``make scan-LEVEL CHECK_STAGE=final``, last on commit d73c847 (route-t8, the build behind sign-off runs signoff-s8, signoff-c5 and signoff-t5), where the stitch puts all four of the top's synchronizer pairs in chain order and the pclk chain ends on ``u_regs.u_core_ready_sync.stage2``.
 The chain lists of placement still match: the tree and the hold repair add buffers on the chains but change no order.
 
 =========== ====== ========== ============= ====== ==============================================
