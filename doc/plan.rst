@@ -256,7 +256,8 @@ An error whose position is an address bit means that the wrong entry was read, s
 In a stored word of 39 bits, bit ``b`` < 32 is data bit ``b`` and bit 32 + ``k`` is ``c[k]``.
 
 APB can arm three injections (register ``INJECT``): an inverted bit in the main copy's record at the next compares, an inverted bit or two in the next register bank write of ``u_slice_main0``, and in the next scratchpad store.
-Each safety mechanism can therefore be exercised from the ports.
+Each kind of safety mechanism can therefore be exercised from the ports, but not every copy of it.
+The record injection reaches only slice 0's compare, the bank injection only ``u_slice_main0``, and the scratchpad injection only data word 0 and its check bits, so slice 1's compare, a correction in the shadow copy alone and corrections in scratchpad words 1 to 7 are not reachable by a test. A wider ``INJECT`` register would reach them and is not built.
 
 Resets
 ------
@@ -635,16 +636,16 @@ Level       Functional WNS WNS with       Utilization Cells   Flops Routability 
 =========== ============== ============== =========== ======= ===== ===================================
 vpu_slice   +17.8          +17.8          54.36%      26,381  5,709 126% at worst, 3% of die over 100%
 vpu_checker +78.9          +56.1          52.52%      6,765   2,404 119% at worst, 2% of die over 100%
-tranent_vpu -2.8           -158.5         84.88%      23,963  9,913 139% at worst, 1% of die over 100%
+tranent_vpu -37.3          -212.7         84.03%      24,061  9,913 147% at worst, 1% of die over 100%
 =========== ============== ============== =========== ======= ===== ===================================
 
 The partitions meet timing in functional mode, with ``scan_en`` held at 0 as in the sign-off functional mode, and no TNS.
-The top misses by 2.8 ps on five endpoints since the memory clear went into the sequencer (it had +55.1 ps before), and the repair after the clock tree closes it (+71 ps).
+The top misses by 37.3 ps at placement since the memory clear went into the sequencer (it had +55.1 ps before), and the repair after the clock tree closes it (+30.5 ps after routing, +39.3 ps in sign-off).
 The flow SDC leaves ``scan_en`` free, so its paths are timed at the core period although they shift at 10 ns.
 The utilization of the top counts the partitions as macros.
 
 * In the slice the reset register at the port removed every path from ``rst_n``. The worst path now runs from the commit buffer's retire pointer through the write-data select and the SEC-DED encoder to a bank macro's write data.
-* The worst path of the top runs inside the sequencer, from the memory clear's hold register through the FIFO's write select and bypass to the data-in FIFO's read slot. The select drives all 72 bits of the entry.
+* The worst path of the top runs inside the sequencer, from the memory clear's FIFO entry through the FIFO bypass, the hazard check and the pop into the clear's hold register, whose next value counts the clear operations still in the FIFO. Releasing the hold on the clear's commits instead would take the pop off that path and delay the first credit by about 13 cycles; the RTL was frozen without that change, since sign-off closes with 39.3 ps.
 * At the top the failing scan_en paths reach the far end of the test-enable tree, where one upper branch takes 266 ps. They are closed after the clock tree.
 * Each level takes under a minute through placement, in under 0.6 GB.
 
@@ -663,7 +664,9 @@ The SRAM clock pins hang on the register tree.
 
 Every register bank and pipeline stage with an enable uses an ICG (``vpu_clock_gate``), whose test enable is ``scan_en``.
 Full scan uses ASAP7's SDFH flops, which have no reset, so all resets are synchronous apart from the synchronizers.
-Chains are stitched by location, at most 500 flops each, with the clock domains on separate chains, and all are brought out on the south edge:
+Chains are stitched by location, at most 500 flops each, with the clock domains on separate chains, and all are brought out on the south edge.
+A synchronizer's first stage stands in its chain right ahead of its second stage, so that it drives nothing else and never ends a chain.
+The top has four such pairs: the APB request and acknowledge toggles, and the two reset-done levels that each domain reads from the other.
 
 =========== ======== ===================================
 Level       Chains   Top-level bits
@@ -694,3 +697,45 @@ The result bus spans no more than the middle half of the east edge.
 Sign-off requires a buffer at every port that switches, so each result net has exactly one buffer at the top, placed at its pin, and no other.
 The tightened budgets of 470 ps and the move of the result pins 40 um south can then close by rerouting, sizing and moving those 257 buffers with their pins, within the 2% and 1% instance limits and with the clock tree untouched.
 ``make eco-trial`` times the west inputs and east outputs of the routed top at SS, at the base budget and with 470 ps applied as a trial (see the run record "ECO readiness trial").
+
+Clock trees, routing and sign-off
+---------------------------------
+
+Every level is built through clock tree, global and detailed routing, fillers, extraction and GDS by ``make final-LEVEL``, and each partition's abstract and one timing view per corner, each written in a session of its own, stand in for it at the top.
+The table gives the routed databases behind the sign-off runs of commit d73c847 (the run table in runs/ names them).
+
+=========== ============= ============ ========= ======= ======= ======== ====== ===================
+Level       Die (um)      Insertion at Port-reg. Setup   Hold    Cells    Router Verdict
+                          SS (ps)      skew (ps) SS (ps) FF (ps) (placed) viol.
+=========== ============= ============ ========= ======= ======= ======== ====== ===================
+vpu_slice   110.6 x 97.2  176.0        12.5      +29.4   +5.7    30,884   0      PASS
+vpu_checker 49.7 x 205.2  145.5        8.4       +119.3  +5.8    10,521   0      PASS
+tranent_vpu 343.0 x 209.5 313.0 (1)    13.7      +39.3   +6.5    48,238   0      FAIL (2)
+=========== ============= ============ ========= ======= ======= ======== ====== ===================
+
+(1) The mean clock arrival at the top's own registers. The tree drives the partitions' clock pins early by their own insertion delay (141.5 to 173.3 ps in the top), so in the flat timing their registers arrive at means of 291.3 to 302.1 ps, within 22 ps of the top's.
+
+(2) The runs signoff-t5 and signoff-t6 together: every design, timing and layout check passes, and static IR drop (2.55% against 2%, with the partitions' power), the record and the levels check are open, as the run record "Sign-off of every level after the memory clear" explains.
+
+Both partitions' insertion delays stay within the 200 ps budget, and the top's tree drives their clock pins early by that amount.
+The top holds about 11,000 hold buffers, most of them on the scan paths between replay ring entries, whose clocks leave different clock gates and differ by up to 40 ps at FF.
+Each port that switches has a buffer of its own (339 inputs and 375 outputs, as sign-off requires), and the east pins' buffers stand in a column of rows beside the pins (see "Top").
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d73c847, after the memory clear and the second review's cases.
+The outline that the starting utilization of 53% (slice) and 52% (checker) gives is part of the freeze:
+
+=========== ================= ============ ============
+Level       Die (um)          Area (um2)   Aspect ratio
+=========== ================= ============ ============
+vpu_slice   110.592 x 97.200  10,749.5     1.14:1
+vpu_checker 49.680 x 205.200  10,194.3     0.24:1
+tranent_vpu 343.008 x 209.520 71,867.0     1.64:1
+=========== ================= ============ ============
+
+Coverage is 100% of lines and branches at every level.
+Mutants meet their bars in both partitions (slice 100% and 95%, checker 90% and 95%), and at the top the control bar (75%, bar 70%) but not the bar for all logic (83.3%, bar 85%), whose five survivors no port can reach or need 2^24 commits (see "Protection").
+The freeze is therefore declared with that mutant bar open.
+Later RTL changes need a reason from a report, a review or a failing test. The open ones are review case R2 (latency behind hazard waits) and the reach of ``INJECT``, which the open mutant bar and the survivors ask for.

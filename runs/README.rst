@@ -68,6 +68,7 @@ route-t8   2026-12-20 d73c847  tranent_vpu GDS                     +30.5 / -216.
 signoff-c5 2026-12-20 d73c847  vpu_checker SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
 signoff-s8 2026-12-20 d73c847  vpu_slice   SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
 signoff-t5 2026-12-20 d73c847  tranent_vpu sign-off FAIL (6)       +39.3 (2)      +6.5 (2) 0        0         7,287     87.0% (4) signoff_top.rst
+signoff-t6 2026-12-20 d73c847  tranent_vpu sign-off FAIL, IR 2.55% n/a            n/a      0        0         7,287     87.0% (4) signoff_top.rst
 ========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.

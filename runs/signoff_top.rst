@@ -91,7 +91,20 @@ The top's run signoff-t5 (95 minutes at ``-j 8``, 42 of them in DRC) passed ever
            error run: runs/signoff.csv has no row for tranent_vpu: run once with --record, and commit it
 
 It started while the partitions' runs were still writing their folders, so it found no partition verdict on the new GDS, and the top had no recorded figures yet.
-Run signoff-t6 repeats it with ``--record``.
+Without those verdicts it also left the partitions' power out of the top's IR drop, so its 0.52% counts only the top's own 6.4 mW.
+
+Run signoff-t6 repeated it with ``--record``. It found the partitions' runs, added their power (4 x 64.5 mW and 23.3 mW, 288 mW in all) and failed static IR drop:
+
+::
+
+   FAIL  ir           0 of 2 items passed, 1451 s
+           fail drop/VDD: 2.5451 % (at most 2), 17.8 mV at u_checker (311.964, 104.76)
+           fail drop/VSS: 2.2361 % (at most 2), 15.7 mV at u_checker (311.772, 104.76)
+
+The supply is fed over the full length of every M7 strap, which are the top's pins, so the drop lies between them and the partitions.
+The current file ``ir/VDD.current.csv`` shows each partition's whole current leaving the M7 straps through the V6 cuts of the single M6 strap over the partition's centre, 5.5 mA per cut over a slice, rather than over the partition's 40 M5 supply pins.
+The checker is the narrowest partition, so only four or five M7 straps cross that M6 strap over it, and it shows the largest drop although it draws the least current.
+We stopped the run there. A denser M7 grid, more V6 cuts over the checker or a partition current spread over its pins would lower the figure; none is built, and the item stands in signoff/pending with the record and levels items that the stopped run left.
 
 =============================== ============= ============= =============
 Figure                          signoff-s8    signoff-c5    signoff-t5
@@ -102,12 +115,14 @@ Setup slack, shift, SS          +6.68 ns      +6.74 ns      +0.55 ns
 Mean clock arrival, SS          176.0 ps      145.5 ps      313.0 ps
 Port-register skew, SS          12.5 ps       8.4 ps        11.6 ps
 Power (workload, TT)            64.47 mW      23.35 mW      6.41 mW (own)
-Static IR drop                  0.74%         0.28%         0.52% (of 2%)
+Static IR drop                  0.74%         0.28%         0.52% (1)
 Placed cells                    30,884        10,521        48,238
 Router and DRC violations       0 and 0       0 and 0       0 and 0
 Lines and branches covered      100%, 100%    100%, 100%    100%, 100%
 Mutants (all, control)          100%, 95%     90%, 95%      83.3%, 75%
 Verdict                         PASS          PASS          FAIL (levels, record)
 =============================== ============= ============= =============
+
+(1) The top's own cells only. With the partitions' power, signoff-t6 measured 2.55%, against 2%.
 
 The top's timing rests on the partitions' Liberty views. The flat timing of the same runs (record "Flat timing across the hierarchy") gives +27.47 ps setup at SS and +1.88 ps hold at FF over all 182,335 cells.
