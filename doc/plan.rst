@@ -603,7 +603,8 @@ Power grid
 The partitions route on M1 to M5.
 Their rails on M1 and M2 follow the rows, and straps on M5 (0.12 um wide, 5.4 um pitch) cross them and form the partition's supply pins.
 The macros' supply pins are M4 bars across their whole width, and the M5 straps that pass over a macro drop onto them.
-The top adds M6 straps (0.288 um, 5.4 um pitch) that join the partitions' M5 pins, and M7 straps (0.544 um, 10.8 um pitch) that feed them and are the top's supply pins.
+The top adds M6 straps (0.288 um, 5.4 um pitch) that join the partitions' M5 pins, and M7 straps (0.544 um, 5.4 um pitch) that feed them and are the top's supply pins.
+At a 10.8 um M7 pitch the top's static drop with the partitions' power was 2.55%, and at 5.4 um it is 2.03%, against its share of 2%.
 Vias between M6 and M7 are spaced at 0.078 um to meet the V6 spacing rule.
 
 Scan
@@ -702,7 +703,7 @@ Clock trees, routing and sign-off
 ---------------------------------
 
 Every level is built through clock tree, global and detailed routing, fillers, extraction and GDS by ``make final-LEVEL``, and each partition's abstract and one timing view per corner, each written in a session of its own, stand in for it at the top.
-The table gives the routed databases behind the sign-off runs of commit d73c847 (the run table in runs/ names them).
+The table gives the routed databases behind the sign-off runs of commits d73c847 (partitions) and 491762e (top), which the run table in runs/ names.
 
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 Level       Die (um)      Insertion at Port-reg. Setup   Hold    Cells    Router Verdict
@@ -710,12 +711,12 @@ Level       Die (um)      Insertion at Port-reg. Setup   Hold    Cells    Router
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 vpu_slice   110.6 x 97.2  176.0        12.5      +29.4   +5.7    30,884   0      PASS
 vpu_checker 49.7 x 205.2  145.5        8.4       +119.3  +5.8    10,521   0      PASS
-tranent_vpu 343.0 x 209.5 313.0 (1)    13.7      +39.3   +6.5    48,238   0      FAIL (2)
+tranent_vpu 343.0 x 209.5 310.7 (1)    12.5      +75.3   +4.4    48,576   0      FAIL (2)
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 
 (1) The mean clock arrival at the top's own registers. The tree drives the partitions' clock pins early by their own insertion delay (141.5 to 173.3 ps in the top), so in the flat timing their registers arrive at means of 291.3 to 302.1 ps, within 22 ps of the top's.
 
-(2) The runs signoff-t5 and signoff-t6 together: every design, timing and layout check passes, and static IR drop (2.55% against 2%, with the partitions' power), the record and the levels check are open, as the run record "Sign-off of every level after the memory clear" explains.
+(2) Run signoff-t7: every check passes but static IR drop on VDD (2.03% against 2%) and the mutant bar for all logic, which stand in the pending list. Its verdict reads FAIL only because two pending rows of an earlier run had nothing under them, as the run record "Sign-off of every level after the memory clear" explains.
 
 Both partitions' insertion delays stay within the 200 ps budget, and the top's tree drives their clock pins early by that amount.
 The top holds about 11,000 hold buffers, most of them on the scan paths between replay ring entries, whose clocks leave different clock gates and differ by up to 40 ps at FF.

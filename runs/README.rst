@@ -69,6 +69,8 @@ signoff-c5 2026-12-20 d73c847  vpu_checker SIGNOFF PASS            +119.3 (2)   
 signoff-s8 2026-12-20 d73c847  vpu_slice   SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
 signoff-t5 2026-12-20 d73c847  tranent_vpu sign-off FAIL (6)       +39.3 (2)      +6.5 (2) 0        0         7,287     87.0% (4) signoff_top.rst
 signoff-t6 2026-12-20 d73c847  tranent_vpu sign-off FAIL, IR 2.55% n/a            n/a      0        0         7,287     87.0% (4) signoff_top.rst
+route-t9   2026-12-20 491762e  tranent_vpu GDS                     +67.6 / -205.1 +4.8     0        0         7,314     87.1% (4) signoff_top.rst
+signoff-t7 2026-12-20 491762e  tranent_vpu sign-off FAIL (7)       +75.3 (2)      +4.4 (2) 0        0         7,314     87.1% (4) signoff_top.rst
 ========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.
@@ -77,3 +79,4 @@ signoff-t6 2026-12-20 d73c847  tranent_vpu sign-off FAIL, IR 2.55% n/a          
 (4) Over the whole core, with the partitions counted as macros.
 (5) A run of power and IR drop alone on the build of signoff-s3, once the testbench no longer stopped at ``scan_out``. Drop at the bank macros was 1.95% on VDD and 2.07% on VSS.
 (6) Only levels and record failed (the partitions' runs were not yet written, and the top had no recorded figures), with the mutant bar for all logic open (83.3%).
+(7) Open: IR drop on VDD 2.03% and the mutant bar (83.3%). Levels and record failed only on two pending rows with nothing under them, which are removed.

@@ -55,8 +55,8 @@ Against an ideal clock edge at the mean, the figures below are therefore conserv
 Results
 -------
 
-We ran the trial on five routed tops.
-Runs route-t2 and route-t4 have no port buffers at the top, and route-t7 is the build of commit 51eaadc, on which sign-off run signoff-t4 was made.
+We ran the trial on seven routed tops.
+Runs route-t2 and route-t4 have no port buffers at the top, route-t7 is the build of commit 51eaadc (sign-off run signoff-t4), route-t8 that of d73c847 (signoff-t5 and signoff-t6) and route-t9 that of 491762e (signoff-t7).
 
 ========= ======================================================= ========= ========= ========= ========= ======= =======
 Run       Top                                                     West      West      East      East      Mean    Result
@@ -67,6 +67,8 @@ route-t4  no port buffers, memory clear in the sequencer          258.4     168.
 route-t5  port buffers, but none on the result nets (dont_touch)  258.3     168.3     294.5     204.5     340.9   pass
 route-t6  port buffers, result buffers west of the checker        280.2     190.2     104.7     14.7      337.8   fail
 route-t7  port buffers in the column east of the checker          260.0     170.0     222.5     132.5     303.1   pass
+route-t8  as route-t7, synchronizer pairs stitched in order         215.0     125.0     233.5     143.5     n/a     pass
+route-t9  as route-t8, M7 straps at 5.4 um                         231.4     141.4     227.0     137.0     301.4   pass
 ========= ======================================================= ========= ========= ========= ========= ======= =======
 
 The trial slack is exactly 90 ps below the base in every group, as it must be for an external delay that adds straight to the path.
@@ -105,4 +107,4 @@ What was not checked
 * The move of the result pins 40 um south is not part of the trial. Only the budgets change.
 * Hold was not timed again, because the ECO changes only the maximum delays.
 * The earlier tops were run with ``LAYOUT_DIR`` and ``ECO_DIR`` pointing at their own builds.
-* The figures of route-t2 to route-t6 come from builds that were replaced and are kept for comparison only.
+* The figures of route-t2 to route-t8 come from builds that were replaced and are kept for comparison only. The paths shown are route-t7's.

@@ -126,3 +126,44 @@ Verdict                         PASS          PASS          FAIL (levels, record
 (1) The top's own cells only. With the partitions' power, signoff-t6 measured 2.55%, against 2%.
 
 The top's timing rests on the partitions' Liberty views. The flat timing of the same runs (record "Flat timing across the hierarchy") gives +27.47 ps setup at SS and +1.88 ps hold at FF over all 182,335 cells.
+
+Run signoff-t7
+--------------
+
+Commit 491762e doubles the top's M7 straps (5.4 um pitch), and run signoff-t7 was made with ``--record`` on that build (route-t9: +67.6 ps setup and +4.8 ps hold in the flow, 0 router violations):
+
+::
+
+   OPEN  ir           1 of 2 items passed, 1302 s
+           fail drop/VDD: 2.0264 % (at most 2), 14.2 mV at u_checker (311.964, 104.76)
+   OPEN  mutants      1 of 2 items passed, 1826 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   FAIL  levels       2 of 3 items passed, 0 s
+           fail pending/*: nothing fails under the pending row tranent_vpu:levels: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row tranent_vpu:record: remove the row
+           note: 16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL tranent_vpu (not signed off): 26 passed; failed: levels, record; open: mutants, ir
+
+Both partitions' verdicts were found, and the figures were recorded, so the two rows that signoff-t5 had needed were stale; they are removed from signoff/pending.
+With the list as it now stands, the same results leave only the two open items, IR drop on VDD (2.03%, VSS 1.68%) and the mutant bar.
+The drop fell by a fifth with twice the M7 straps, so it is not set by M7 alone; the M6 strap over the checker's centre and its V6 cuts are the next place to look.
+
+=============================== ============= =============
+Figure                          signoff-t5    signoff-t7
+=============================== ============= =============
+M7 strap pitch                  10.8 um       5.4 um
+Setup slack, func, SS           +39.3 ps      +75.3 ps
+Hold slack, FF                  +6.5 ps       +4.4 ps
+Setup slack, shift, SS          +0.55 ns      +0.56 ns
+Static IR drop, VDD             2.55% (1)     2.03%
+Power (workload, TT)            6.41 mW (2)   287.7 mW
+Placed cells                    48,238        48,576
+Router and DRC violations       0 and 0       0 and 0
+Mutants (all, control)          83.3%, 75%    83.3%, 75%
+Time at ``-j 8``                95 min        97 min
+=============================== ============= =============
+
+(1) From signoff-t6 on the same build, which counted the partitions' power.
+(2) The top's own cells, without the partitions, whose verdicts signoff-t5 did not find.
+
