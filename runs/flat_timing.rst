@@ -163,9 +163,21 @@ The partitions' insertion delays in the top, taken from the flat clock arrivals,
    FAIL func SS: setup slack -255.53 ps, 5836 failing endpoints
    flat-timing-bad: failed as expected
 
+On run signoff-t7 (commit 491762e, the top's M7 straps at 5.4 um) the check passes again:
+
+::
+
+   func   SS       182673      27.47       0.00        0      14.45       0.00        0                0
+   func   FF       182673     286.38       0.00        0       1.40       0.00        0                0
+   shift  SS       182673     555.27       0.00        0      14.45       0.00        0                0
+   shift  FF       182673     734.77       0.00        0       1.40       0.00        0                0
+   flat-timing: PASS (4 sessions of tranent_vpu)
+
+``make plan-figures`` on the same run passes all 51 figures.
+
 Not checked
 -----------
 
-* The figures above come from the snapshot of run signoff-t5. The recording run signoff-t6 built nothing, so its netlists and parasitics are the same files.
+* The figures of the first table come from the snapshot of run signoff-t5. The recording run signoff-t6 built nothing, so its netlists and parasitics are the same files.
 * Crosstalk is not timed, as in sign-off.
 * A path that leaves a partition and comes back into the same level is counted as crossing only if its start and end differ. The partition ports are registered on both sides, so no such path exists in this design.
