@@ -257,7 +257,16 @@ In a stored word of 39 bits, bit ``b`` < 32 is data bit ``b`` and bit 32 + ``k``
 
 APB can arm three injections (register ``INJECT``): an inverted bit in the main copy's record at the next compares, an inverted bit or two in the next register bank write of ``u_slice_main0``, and in the next scratchpad store.
 Each kind of safety mechanism can therefore be exercised from the ports, but not every copy of it.
-The record injection reaches only slice 0's compare, the bank injection only ``u_slice_main0``, and the scratchpad injection only data word 0 and its check bits, so slice 1's compare, a correction in the shadow copy alone and corrections in scratchpad words 1 to 7 are not reachable by a test. A wider ``INJECT`` register would reach them and is not built.
+The record injection reaches only slice 0's compare, the bank injection only ``u_slice_main0``, and the scratchpad injection only data word 0 and its check bits, so slice 1's compare, a correction in the shadow copy alone and corrections in scratchpad words 1 to 7 can't be exercised from the ports of the block.
+
+The testbench reaches some of them through the macro models instead, which take permanent faults in bit cells as plusargs (``+upset_a`` to ``+upset_f``: the instances, the first address, the inverted bits and a count of addresses).
+The run ``spad_errors`` has five such faults, which the case generator models and lists:
+
+* data bit 0 of register 30 in both read copies of ``u_slice_shadow0``, and ``c[6]`` of register 31 in read copy B of ``u_slice_shadow1``: corrections in the shadow copy alone, counted in ``CORRECTED``;
+* data bits 0, 1 and 3 of register 29 in ``u_slice_main1``, which the code reads as an error in ``c[0]``: slice 1's main data differ from the shadow's with no error flag, so slice 1's compare must end in ``fault_fatal``;
+* every bit of scratchpad data word 1's stored word, on lines 200 to 238: a single error at each, corrected.
+
+Scratchpad words 2 to 7 and the other shadow read paths have no such fault yet.
 
 Resets
 ------

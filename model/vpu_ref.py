@@ -229,6 +229,8 @@ class VectorUnit:
 
     def __init__(self):
         self.retry_limit = 3
+        self.bank_cells = {}
+        self.spad_cells = {}
         self.reset_core()
 
     def reset_core(self):
@@ -236,8 +238,8 @@ class VectorUnit:
         each register and scratchpad line, so a stored error does not outlive the reset."""
         self.registers = [[0] * LANES for _ in range(REGISTERS)]
         self.scratchpad = [[0] * LANES for _ in range(SCRATCHPAD_LINES)]
-        self.bank_fault = {}
-        self.spad_fault = {}
+        self.bank_fault = dict(self.bank_cells)
+        self.spad_fault = dict(self.spad_cells)
         self.accumulators = [0] * LANES
         self.data_in = deque()
         self.results = []
@@ -248,6 +250,17 @@ class VectorUnit:
         self.record_inject = None
         self.bank_inject = None
         self.spad_inject = None
+
+    # CELL FAULTS
+    def set_cell_faults(self, bank=None, scratchpad=None):
+        """Permanent faults in bit cells of the macros, present from power-up: every write of a
+        listed register or line stores a faulty word, and every read of it has the given outcome
+        ('corrected', 'double', or 'differs' where one copy reads other data than the other).
+        The memory clear after power-up and after every core reset writes them too."""
+        self.bank_cells = dict(bank or {})
+        self.spad_cells = dict(scratchpad or {})
+        self.bank_fault.update(self.bank_cells)
+        self.spad_fault.update(self.spad_cells)
 
     # APB REGISTERS
     def set_retry_limit(self, value):
@@ -285,7 +298,7 @@ class VectorUnit:
             flagged.add(self.spad_fault[op.line])
 
         failures = 0
-        if "double" in flagged:
+        if "double" in flagged or "differs" in flagged:
             failures = limit
         elif self.record_inject and op.kind() != KIND_NONE:
             count, _ = self.record_inject
@@ -329,6 +342,8 @@ class VectorUnit:
         elif code == VST:
             self.scratchpad[op.line] = self.read_register(op.ra)
             self.spad_fault.pop(op.line, None)
+            if op.line in self.spad_cells:
+                self.spad_fault[op.line] = self.spad_cells[op.line]
             if self.spad_inject:
                 bit, double = self.spad_inject
                 self.spad_inject = None
@@ -340,6 +355,8 @@ class VectorUnit:
     def _write_register(self, index, lanes):
         self.registers[index] = lanes
         self.bank_fault.pop(index, None)
+        if index in self.bank_cells:
+            self.bank_fault[index] = self.bank_cells[index]
         if self.bank_inject:
             bit, double = self.bank_inject
             self.bank_inject = None
