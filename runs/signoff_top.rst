@@ -167,3 +167,21 @@ Time at ``-j 8``                95 min        97 min
 (1) From signoff-t6 on the same build, which counted the partitions' power.
 (2) The top's own cells, without the partitions, whose verdicts signoff-t5 did not find.
 
+
+Run mutants-t1: cell faults in the macro models
+-----------------------------------------------
+
+Five of the top's survivors needed an error where the ``INJECT`` register can't put one (the shadow slices, slice 1's compare, scratchpad word 1).
+Commit 7b4dbb5 gives the macro models permanent bit-cell faults from plusargs and adds three segments to the run ``spad_errors`` (see the specification, "Protection").
+Run mutants-t1 (``signoff run signoff/tranent_vpu.toml --only bench,coverage,mutants -j 6`` on that commit, 10 min in all) passes the bench and coverage, and:
+
+::
+
+   FAIL  mutants      2 of 3 items passed, 565 s
+           fail pending/all: nothing fails under the pending row tranent_vpu:mutants:all: remove the row
+           note: survivor 8 (all): rtl/vpu_event_counter.sv:27: u_regs.u_commit_counter.carry[3] stuck at 0
+
+The bar for all logic is now met, 29 of 30 (96.7%, one more proved equivalent), and its pending row is removed.
+The one survivor in that draw is the carry into bit 24 of ``COMMITS``, which needs 2^24 commits.
+The control draw is unchanged at 15 of 20 (75%, bar 70%). Its survivors are two clock-gate enables of commit-buffer slots stuck at 1 (power only), the enable of a committed-accumulator gate in reset, and two terms of the APB read-copy condition in ``u_regs`` (``answer_core && response_error`` and ``core_ready && !core_ready_q``); no test reaches them yet.
+Without the plusargs, the run ``spad_errors`` fails on ``CORRECTED`` and times out waiting for the miscorrection's ``fault_fatal``, so the new segments do depend on the faults.
