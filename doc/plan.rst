@@ -613,8 +613,16 @@ The partitions route on M1 to M5.
 Their rails on M1 and M2 follow the rows, and straps on M5 (0.12 um wide, 5.4 um pitch) cross them and form the partition's supply pins.
 The macros' supply pins are M4 bars across their whole width, and the M5 straps that pass over a macro drop onto them.
 The top adds M6 straps (0.288 um, 5.4 um pitch) that join the partitions' M5 pins, and M7 straps (0.544 um, 5.4 um pitch) that feed them and are the top's supply pins.
-At a 10.8 um M7 pitch the top's static drop with the partitions' power was 2.55%, and at 5.4 um it is 2.03%, against its share of 2%.
 Vias between M6 and M7 are spaced at 0.078 um to meet the V6 spacing rule.
+
+The sign-off drop analysis takes a partition as its power alone, attached at the middle of each of its M5 supply pins.
+From there the current runs along the 0.12 um pin to the nearest M6 strap, and that short length of pin carried most of the top's drop:
+
+* with the VDD strap 0.9 um from the partitions' centre lines, 2.55% at a 10.8 um M7 pitch and 2.03% at 5.4 um (runs signoff-t6 and signoff-t7);
+* with 0.544 um M6 straps, whose VDD strap lay 1.3 um from those lines, 2.25% (run ir-t1), worse although the straps were wider.
+
+The partitions' centre lines all lie at 2.16 um modulo 5.4 um, so the top's grid script places each M6 pair (VSS, then VDD, 0.384 um apart between centres) to straddle them, and stops if a partition leaves that grid.
+In silicon a partition's current enters its pins along their whole length, so the figure that sign-off gives the top rests on that simplification and is a bound for the grid near the centre lines only.
 
 Scan
 ~~~~
