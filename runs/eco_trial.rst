@@ -55,8 +55,8 @@ Against an ideal clock edge at the mean, the figures below are therefore conserv
 Results
 -------
 
-We ran the trial on seven routed tops.
-Runs route-t2 and route-t4 have no port buffers at the top, route-t7 is the build of commit 51eaadc (sign-off run signoff-t4), route-t8 that of d73c847 (signoff-t5 and signoff-t6) and route-t9 that of 491762e (signoff-t7).
+We ran the trial on eight routed tops.
+Runs route-t2 and route-t4 have no port buffers at the top, route-t7 is the build of commit 51eaadc (sign-off run signoff-t4), route-t8 that of d73c847 (signoff-t5 and signoff-t6), route-t9 that of 491762e (signoff-t7) and route-t11 that of 214d7b4 (signoff-t8).
 
 ========= ======================================================= ========= ========= ========= ========= ======= =======
 Run       Top                                                     West      West      East      East      Mean    Result
@@ -69,6 +69,7 @@ route-t6  port buffers, result buffers west of the checker        280.2     190.
 route-t7  port buffers in the column east of the checker          260.0     170.0     222.5     132.5     303.1   pass
 route-t8  as route-t7, synchronizer pairs stitched in order         215.0     125.0     233.5     143.5     n/a     pass
 route-t9  as route-t8, M7 straps at 5.4 um                         231.4     141.4     227.0     137.0     301.4   pass
+route-t11 as route-t9, M6 pairs over the partitions' centre lines  229.0     139.0     232.8     142.8     302.2   pass
 ========= ======================================================= ========= ========= ========= ========= ======= =======
 
 The trial slack is exactly 90 ps below the base in every group, as it must be for an external delay that adds straight to the path.

@@ -60,6 +60,7 @@ Routed netlists
 
 After the memory clear went into the sequencer, every level was run again on its routed netlist (``final.v``) with ``make scan-LEVEL CHECK_STAGE=final``, last on commit d73c847 (route-t8, the build behind sign-off runs signoff-s8, signoff-c5 and signoff-t5), where the stitch puts all four of the top's synchronizer pairs in chain order and the pclk chain ends on ``u_regs.u_core_ready_sync.stage2``.
 The chain lists of placement still match: the tree and the hold repair add buffers on the chains but change no order.
+On commit 214d7b4 (route-t11, the build behind sign-off run signoff-t8) the top's routed netlist, with the partitions' below it, passes again: ``tranent_vpu: 80 of 80 chains pass, 35149 scan flops: PASS``.
 
 =========== ====== ========== ============= ====== ==============================================
 Level       Chains Scan flops Lengths       Result Damaged copy (``-bad``)

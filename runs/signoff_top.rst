@@ -185,3 +185,42 @@ The bar for all logic is now met, 29 of 30 (96.7%, one more proved equivalent), 
 The one survivor in that draw is the carry into bit 24 of ``COMMITS``, which needs 2^24 commits.
 The control draw is unchanged at 15 of 20 (75%, bar 70%). Its survivors are two clock-gate enables of commit-buffer slots stuck at 1 (power only), the enable of a committed-accumulator gate in reset, and two terms of the APB read-copy condition in ``u_regs`` (``answer_core && response_error`` and ``core_ready && !core_ready_q``); no test reaches them yet.
 Without the plusargs, the run ``spad_errors`` fails on ``CORRECTED`` and times out waiting for the miscorrection's ``fault_fatal``, so the new segments do depend on the faults.
+
+Partition runs signoff-s9 and signoff-c6
+----------------------------------------
+
+The layout of every level was rebuilt from a clean build folder on 2026-12-20 (no checksums of the earlier build were kept to compare with). The top of commit 491762e gave route-t9's flow figures again (+67.6 ps setup and +4.8 ps hold), and a second build of each level in a side folder gave the same GDS bytes as the first.
+With the cell-fault segments in the bench (commit 7b4dbb5), both partitions were signed off again, each with ``-j 4`` from a worktree of that commit:
+
+::
+
+   SIGNOFF PASS vpu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS vpu_checker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Their figures equal signoff-s8 and signoff-c5 (slice +29.4 and +5.7 ps, IR 0.74%, mutants 100% and 95%; checker +119.3 and +5.8 ps, IR 0.27%, mutants 90% and 95%), and the bench's twelve runs, gate-level simulation and coverage pass with the cell faults.
+The lock check reads "not applicable" in these runs because the worktree has no locked limits beside it; ``signoff run signoff/tranent_vpu.toml --only lock`` in the project's own checkout passes.
+
+Runs ir-t1 and ir-t2: where the top's drop came from
+----------------------------------------------------
+
+The drop analysis of run ir-t1 (``--only power,ir``, on a side build, route-t10, with 0.544 um M6 straps in place of 0.288) read 2.25% on VDD, worse than signoff-t7's 2.03% with narrower straps.
+Its ``ir/VDD.tcl`` shows how sign-off treats a partition: its power is attached to its supply pins, and ``ir/VDD.current.csv`` shows each pin taking its share at its middle, 104.76 um for the checker, and carrying it along the 0.12 um M5 pin to the nearest M6 strap:
+
+::
+
+   M5,311.9350,105.9460,M5,311.9640,104.7600,2.756e-03
+   M6,311.6320,105.9130,M7,311.6320,105.9130,2.756e-03
+   M5,311.9350,100.5460,M5,311.9640,104.7600,9.076e-04
+
+About 2.8 mA runs 1.2 um up the pin to the VDD strap, through about 4.6 ohm of M5 at sign-off's 0.463 ohm a square, which is most of the 15.8 mV.
+The wider straps had moved the VDD strap's centre from 0.9 to 1.3 um above that point.
+The partitions' centre lines all lie at 2.16 um modulo 5.4 um, so commit 214d7b4 places each M6 pair to straddle them (route-t11: +79.0 ps setup and +4.6 ps hold in the flow, 0 router violations, global routes left with 3 tracks of overflow on 3 edges, which detailed routing cleared).
+Run ir-t2 on that build:
+
+::
+
+   PASS  drop/VDD   0.779 % (at most 2), 5.45 mV at u_slice_shadow0 (221.676, 158.76)
+   PASS  drop/VSS   0.87357 % (at most 2), 6.12 mV at u_checker (311.772, 104.76)
+
+The pending row for the drop is removed.
+The figure rests on sign-off's model of a partition, whose current in silicon enters its pins over their whole length; the specification says so under "Power grid".

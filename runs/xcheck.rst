@@ -52,6 +52,7 @@ With the memory clear in the sequencer, the macro models start with random words
 We ran ``make xcheck CHECK_STAGE=final`` on the routed netlists of all three levels (route-t8, commit d73c847, the build behind sign-off runs signoff-s8, signoff-c5 and signoff-t5) and ``make xcheck-rtl`` on commit 3d78a1f.
 Both pass with the first-known cycles of the table above, and the judged window (cycles 64 to 618) covers the whole clear, whose credits follow 296 cycles after the release.
 The ``ID`` read returns ``0x54500100`` at cycle 548 with no wait state.
+``make xcheck CHECK_STAGE=final`` passes again on the routed netlists of commit 214d7b4 (route-t11, the build behind sign-off run signoff-t8), with the cell-fault plusargs absent, as in every run of this check.
 
 Damaged copy
 ------------
