@@ -893,6 +893,12 @@ def core_reset(generator):
     mixed_traffic(traffic, 600)
 
     after = Segment("core_reset_after", generator)
+    # A flush before the first accumulator commit restores the working accumulators from the
+    # committed ones, which the core reset must have cleared; the cleared reads then use them.
+    after.alu(VADD, 20, 21, 22, gap=10)
+    after.add(NOP)
+    after.arm(INJECT_REC | 1 << 4 | 3 << 8)
+    after.vout(20)
     cleared_reads(after, written=(0, 7, 31))
     load_registers(after, range(8))
     for index in range(8):
