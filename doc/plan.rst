@@ -754,6 +754,8 @@ tranent_vpu 343.008 x 209.520 71,867.0     1.64:1
 =========== ================= ============ ============
 
 Coverage is 100% of lines and branches at every level.
-Mutants meet their bars in both partitions (slice 100% and 95%, checker 90% and 95%), and at the top the control bar (75%, bar 70%) but not the bar for all logic (83.3%, bar 85%), whose five survivors no port can reach or need 2^24 commits (see "Protection").
-The freeze is therefore declared with that mutant bar open.
-Later RTL changes need a reason from a report, a review or a failing test. The open ones are review case R2 (latency behind hazard waits) and the reach of ``INJECT``, which the open mutant bar and the survivors ask for.
+Mutants meet their bars in both partitions (slice 100% and 95%, checker 90% and 95%).
+At the freeze the top met its control bar (75%, bar 70%) but not the bar for all logic (83.3%, bar 85%), whose survivors no port could reach.
+Bench changes since then, and no RTL change, took the top to 96.7% (29 of 30) and 80% (16 of 20): cell faults in the macro models (see "Protection") and a flush before the first accumulator commit after a core reset (runs mutants-t1 and mutants-t2).
+The one survivor left in the draw over all logic is the carry into bit 24 of ``COMMITS``, which needs 2^24 commits.
+Later RTL changes need a reason from a report, a review or a failing test. The open one is review case R2 (latency behind hazard waits).

@@ -224,3 +224,20 @@ Run ir-t2 on that build:
 
 The pending row for the drop is removed.
 The figure rests on sign-off's model of a partition, whose current in silicon enters its pins over their whole length; the specification says so under "Power grid".
+
+Run mutants-t2: the accumulators after a core reset
+---------------------------------------------------
+
+Control survivor 99 left the committed accumulators of one lane unreset (its clock gate closed in reset).
+The bench's segment ``core_reset_after`` was meant to catch that with a flush after the reset, but its first VMAC had committed before the flush and overwritten them.
+Commit bc6cf3d adds a flush (a record injection on a VOUT) before that VMAC, so the restore reads the committed accumulators that the reset must have cleared.
+Run mutants-t2 (``--only bench,mutants -j 5`` on that commit):
+
+::
+
+   PASS  bench        16 of 16 items passed, 90 s
+   PASS  mutants      2 of 2 items passed, 570 s
+           note: survivor 8 (all): rtl/vpu_event_counter.sv:27: u_regs.u_commit_counter.carry[3] stuck at 0
+
+All logic 29 of 30 (96.7%), control 16 of 20 (80%).
+A first start of the top's full run on commit 214d7b4 was stopped two minutes in, before any result, so that the partitions and the top are signed off with this bench.
