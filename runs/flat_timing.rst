@@ -175,6 +175,18 @@ On run signoff-t7 (commit 491762e, the top's M7 straps at 5.4 um) the check pass
 
 ``make plan-figures`` on the same run passes all 51 figures.
 
+On the sign-off runs of commit bc6cf3d (signoff-s10, signoff-c7 and signoff-t8, the top's M6 pairs over the partitions' centre lines) the check passes again. The worst hold at FF, +3.18 ps, is the input ``din_valid`` to its west register in the sequencer (sign-off's worst hold for the top is +6.3 ps, on another path; why the two differ on this input was not traced):
+
+::
+
+   func   SS       182287      27.47       0.00        0      16.98       0.00        0                0
+   func   FF       182287     290.50       0.00        0       3.18       0.00        0                0
+   shift  SS       182287     556.00       0.00        0      16.98       0.00        0                0
+   shift  FF       182287     735.25       0.00        0       3.18       0.00        0                0
+   flat-timing: PASS (4 sessions of tranent_vpu)
+
+``make plan-figures`` on the same runs passes all 51 figures (slice insertion 170.8 to 173.3 ps, checker 141.5 ps, flat port-register skew 19.6 ps at SS, SLVT share 4.8%).
+
 Not checked
 -----------
 

@@ -107,6 +107,8 @@ With the top's sign-off run in place (signoff-t5, read from the snapshot ``build
 The partitions' own insertion delays at SS are 176.0 ps (slice) and 145.5 ps (checker), and every channel is 10.80 um.
 ``make plan-figures-bad`` failed on the top's SLVT share against a bound of 1%, as required.
 
+On the sign-off runs of commit bc6cf3d (signoff-s10, signoff-c7, signoff-t8) and their flat timing, all 51 figures pass again: the slices' insertion in the top 170.8 to 173.3 ps and the checker's 141.5 ps (at most 200 ps), the port-register skew of ``clk`` 11.0 ps in sign-off and 19.6 ps flat (at most 47.1 ps), every channel 10.80 um, and an SLVT share of 4.8% (8,834 of 182,247 cells).
+
 Not checked
 -----------
 

@@ -2,19 +2,19 @@ name,figure,value
 tranent_vpu,bench_latency_cycles,13
 tranent_vpu,bench_macs_per_cycle,16
 tranent_vpu,bench_ops_per_cycle,1
-tranent_vpu,cell_area_um2,7313.79
+tranent_vpu,cell_area_um2,7289.3
 tranent_vpu,core_area_um2,69498.8
 tranent_vpu,die_area_um2,71867
 tranent_vpu,excepted_endpoints,372
 tranent_vpu,exceptions,14
-tranent_vpu,hold_slack_ns,0.004438
+tranent_vpu,hold_slack_ns,0.006313
 tranent_vpu,max_delays_ns,0.943
 tranent_vpu,period_ns,0.943
-tranent_vpu,power_mw,287.686
-tranent_vpu,setup_slack_ns,0.075308
+tranent_vpu,power_mw,287.638
+tranent_vpu,setup_slack_ns,0.089702
 tranent_vpu,synth_cells,18354
 tranent_vpu,timed_endpoints,44614
-tranent_vpu,wire_length_um,442185
+tranent_vpu,wire_length_um,440958
 vpu_checker,bench_latency_cycles,13
 vpu_checker,bench_macs_per_cycle,16
 vpu_checker,bench_ops_per_cycle,1

@@ -241,3 +241,55 @@ Run mutants-t2 (``--only bench,mutants -j 5`` on that commit):
 
 All logic 29 of 30 (96.7%), control 16 of 20 (80%).
 A first start of the top's full run on commit 214d7b4 was stopped two minutes in, before any result, so that the partitions and the top are signed off with this bench.
+
+Sign-off of every level on commit bc6cf3d
+-----------------------------------------
+
+With the final bench, both partitions were signed off again (runs signoff-s10 and signoff-c7, ``-j 4`` each, side by side, 22 and 14 minutes), with the same figures as signoff-s9 and signoff-c6:
+
+::
+
+   SIGNOFF PASS vpu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS vpu_checker: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+Then the top, run signoff-t8 (``signoff run signoff/tranent_vpu.toml -j 8 --record``, 79 minutes, 68 of them in drc), on the layout of route-t11, which commit bc6cf3d builds unchanged from 214d7b4:
+
+::
+
+   PASS  slack        42 of 42 items passed, 163 s
+   PASS  ir           2 of 2 items passed, 841 s
+   PASS  lvs          7 of 7 items passed, 1313 s
+   PASS  mutants      2 of 2 items passed, 2160 s
+   PASS  drc          3 of 3 items passed, 4068 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS tranent_vpu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   setup/func/SS   0.089702 ns (at least 0), u_sequencer.clear_hold$_SDFF_PP1_/QN to u_sequencer.u_op_fifo.out_data[33]$_DFFE_PP_/D
+   hold/func/SS    0.017844 ns (at least 0), u_sequencer.u_ring.g_entry[0].din_stored[100]$_DFF_P_/QN to u_sequencer.u_din_fifo.out_data[111]$_DFFE_PP_/SI
+   drop/VDD        0.779 % (at most 2), 5.45 mV at u_slice_shadow0 (221.676, 158.76)
+   drop/VSS        0.87357 % (at most 2), 6.12 mV at u_checker (311.772, 104.76)
+   all             96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control         80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+   levels          build/signoff/vpu_slice/report.json says PASS; build/signoff/vpu_checker/report.json says PASS
+
+Every level is signed off.
+``record`` reads "not applicable" because ``--record`` wrote the 16 figures to runs/signoff.csv, which lands with this record; ``lock`` reads so because the runs were made from a worktree with no locked limits beside it, and ``--only lock`` passes in the project's checkout.
+The worst hold is +6.3 ps at FF, on a scan path.
+
+=============================== ============= ============= =============
+Figure                          signoff-s10   signoff-c7    signoff-t8
+=============================== ============= ============= =============
+Setup slack, func, SS           +29.4 ps      +119.3 ps     +89.7 ps
+Hold slack, FF                  +5.7 ps       +5.8 ps       +6.3 ps
+Setup slack, shift, SS          +6.68 ns      +6.74 ns      +0.56 ns
+Static IR drop                  0.74%         0.27%         0.87%
+Power (workload, TT)            64.5 mW       23.3 mW       287.6 mW (1)
+Placed cells                    30,884        10,521        48,190
+Router and DRC violations       0 and 0       0 and 0       0 and 0
+Lines and branches covered      100%, 100%    100%, 100%    100%, 100%
+Mutants (all, control)          100%, 95%     90%, 95%      96.7%, 80%
+Verdict                         PASS          PASS          PASS
+=============================== ============= ============= =============
+
+(1) With each partition counted at its own run's power (4 x 64.47 mW and 23.35 mW).
