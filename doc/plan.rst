@@ -720,7 +720,7 @@ Clock trees, routing and sign-off
 ---------------------------------
 
 Every level is built through clock tree, global and detailed routing, fillers, extraction and GDS by ``make final-LEVEL``, and each partition's abstract and one timing view per corner, each written in a session of its own, stand in for it at the top.
-The table gives the routed databases behind the sign-off runs of commits d73c847 (partitions) and 491762e (top), which the run table in runs/ names.
+The table gives the routed databases behind the sign-off runs of commit bc6cf3d (signoff-s10, signoff-c7 and signoff-t8), which the run table in runs/ names. The partitions' layout is the same since d73c847, and the top's since 214d7b4.
 
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 Level       Die (um)      Insertion at Port-reg. Setup   Hold    Cells    Router Verdict
@@ -728,12 +728,11 @@ Level       Die (um)      Insertion at Port-reg. Setup   Hold    Cells    Router
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 vpu_slice   110.6 x 97.2  176.0        12.5      +29.4   +5.7    30,884   0      PASS
 vpu_checker 49.7 x 205.2  145.5        8.4       +119.3  +5.8    10,521   0      PASS
-tranent_vpu 343.0 x 209.5 310.7 (1)    12.5      +75.3   +4.4    48,576   0      FAIL (2)
+tranent_vpu 343.0 x 209.5 310.2 (1)    11.0      +89.7   +6.3    48,190   0      PASS
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 
-(1) The mean clock arrival at the top's own registers. The tree drives the partitions' clock pins early by their own insertion delay (141.5 to 173.3 ps in the top), so in the flat timing their registers arrive at means of 291.3 to 302.1 ps, within 22 ps of the top's.
+(1) The mean clock arrival at the top's own registers. The tree drives the partitions' clock pins early by their own insertion delay (141.5 to 173.3 ps in the top), so in the flat timing their registers arrive at means of 290.9 to 299.9 ps, within 20 ps of the top's (run signoff-t8).
 
-(2) Run signoff-t7: every check passes but static IR drop on VDD (2.03% against 2%) and the mutant bar for all logic, which stand in the pending list. Its verdict reads FAIL only because two pending rows of an earlier run had nothing under them, as the run record "Sign-off of every level after the memory clear" explains.
 
 Both partitions' insertion delays stay within the 200 ps budget, and the top's tree drives their clock pins early by that amount.
 The top holds about 11,000 hold buffers, most of them on the scan paths between replay ring entries, whose clocks leave different clock gates and differ by up to 40 ps at FF.
