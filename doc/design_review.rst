@@ -136,13 +136,13 @@ Each was turned into a bench case or an own check and run on the design as it st
    * - R1
      - Three VSTs in consecutive cycles, then twelve VLDs of other lines in consecutive cycles: the third store commits while loads hold the scratchpad port, and a two-entry store buffer would lose it or a load.
      - did not hold
-     - None needed. The sequencer already holds a VLD whose read would find its copy of the buffer occupancy full (specification, "Scratchpad and store buffer"), so the load waits a cycle and the buffer drains; the three lines read back their stored data.
-     - Bench run ``loadstore`` (the review's sequence, lines 200 to 202)
+     - None needed at the time, because the sequencer held a VLD whose read would find its copy of the buffer occupancy full. Since the latency change (R2) no load waits, and the store buffer has eight entries, the most that any sequence can fill (specification, "Scratchpad and store buffer").
+     - Bench run ``loadstore`` (the review's sequence, lines 200 to 202, and seven stores followed by seven loads of other lines)
    * - R2
      - Hazard waits add up: five dependent register operations and a VOUT take 18 cycles from arrival to result, and VST, VLD of the same line and VOUT take 27, against the requirement's 16, which has no exemption for hazards.
-     - held; open
-     - Not built. Forwarding of ALU results at distance 1 and of stores to loads would remove most waits, but a chain of dependent multiplies keeps one wait each, so a burst of D such operations needs D <= 4 credits, which leaves the credit loop no margin (O4). The specification ("Pipeline and latency") records the conflict.
-     - Own check ``make latency-bound`` (fails: 18 and 27 cycles), listed in the pending list
+     - held
+     - The bound holds for every operation, waits included. ALU and shifter results are forwarded at distance 1, an uncommitted store's data is forwarded to a load of its line in each copy, a credit is held back while operations wait, the idle latency is 11 cycles and each link has five credits (specification, "Pipeline and latency"). The review of this change follows (L1 to L3).
+     - Pipeline model (latency invariant of 16 cycles over every arrival pattern); own check ``make latency-bound`` (the review's two cases); every bench run without an injected fault checks each operation against 16 cycles (figure ``latency_cycles``)
    * - R3
      - The sequencer returned its six credits in the first cycles after reset, so a sender that left reset a few cycles later lost them and the link hung or ran below full rate.
      - held for the plan
@@ -153,3 +153,33 @@ Each was turned into a bench case or an own check and run on the design as it st
      - held for the memories; the accumulators were already cleared
      - A memory clear after every core reset: the sequencer issues VACCR to each register and VST of r0 to each line through the normal pipeline, before the first credit.
      - Bench runs ``core_reset`` (reads of registers, lines and accumulators never written, after power-up and after a reset in mid-traffic) and ``apb_regs`` (a stored double error does not outlive a reset); the macro models start with random words in every run
+
+Review of the latency change
+----------------------------
+
+The change that answers R2 was reviewed in the same way, from the requirements and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 12 30 22
+
+   * - Id
+     - Failing case
+     - Result
+     - Fix
+     - Covered by
+   * - L1
+     - With L = 12 and C = 5 (or L = 13 and C = 4), four independent operations at full rate and then a chain of dependent multiplies: the last independent operations return their credits before any operation waits, so the held-back credit does not help, and the fifth multiply of the chain waits 5 cycles (17 in all).
+     - held
+     - A third arrival pattern in the specification, which gives L + C <= 16 for C up to R + 2. The design has L = 11 and C = 5.
+     - Pipeline model (latency invariant); bench run ``hazards`` (a full-rate stream that turns into a chain of dependent multiplies)
+   * - L2
+     - A VIN at cycle 0 whose word arrives at cycle 6, then an independent VADD at cycle 1: the VADD issues behind the VIN at cycle 8 and takes 17 cycles. Counting a VIN from its word's arrival also eased the requirement.
+     - held
+     - Every operation counts from its own arrival. The interface requires a VIN's data-in word no later than the VIN, and the data-in credits let a sender send words ahead. Operations flushed and replayed behind a mismatch are bounded by ``fault_mismatch`` within 16 cycles of the failing operation's arrival.
+     - Interface specification ("Credit links"); bench run ``vin_credit`` (words sent ahead of their VINs)
+   * - L3
+     - A VST to line A commits in cycle 12 and a VLD of line A reads the shared line before the commit: the main copy forwards because the store is still uncommitted, the shadow two cycles later sees it committed and keeps the old raw line, and a fault-free part raises ``fault_mismatch``.
+     - held
+     - The sequencer takes the decision once, at issue, as the store distance in the issue bundle, and both copies forward alike from their own pipelines.
+     - Pipeline model (both copies and the shared read); bench run ``loadstore`` (VST and VLD of one line at every distance up to the commit, then VOUT)

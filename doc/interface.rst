@@ -45,18 +45,26 @@ In the RTL, ``scan_out`` is driven low and ``scan_in`` is unused. The chains exi
 Credit links
 ~~~~~~~~~~~~
 
-``op_`` and ``din_`` are independent credit links with six credits each.
+``op_`` and ``din_`` are independent credit links with five credits each.
 The sender's count is zero while ``rst_n`` is asserted, rises by one for each cycle with the credit output high, and falls by one for each cycle in which it drives valid.
-The sender may drive valid only with a count above zero.
+The sender may drive valid only with a count above zero, and at the earliest in the cycle after the credit that raised its count above zero (a credit-to-valid turnaround of one cycle or more).
 After the core leaves reset, the sequencer first clears the register banks and the scratchpad (see "Resets" in the specification).
-Each credit output then goes high for six cycles (not necessarily adjacent), one for each free FIFO entry, and afterwards once for each entry that the sequencer frees.
+Each credit output then goes high for five cycles (not necessarily adjacent), one for each free FIFO entry, and afterwards once for each entry that the sequencer frees.
 The first credit leaves 296 cycles after ``rst_n`` is released at the port, or 295 where the release falls late in a cycle, since the release passes a synchronizer.
 Every sender of either link must have left reset, with its count at zero, no later than 290 cycles after ``rst_n`` is released; a credit that reaches a sender still in reset is lost, and the link then runs with fewer credits until the next core reset.
 While ``rst_n`` is asserted, and from the cycle after ``fault_fatal`` rises until the next core reset, both credit outputs are low.
 A valid input while the core is in reset is ignored, and so is a valid input that arrives without a credit, which is a protocol error of the sender.
 
-An operation credit returns in the cycle after the operation is issued, and a data-in credit in the cycle after its word is taken by a VIN.
-A VIN that finds no data-in word waits in issue, and every operation behind it waits too, until a word arrives.
+An operation credit returns in the cycle after the operation is issued, with one exception.
+When an operation is issued in the cycle after the operation at the head of the FIFO waited, and another operation is still in the FIFO, the sequencer holds that credit back.
+It returns the held credit in the cycle after the FIFO is next empty. At most one credit is held at a time, so the sender has four credits while operations wait and five otherwise.
+A data-in credit returns in the cycle after its word is taken by a VIN, and is never held back.
+
+The data-in word of a VIN must be valid on ``din_`` no later than the cycle in which the VIN is valid on ``op_``.
+The data-in credits let a sender send words ahead of their VINs.
+A VIN that finds no data-in word waits in issue, and every operation behind it waits too, until a word arrives. A sender that breaks the rule gets no latency bound.
+
+With a turnaround of two cycles the credit loop is four cycles, so five credits keep the link at one transfer a cycle with a cycle to spare. A turnaround of one cycle leaves two to spare.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -64,7 +72,9 @@ Result stream
 ``res_valid`` is high for one cycle for each committed VOUT, in issue order, with the VOUT's 256-bit register value on ``res_data``.
 There is no back-pressure: the receiver takes one word in every cycle in which ``res_valid`` is high.
 ``res_data`` holds its last value while ``res_valid`` is low.
-An operation that does not wait has its result on ``res_`` exactly 13 cycles after its ``op_valid`` cycle.
+An operation that does not wait has its result on ``res_`` exactly 11 cycles after its ``op_valid`` cycle.
+Every operation, waits included, has its checked result within 16 cycles of its ``op_valid`` cycle. For an operation other than VOUT that is the cycle after its commit, in which a VOUT's word would be on ``res_``.
+A failing operation raises ``fault_mismatch`` within 16 cycles of its arrival instead, and it and the operations replayed behind it are bounded only by that.
 
 Fault outputs
 ~~~~~~~~~~~~~
@@ -122,11 +132,11 @@ Where requests meet
 ================================================================= ==============================================================
 Case                                                              Outcome
 ================================================================= ==============================================================
-A VLD issued after a VST to the same line                          The VLD waits for the VST's commit and reads the stored data
+A VLD issued after a VST to the same line                          The VLD reads the VST's data at once, committed or not
 A VLD issued before a VST to the same line                         The VLD reads the old data
 Two VSTs to one line, then a VLD                                   The VLD reads the younger VST's data
 A VLD whose line is in the store buffer                            Data comes from the newest buffered store of that line
-A register written and read by adjacent operations                 The reader waits one cycle and reads the new value
+A register written and read by adjacent operations                 The reader reads the new value, after one cycle of wait if the writer is a VMUL or VACCR
 A VMAC and a VACCR at any distance                                 The VACCR reads the accumulator including that VMAC
 A VIN with an empty data-in FIFO                                   The VIN and everything behind it wait for a word
 A VOUT of a register whose producer is still uncommitted           The VOUT reads the producer's value, by forwarding
@@ -144,7 +154,8 @@ Partition ports
 
 These ports join the partitions inside ``tranent_vpu``.
 ``W`` is ``16*LANES`` (128) and ``C`` is ``7*W/32`` (28).
-Every input goes to a register near its pin and every output leaves a register, except where noted.
+Every input goes to a register near its pin, except the checker's shadow records, and every output leaves a register.
+The slice's ``wr_`` outputs leave its execute 2 registers, with ``wr_valid`` gated by a flush.
 Partition resets are synchronous, active low, and registered in the top.
 
 ``vpu_slice``:
@@ -166,11 +177,12 @@ Port                   Dir   Width   Meaning
 ``iss_inject_arm``     in    1       one-cycle pulse: arm the bank injection (``u_slice_main0`` only, else 0)
 ``iss_inject_double``  in    1       with ``iss_inject_arm``
 ``iss_inject_bit``     in    6       with ``iss_inject_arm``
+``iss_store_distance`` in    3       VLD only: cycles since the youngest VST of its line (1 to 7), or 0 to take ``ld_data``
 ``ld_data``            in    W       raw scratchpad data, 3 cycles after the VLD's ``iss_valid``
 ``ld_check``           in    C       raw check bits, with ``ld_data``
 ``cm_commit``          in    1       commit the oldest commit-buffer entry
 ``cm_flush``           in    1       drop everything uncommitted and toggle the epoch
-``wr_valid``           out   1       a record, 7 cycles after its ``iss_valid``
+``wr_valid``           out   1       a record, 6 cycles after its ``iss_valid``
 ``wr_kind``            out   3       0 NONE, 1 REG, 2 ACC, 3 STORE, 4 OUT
 ``wr_addr``            out   8       rd (REG), line (STORE), else 0
 ``wr_data``            out   W       result, accumulator folds, store or output data; 0 for NONE
@@ -188,13 +200,13 @@ Port                         Dir   Width   Meaning
 ``scan_in``                  in    8
 ``scan_out``                 out   8
 ``m0_wr_*``, ``m1_wr_*``     in            main slices' records, as ``wr_*`` above
-``s0_wr_*``, ``s1_wr_*``     in            shadow slices' records
+``s0_wr_*``, ``s1_wr_*``     in            shadow slices' records, compared in the cycle they arrive
 ``cm_commit``, ``cm_flush``  out   1       to all four slices
 ``sq_commit``, ``sq_flush``  out   1       to the sequencer, in the same cycle as ``cm_``
 ``sq_fatal``                 out   1       ``fault_fatal`` for the sequencer
 ``sq_mismatch``              out   1       one-cycle pulse for each mismatch
 ``sq_corrected``             out   1       one-cycle pulse for each commit with a corrected flag
-``sq_ld_valid``              in    1       a VLD is issued this cycle (from the main issue register)
+``sq_ld_valid``              in    1       a VLD with store distance 0 is issued this cycle (main issue register)
 ``sq_ld_line``               in    8       its line
 ``sq_retry_limit``           in    3       from ``RETRY_LIMIT``, changes only through the handshake
 ``sq_fault_clear``           in    1       one-cycle pulse from ``FAULT_CLEAR``
@@ -209,4 +221,4 @@ Port                         Dir   Width   Meaning
 ``fault_fatal``              out   1       top-level port
 ============================ ===== ======= =========================================================
 
-The top delays ``ld_data`` and ``ld_check`` by two cycles for the shadow slices, and drives ``iss_`` to the shadow slices from the sequencer's two-stage delay line.
+The top delays ``ld_data`` and ``ld_check`` by two cycles for the shadow slices, and drives ``iss_``, ``iss_store_distance`` included, to the shadow slices from the sequencer's two-stage delay line.

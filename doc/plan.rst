@@ -104,106 +104,163 @@ The table is the main copy's timing. The shadow copy runs the same stages two cy
 Cycle Where              Stage
 ===== ================== ===================================================================
 0     top                west input register
-1     top                parity of each 32-bit word, input FIFO bypass or read, hazard check, issue register
+1     top                parity of each 32-bit word, input FIFO bypass or read, hazard check, store distance, issue register
 2     top to slice       slice input register; load request registered in the checker
-3     slice              decode, register bank read address (sampled by the macro at the end)
-4     slice              macro read, syndrome; scratchpad macro read in the checker
-5     slice              correction, commit-buffer forwarding, operand register; load data registered in the slice
-6     slice              execute 1 (multiplier first stage, ALU, shifter, load decode and correction)
-7     slice              execute 2 (multiplier second stage, accumulate, saturation, accumulator read)
-8     slice              write stage: commit-buffer entry, write-stream register
-9     slice to checker   checker input register (the main record then waits two stages)
-11                       the shadow's record reaches the same register
-12    checker            compare and commit enable, result register, store-buffer entry
-13    east port          ``res_valid``; ``fault_mismatch`` for a failing operation
+3     slice              decode, register bank read address (sampled by the macro at the end); store-buffer lookup and scratchpad line sampled in the checker
+4     slice              macro read, syndrome, forwarding select; scratchpad macro read in the checker
+5     slice              correction, operand select, operand register; load data registered in the slice
+6     slice              execute 1 (ALU, shifter, load decode and correction, multiplier first stage)
+7     slice              execute 2 (multiplier second stage, accumulate, rounding, saturation)
+8     slice to checker   write stage: commit-buffer entry, and the record from the execute 2 registers into the checker input register
+9     checker            main records' delay stage
+10    checker            shadow records from their execute 2 registers, compare and commit enable, result register, store-buffer entry
+11    east port          ``res_valid``; ``fault_mismatch`` for a failing operation
 ===== ================== ===================================================================
 
-An operation that does not wait has its checked result at the east port 13 cycles after it arrived, within the bound of 16.
-The bound applies to the pipeline without mismatch, as the throughput figure does.
+An operation that does not wait has its checked result at the east port 11 cycles after it arrived.
+The checked result of any operation is its commit: a VOUT committed in cycle P has its word on ``res_`` in cycle P + 1, and the latency of every operation is counted to P + 1 from its own arrival, a VIN's too.
+The bound of 16 cycles holds for every operation, waits included, at one operation and 16 MACs a cycle.
 
-The requirement states the bound of 16 cycles with no exemption for hazard waits, and the design misses it wherever waits add up to more than three cycles.
-This is open: a second review of the plan showed it (design review, case R2), and the own check ``make latency-bound`` plays the review's two cases on the RTL and fails, as listed in the pending list:
+A mismatch is the one exception.
+The failing operation and every operation flushed and replayed behind it are bounded by ``fault_mismatch`` rising within 16 cycles of the failing operation's arrival.
+It rises in cycle 11 of a failing operation that did not wait.
+The bound also rests on the interface's rule that a VIN's data-in word reaches the west port no later than the VIN itself.
+A sender that breaks the rule gets no bound, because a late word holds the VIN in issue and every operation queued behind it.
 
-* five dependent register operations and a VOUT, arriving one a cycle: the VOUT's result is 18 cycles after its arrival;
-* a VST, a VLD of the same line and a VOUT of the loaded register: 27 cycles.
+The first design took 13 cycles. Two registers were taken out of the path of the shadow records, which set the latency:
 
-Forwarding of ALU results at distance 1 and of uncommitted store data to loads within each copy would remove most waits, but not all.
-A multiply or an accumulator read has its result at the end of execute 2, and a multiply that uses it needs it at the start of execute 1, so a chain of dependent multiplies keeps one wait per operation.
-The sender may hold its credits and send a burst, so with D credits a burst of D dependent multiplies leaves the last one waiting D - 1 cycles.
-The bound then needs D - 1 <= 3, or four credits, which equals the four-cycle credit loop and leaves no margin for one more register in the loop (review finding O4).
-The bound and the credit margin therefore cannot both hold with a two-stage multiplier, and the choice between them is open. None of the forwarding is built.
-Issue is in order, so an operation that waits also delays every operation behind it.
+* The slice has no write-stream register. The record leaves the execute 2 registers in the write stage, the cycle in which the commit buffer takes the same values.
+* The checker has no input register on the shadow records. The compare takes them straight from the shadow slices, whose column stands against the checker, and the main records wait in the checker's input register and one delay stage.
 
-Hazards and their worst cases (arrival to result, for a VOUT of the waiting operation's result or for the waiting VOUT itself):
+"Port budgets of the partitions" gives the budgets that this sets on those ports.
+
+Forwarding
+~~~~~~~~~~
+
+Forwarding covers every producer-to-consumer distance:
+
+* distance 1: the execute 1 register feeds execute 1. It holds the results of ALU operations, shifts, VIN and VLD, but not those of VMUL and VACCR, which come at the end of execute 2;
+* distance 2: the execute 2 register feeds execute 1;
+* distance 3: the execute 2 register feeds the operand stage;
+* distances 4 to 9 (4 to 7 in the shadow copy): the commit buffer feeds the operand stage, distance 4 from the entry that the write stage fills at the same edge;
+* distance 10 and beyond (8 in the shadow copy): the register bank.
+
+Each operand's select is one-hot. It is decoded in the forwarding select stage (cycle 4) from the decode register and the younger stages and registered, so the lane's operand path has one AND-OR level in front of the ALU and the multiplier, with the operand register, the execute 1 register and the execute 2 register as its inputs.
+The only register wait left is for an operation that reads the destination of a VMUL or VACCR issued in the previous cycle. It waits one cycle.
+VMAC, VMACZ and VACCR read and write the working accumulator in execute 2, so the accumulator needs no wait.
+
+Store to load
+~~~~~~~~~~~~~
+
+A VLD of a line with an older VST in flight takes the store's data from its own copy's pipeline and does not read the scratchpad.
+The sequencer takes the decision once, at issue, and carries it to both copies with the issue bundle as the store distance (``iss_store_distance``).
+It is the number of cycles ``d`` from the issue of the youngest VST of the same line to the issue of the VLD, for ``d`` from 1 to 7, and 0 for a VLD that reads the line.
+Both copies get the same distance and each takes the data from its own pipeline, so they forward alike, although the shadow copy runs two cycles behind.
+A slice finds the store by its position, because nothing stalls after issue:
+
+===== ==============================================================
+d     Source of the VLD's data
+===== ==============================================================
+1     the store's execute 1 register, in the VLD's execute 1
+2     the store's execute 2 register, in the VLD's execute 1
+3     the store's execute 2 register, in the VLD's operand stage
+4     the commit-buffer entry that the write stage fills at that edge
+5 - 7 the commit-buffer entry written ``d`` - 4 cycles before the VLD's forwarding select
+===== ==============================================================
+
+A VST takes a commit-buffer entry like any operation and keeps its data there until the slot is written again, eight writes later.
+The VLD reads the entry by cycle 12 of the store, so the data is still there in both copies.
+From ``d`` = 8 the store has entered the store buffer (at the end of its cycle 10) before the VLD's lookup (cycle 3 of the VLD), so the raw line carries the data.
+A forwarded VLD sends no load request to the checker, and its record carries no load error flags.
+The sequencer keeps the line of each VST issued in the last seven cycles and forgets them at a flush, because the replay issues every uncommitted VST again ahead of the younger VLDs.
+A fault in the decision itself reaches both copies alike and is not seen by the compare, as for any fault in the sequencer's issue logic.
+
+Hazards and arrival patterns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Issue is in order, so an operation that waits also delays every operation queued behind it.
+Each row gives the worst latency, arrival to checked result, including the waits of the operations ahead in the queue that the credits allow (below).
 
 ============================================================== =========== ===============================
 Case                                                           Wait        Worst latency
 ============================================================== =========== ===============================
-No hazard                                                      0           13 cycles
-Source register written by the operation issued just before    1 cycle     14 cycles
-Accumulator read after a MAC, at any distance                  0           13 cycles
-VIN with an empty data-in FIFO                                 until a     13 cycles after the word arrives
-                                                               word
-VLD of a line with an uncommitted VST                          13 cycles   26 cycles (VST then VLD then VOUT)
-VLD whose read would find the store buffer full                1 to 2      15 cycles
-Replay ring full                                               until a     not reached at one operation a
-                                                               commit      cycle (window of 13)
-Mismatch (each replay attempt)                                 12 cycles   25 cycles for one replay
+No hazard                                                      0           11 cycles
+Producer in the previous cycle: ALU operation, shift, VIN, VLD 0           11 cycles
+Producer in the previous cycle: VMUL or VACCR                  1 cycle     12 cycles alone, 16 behind
+                                                                           the waits of a full queue
+Accumulator read after a MAC, at any distance                  0           11 cycles
+VLD of a line with a VST in flight, at any distance            0           11 cycles
+VLD with stores in the store buffer                            0           11 cycles (the buffer never fills)
+VIN, its word sent no later than the VIN                       0           11 cycles
+Replay ring full                                               never       issue to commit is 10 cycles
+Any operation queued behind waiting operations                 up to 5     16 cycles
+Mismatch                                                       replay      ``fault_mismatch`` by cycle 16 of the
+                                                                           failing operation
 ============================================================== =========== ===============================
 
-Forwarding covers every producer-to-consumer distance of two or more:
+With an idle latency L = 11, C credits, a credit loop of R cycles and one cycle of wait for each dependent multiply, three arrival patterns set the worst case:
 
-* the second execute register feeds the first execute stage (distance 2),
-* the second execute register and the commit buffer feed the operand stage (distances 3 to 11 in the main copy),
-* the register bank feeds reads that sample it after the committed write (distance 12 and beyond).
+* A sender that holds all its credits and then sends a burst of C dependent multiplies makes the last one wait C - 1 cycles.
+* A sender that keeps a chain of dependent multiplies going at the rate that its credits allow keeps the queue full, while issue runs at one operation in two cycles. Each operation then waits about 2C - R cycles, or 2(C - 1) - R with one credit held back while an operation waits.
+* A stream of independent operations at full rate that turns into a chain of dependent multiplies makes the C-th multiply of the chain wait C cycles. The held-back credit does not help here, because the credits of the last independent operations have gone back before any operation waits.
 
-A consumer at distance 1 therefore waits one cycle in the sequencer.
-The accumulator needs no wait, because VMAC, VMACZ and VACCR all read and write the working accumulator in execute 2.
+The third pattern gives L + C <= 16, so C = 5.
+The loop R is four cycles for a sender that drives valid two cycles after a credit (credit register, sender, west input register, FIFO bypass and issue), and three for a sender that drives it in the next cycle.
+Five credits therefore keep one cycle of margin in the loop at full rate, and two with the faster sender.
+The patterns give 15, 15 and 16 cycles for R = 4, and 15, 16 and 16 for R = 3.
+The pipeline model searches every arrival pattern that the credits allow and finds the same worst case of 16 cycles (see "Pipeline model").
+
+Credits
+~~~~~~~
+
+Each link has five credits and a five-entry input FIFO.
+An operation credit returns in the cycle after its operation is issued from the FIFO, with one exception.
+When an operation is issued in the cycle after the FIFO head waited, and the FIFO still holds an operation, that credit is held back.
+The held credit returns in the cycle after the FIFO is next empty, and at most one credit is held.
+A data-in credit returns in the cycle after a VIN moves its word into the replay ring. Data-in credits are never held, because a word waits for nothing but its VIN.
 
 Commit buffer depth
 ~~~~~~~~~~~~~~~~~~~
 
 An entry is written in the write stage (cycle 8 in the main copy).
-Its commit reaches the slice as a registered ``cm_commit`` in cycle 13, the bank write port takes it in cycle 14, and the macro samples the write at the end of cycle 14.
-The fakeregfile returns the old word when a read and a write meet at one edge, so a read address sampled at the end of cycle 14 still sees the old value in cycle 15, and that reader's operand stage is cycle 16.
-The entry must therefore forward until cycle 16, which is eight cycles (8 to 15) of occupancy beyond its write cycle at one operation a cycle.
-The main copy needs eight entries. The shadow copy, whose entries are two cycles younger at commit, needs six, and uses the same eight-entry design.
+Its commit reaches the slice as a registered ``cm_commit`` in cycle 11, the bank write port takes it in cycle 12, and the macro samples the write at the end of cycle 12.
+The fakeregfile returns the old word when a read and a write meet at one edge, so a read address sampled at the end of cycle 12 still sees the old value in cycle 13, and that reader's operand stage is cycle 14.
+The entry must therefore forward until cycle 14, which is six cycles (8 to 13) of occupancy beyond its write cycle at one operation a cycle.
+The main copy needs six entries and the shadow copy, whose entries are two cycles younger at commit, four.
+The buffer keeps its eight entries, which also leave a VST's data in place for a VLD at distance 7 (see "Store to load").
 
 The sequencer
 -------------
 
-The sequencer holds a 6-entry input FIFO on each link.
-A credit returns when an entry is issued (operations) or moved into the replay ring (data-in words).
-The credit loop is four cycles (credit register, sender, west input register, FIFO), so six entries leave two of margin at one operation a cycle, and one more cycle anywhere in the loop still keeps full rate.
-
+The sequencer holds a five-entry input FIFO on each link and returns credits as "Credits" states.
 Issued operations enter a 16-entry replay ring and leave it at commit.
 A VIN takes the oldest data-in word at issue and keeps it in its ring entry, so that a replay can read it again.
 A VIN waits in issue while the data-in FIFO is empty.
-The issue-to-commit window is 13 cycles including the commit notice, so the ring never fills at one operation a cycle.
+The issue-to-commit window is 11 cycles including the commit notice, so the ring never fills at one operation a cycle.
 
 The scoreboard holds an operation in issue when:
 
-* a source register (ra, rb for two-operand operations, ra for VSLL, VSRL, VSRA, VST and VOUT) is the rd of a REG operation issued in the previous cycle,
-* it is a VLD and an uncommitted VST in the ring has the same line,
-* it is a VLD and the store-buffer model (below) says that the buffer would overflow at the load's read,
+* a source register (ra, rb for two-operand operations, ra for VSLL, VSRL, VSRA, VST and VOUT) is the rd of a VMUL or VACCR issued in the previous cycle,
 * it is a VIN and the data-in FIFO is empty,
 * the replay ring is full, or ``fault_fatal`` is set.
 
-A two-stage delay line carries the issue bundle to the shadow slices.
+No load waits. A VLD of a line with a VST in flight is forwarded, and the store buffer never fills.
+For every candidate the sequencer also forms the store distance from the lines of the VSTs of the last seven cycles, and sends a load request to the checker only for a VLD whose distance is 0.
+A two-stage delay line carries the issue bundle, the store distance included, to the shadow slices.
 
 Scratchpad and store buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The scratchpad has one port.
-A VLD's request reaches the checker with the issue bundle (cycle 2), the macros sample its line at the end of cycle 3, and the raw data and check bits leave the checker registered at the end of cycle 4.
+A VLD's request reaches the checker with the issue bundle (cycle 2). The store buffer is searched in cycle 3, the macros sample the line at the end of cycle 3, and the raw data and check bits leave the checker registered at the end of cycle 4.
 The main slices register them at the end of cycle 5. The top delays them two cycles for the shadow slices, and each slice decodes its own half.
 
-A VST is encoded at commit and waits in a 2-entry store buffer, which writes in any cycle in which no load reads.
+A VST is encoded at commit and waits in an eight-entry store buffer, which writes its oldest entry in any cycle in which no load reads.
 A load whose line is in the store buffer takes the newest buffered data for that line instead of the macro's.
-The sequencer keeps a copy of the buffer's occupancy in which each VST commits at its planned cycle (issue plus 11).
-A flush only removes commits, so the copy is never lower than the real occupancy.
-A VLD is held while its read cycle would find the copy full with another VST committing in that cycle.
-With alternating VST and VLD the buffer never holds more than one entry, so both run at one operation a cycle.
+A store enters the buffer 9 cycles after its issue and a load reads 2 cycles after its issue, so a store and a load share a cycle only when the store was issued 7 cycles before the load.
+At most seven cycles in a row can therefore each bring a store and take the port for a load, and an entry drains no earlier than the cycle after it was written, so the buffer holds at most eight stores.
+A search over every sequence of VST, VLD and other operations at one a cycle gives the same eight.
+The buffer never fills, so no load waits for it.
 
 Commit, flush and replay
 ------------------------
@@ -221,7 +278,7 @@ Architectural state (register bank, committed accumulators, scratchpad, result s
 * The checker counts mismatches since the last commit. When the count reaches the retry limit (APB, default 3), ``fault_fatal`` rises.
   Issue stops and no credit returns until ``rst_n``. ``fault_mismatch`` stays set until it is cleared over APB.
 
-A replay starts from the oldest uncommitted operation, two cycles after the flush leaves the checker, and its result reaches the east port about 12 cycles after the failed one.
+A replay starts from the oldest uncommitted operation, two cycles after the flush leaves the checker, and its result reaches the east port about 12 cycles after the failed one would have.
 
 Protection
 ----------
@@ -285,7 +342,7 @@ The partitions get a registered synchronous copy of the core reset.
   Every sender must therefore have left reset within 290 cycles of the release, which the interface specification states; senders that share ``rst_n`` through their own synchronizers differ by a few cycles.
 * An APB reset alone returns the APB registers to their defaults. The core keeps running, and takes the defaults when the APB reset ends.
 * No link accepts a transfer while its domain is in reset: the credits are zero, ``res_valid`` is low, and an APB access to a core register is answered with ``pslverr``.
-* When the memory clear is done, the sequencer returns one credit for each free FIFO entry, six on each link, one a cycle.
+* When the memory clear is done, the sequencer returns one credit for each free FIFO entry, five on each link, one a cycle.
 
 Model checking
 --------------
@@ -702,9 +759,14 @@ LVT is the base Vt and SLVT is held to 35% of cells.
 Port budgets of the partitions
 ------------------------------
 
-Every partition input goes to a register with little logic before it, and every output leaves a register.
+Every partition input goes to a register with little logic before it, and every output leaves a register with little logic after it.
+The slice's write records leave the execute 2 registers, which stand in the lanes and not at the pins.
 A path between two partitions, or between a partition and a top-level register, is split 40% : 20% : 40% of the period: the driving side's clock-to-output and output buffering, the top's wire and repeaters, and the receiving side's input buffering and setup.
 In a partition's SDC that is an input delay and an output delay of 60% of the period (566 ps) on each of its ports, counted from the mean clock arrival.
+
+The shadow records are the exception.
+The checker compares them in the cycle in which they arrive, so its ``s0_wr_`` and ``s1_wr_`` inputs have 50% of the period outside (472 ps): the slice's 40% and a tenth of the period for the one channel between the shadow column and the checker.
+That leaves the checker 471 ps, less the setup uncertainty, for the compare and the commit enable behind it.
 The top's own port budgets are the specification's: 380 ps on the west and east links and 4.5 ns on APB.
 
 ECO readiness
