@@ -52,6 +52,14 @@ KIND_ACC = 2
 KIND_STORE = 3
 KIND_OUT = 4
 
+# TIMING
+CREDITS = 5                # each west link, and the entries of each input FIFO
+ISSUE_TO_RESULT = 10       # issue in cycle 1, checked result in cycle 11
+LATENCY_LIMIT = 16
+STORE_WINDOW = 7           # a VLD this many cycles or fewer behind a VST of its line is forwarded
+BANK_DISTANCE = 10         # both copies read the bank from here on, the shadow copy from 8
+LATE_RESULTS = {VMUL, VACCR}
+
 
 class ModelError(Exception):
     pass
@@ -222,9 +230,9 @@ SCRATCHPAD_CODE = SecDed(8)
 class VectorUnit:
     """Architectural state and commit-order behaviour of the whole block.
 
-    Register and scratchpad reads are taken to come from the storage arrays, so an
-    injected bank error is seen by every later read of that register. Callers place
-    reads of an injected register far enough behind its write for that to hold.
+    A register read is taken to come from the bank, so an injected bank error is seen by
+    every later read of that register, and a read that a copy may forward is refused. A VLD
+    reads the scratchpad unless a VST of its line was issued at most seven cycles before it.
     """
 
     def __init__(self):
@@ -283,8 +291,13 @@ class VectorUnit:
     def read_register(self, index):
         return self.registers[index]
 
-    def execute(self, word):
-        """Execute one operation; return the result word of a VOUT, else None."""
+    def execute(self, word, store_distance=0, source_distance=None):
+        """Execute one operation; return the result word of a VOUT, else None.
+
+        store_distance is a VLD's distance to the youngest VST of its line (1 to 7), or 0
+        when it reads the line. A forwarded VLD takes the store's data from the slices and
+        sees no error stored with the line. source_distance gives, for each source register,
+        the cycles since the issue of its producer, if that was recent."""
         if self.fatal:
             return None
         op = Operation(word)
@@ -293,8 +306,12 @@ class VectorUnit:
         flagged = set()
         for source in op.sources():
             if source in self.bank_fault:
+                distance = (source_distance or {}).get(source)
+                if distance is not None and distance < BANK_DISTANCE:
+                    raise ModelError("register %d has a stored error and is read at distance %d, where a copy may forward it"
+                                     % (source, distance))
                 flagged.add(self.bank_fault[source])
-        if op.opcode == VLD and op.line in self.spad_fault:
+        if op.opcode == VLD and op.line in self.spad_fault and not 1 <= store_distance <= STORE_WINDOW:
             flagged.add(self.spad_fault[op.line])
 
         failures = 0
@@ -374,6 +391,76 @@ class VectorUnit:
 
     def run(self, words):
         return [r for r in (self.execute(w) for w in words) if r is not None]
+
+
+# TIMING MODEL
+
+class Sequencer:
+    """Cycle model of the west links, the input FIFOs, issue and the credits.
+
+    step() is called once a cycle with what the sender drives in that cycle. An operation
+    or word is a candidate from the next cycle on, as the west input register holds it.
+    """
+
+    def __init__(self):
+        self.waiting = deque()        # (index, operation) not yet issued, oldest first
+        self.words = 0                # data-in words taken in and not yet used by a VIN
+        self.previous = None          # operation issued in the previous cycle
+        self.head_waited = False
+        self.held = False
+        self.op_credit = False
+        self.din_credit = False
+
+    def outputs(self):
+        """Credit outputs in this cycle."""
+        return self.op_credit, self.din_credit
+
+    def blocked(self, op):
+        if self.previous is not None and self.previous.opcode in LATE_RESULTS \
+                and self.previous.rd in op.sources():
+            return True
+        return op.opcode == VIN and self.words == 0
+
+    def step(self, arrival=None, word=False):
+        """Issue in this cycle, then take the inputs. arrival is (index, Operation) or None.
+        Returns the index of the operation issued in this cycle, or None."""
+        issued = None
+        op_credit = False
+        din_credit = False
+        if not self.waiting:
+            if self.held:
+                self.held = False
+                op_credit = True
+            self.head_waited = False
+            self.previous = None
+        else:
+            index, op = self.waiting[0]
+            if self.blocked(op):
+                self.head_waited = True
+                self.previous = None
+            else:
+                self.waiting.popleft()
+                issued = index
+                if op.opcode == VIN:
+                    self.words -= 1
+                    din_credit = True
+                if self.head_waited and self.waiting and not self.held:
+                    self.held = True
+                else:
+                    op_credit = True
+                self.head_waited = False
+                self.previous = op
+        if arrival is not None:
+            self.waiting.append(arrival)
+            if len(self.waiting) > CREDITS:
+                raise ModelError("operation FIFO overflows")
+        if word:
+            self.words += 1
+            if self.words > CREDITS:
+                raise ModelError("data-in FIFO overflows")
+        self.op_credit = op_credit
+        self.din_credit = din_credit
+        return issued
 
 
 # SELF-CHECK
