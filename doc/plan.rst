@@ -493,32 +493,44 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
      - Check
      - Bench run
    * - Reader at every distance
-     - A register write, then readers of it at distances 1 to 12 under full-rate traffic. Readers at distance 10 and 11 take the value from the commit buffer in cycles 15 and 16 of the writer, and the reader at 12 from the bank.
+     - A register write, then readers of it at distances 1 to 12 under full-rate traffic. At distance 8 and 9 the main copy forwards from the commit buffer while the shadow copy reads the bank, and from 10 on both read the bank.
      - Every result right, ``fault_mismatch`` low (a stale read in one copy only would mismatch)
      - ``dependent``
    * - Full commit buffer
-     - Operations back to back with no stall, so that every main-copy entry is in use, and a reader at distance 11.
+     - Operations back to back with no stall, so that every main-copy entry is in use, and a reader at distance 9.
      - No mismatch and the right results
      - ``dependent`` (every operation takes an entry at full rate)
    * - Distance 1
-     - ``VADD r0, r1, r1`` directly followed by ``VOUT r0``.
-     - One cycle of wait, the new r0, 14 cycles to the east port
+     - ``VADD r0, r1, r1`` directly followed by ``VOUT r0``, and the same behind a VMUL and a VACCR.
+     - No wait behind the VADD (11 cycles to the east port), one cycle behind the VMUL and the VACCR (12 cycles), the new r0
      - ``hazards``, ``dependent``
+   * - Waits behind dependent multiplies
+     - The three arrival patterns of "Hazards and arrival patterns": a burst of five dependent multiplies after an idle time, a chain kept going as the credits allow, and a full-rate stream that turns into the chain (review case L1), with a credit-to-valid turnaround of one and of two cycles. The ports time an operation other than VOUT only by the next VOUT's result, so the chain that the credits keep going has a VOUT after every second multiply.
+     - Every operation within 16 cycles, the VOUT behind the burst and behind L1 in exactly 16
+     - ``hazards``
+   * - Store and load in both copies
+     - VST and then VLD of the same line at every distance from 1 to 14, with a VOUT of the loaded register (review case L3).
+     - The stored data at every distance and no mismatch, 11 cycles for each VOUT
+     - ``loadstore``
+   * - Forwarded load of a line with an error
+     - A stored single or double error (``INJECT`` SPAD, or the bit-cell faults of scratchpad word 1), then VLD of the line at distance 1 to 7 and later at 8 or more.
+     - The forwarded loads count no correction and raise no mismatch, the later ones do
+     - ``spad_errors``
    * - Flush behind a commit
      - A, B and C one a cycle (C outputs A's result), with a mismatch on B's compare alone, so that B's ``cm_flush`` arrives at the edge at which the macro takes A's bank write.
      - B and C replayed and committed once each, C outputs A's value
      - not a test yet: the record injection cannot be aimed at B alone from APB
    * - Old bundles after a flush
-     - Operations in every cycle with a record injection on one of them. The operations issued in cycles 11 and 12 of the failing one reach the shadow slice input registers after ``cm_flush``.
+     - Operations in every cycle with a record injection on one of them. The operations still in the shadow delay line when the flush leaves the checker reach the shadow slice input registers after ``cm_flush``.
      - Each result exactly once, in issue order
      - ``mismatch_one``
    * - Replay ordering
      - A record injection with ``COUNT`` 1 in a stream at full rate.
-     - The replay commits without a second mismatch, and the stream stays in issue order
+     - The replay commits without a second mismatch, the stream stays in issue order, and ``fault_mismatch`` rises within 16 cycles of the failing operation's arrival
      - ``mismatch_one``
    * - Credits across a core reset
      - ``rst_n`` asserted with operations in the FIFO and a credit in flight, then released.
-     - No credit in reset, exactly six after release, full rate again
+     - No credit in reset, exactly five after release, full rate again
      - ``core_reset`` (the senders leave reset six cycles after the core; the variant in which a sender leaves reset early is not a test yet)
    * - Shared double error
      - ``INJECT`` SPAD with DOUBLE, then VLD of that line and a VOUT.
