@@ -70,12 +70,14 @@ module tranent_vpu #(
   logic [2*W-1:0]    iss_din;
   logic [2*P-1:0]    iss_din_par;
   logic              iss_epoch;
+  logic [2:0]        iss_store_distance;
   logic              shadow_valid;
   logic [63:0]       shadow_op;
   logic [1:0]        shadow_op_par;
   logic [2*W-1:0]    shadow_din;
   logic [2*P-1:0]    shadow_din_par;
   logic              shadow_epoch;
+  logic [2:0]        shadow_store_distance;
   logic              shadow_load;
   logic              sq_ld_valid;
   logic [7:0]        sq_ld_line;
@@ -102,12 +104,14 @@ module tranent_vpu #(
     .iss_din        (iss_din),
     .iss_din_par    (iss_din_par),
     .iss_epoch      (iss_epoch),
+    .iss_store_distance (iss_store_distance),
     .shadow_valid   (shadow_valid),
     .shadow_op      (shadow_op),
     .shadow_op_par  (shadow_op_par),
     .shadow_din     (shadow_din),
     .shadow_din_par (shadow_din_par),
     .shadow_epoch   (shadow_epoch),
+    .shadow_store_distance (shadow_store_distance),
     .shadow_load    (shadow_load),
     .sq_ld_valid    (sq_ld_valid),
     .sq_ld_line     (sq_ld_line),
@@ -206,6 +210,7 @@ module tranent_vpu #(
     .iss_din           (iss_din[W-1:0]),
     .iss_din_par       (iss_din_par[P-1:0]),
     .iss_epoch         (iss_epoch),
+    .iss_store_distance (iss_store_distance),
     .iss_inject_arm    (bank_inject_arm),
     .iss_inject_double (bank_inject_double),
     .iss_inject_bit    (bank_inject_bit),
@@ -233,6 +238,7 @@ module tranent_vpu #(
     .iss_din           (iss_din[2*W-1:W]),
     .iss_din_par       (iss_din_par[2*P-1:P]),
     .iss_epoch         (iss_epoch),
+    .iss_store_distance (iss_store_distance),
     .iss_inject_arm    (1'b0),
     .iss_inject_double (1'b0),
     .iss_inject_bit    (6'd0),
@@ -274,6 +280,7 @@ module tranent_vpu #(
     .iss_din           (shadow_din[W-1:0]),
     .iss_din_par       (shadow_din_par[P-1:0]),
     .iss_epoch         (shadow_epoch),
+    .iss_store_distance (shadow_store_distance),
     .iss_inject_arm    (1'b0),
     .iss_inject_double (1'b0),
     .iss_inject_bit    (6'd0),
@@ -301,6 +308,7 @@ module tranent_vpu #(
     .iss_din           (shadow_din[2*W-1:W]),
     .iss_din_par       (shadow_din_par[2*P-1:P]),
     .iss_epoch         (shadow_epoch),
+    .iss_store_distance (shadow_store_distance),
     .iss_inject_arm    (1'b0),
     .iss_inject_double (1'b0),
     .iss_inject_bit    (6'd0),

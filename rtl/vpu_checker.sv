@@ -83,15 +83,16 @@ module vpu_checker #(
   assign scan_out = '0;
 
   // INPUT REGISTERS
+  // Only the main records are registered at the port. The shadow records arrive in the cycle of
+  // their compare, from the shadow slices across one channel, so that the checked result
+  // meets the latency bound.
   logic             epoch;
   record_t [1:0]    main_port;
   record_t [1:0]    shadow_port;
   logic [1:0]       main_port_valid;
   logic [1:0]       shadow_port_valid;
   record_t [1:0]    main_in;
-  record_t [1:0]    shadow_in;
   logic [1:0]       main_in_valid;
-  logic [1:0]       shadow_in_valid;
 
   assign main_port[0] = {m0_wr_kind, m0_wr_addr, m0_wr_data, m0_wr_flags};
   assign main_port[1] = {m1_wr_kind, m1_wr_addr, m1_wr_data, m1_wr_flags};
@@ -103,41 +104,33 @@ module vpu_checker #(
   assign shadow_port_valid[0] = s0_wr_valid & (s0_wr_epoch == epoch);
   assign shadow_port_valid[1] = s1_wr_valid & (s1_wr_epoch == epoch);
 
-  // MAIN DELAY STAGES
+  // MAIN DELAY STAGE
   logic             rec_inject;
   logic [W-1:0]     rec_flip;
-  record_t [1:0]    main_delay1;
-  record_t [1:0]    main_delay2;
-  logic [1:0]       main_delay1_valid;
-  logic [1:0]       main_delay2_valid;
-  logic             main_delay2_injected;
+  record_t [1:0]    main_delay;
+  logic [1:0]       main_delay_valid;
+  logic             main_delay_injected;
 
   always_ff @(posedge clk) begin
     main_in <= main_port;
-    shadow_in <= shadow_port;
-    main_delay1 <= main_in;
-    main_delay2[1] <= main_delay1[1];
-    main_delay2[0].kind <= main_delay1[0].kind;
-    main_delay2[0].addr <= main_delay1[0].addr;
-    main_delay2[0].data <= main_delay1[0].data ^ rec_flip;
-    main_delay2[0].flags <= main_delay1[0].flags;
+    main_delay[1] <= main_in[1];
+    main_delay[0].kind <= main_in[0].kind;
+    main_delay[0].addr <= main_in[0].addr;
+    main_delay[0].data <= main_in[0].data ^ rec_flip;
+    main_delay[0].flags <= main_in[0].flags;
   end
 
-  // The flush clears every stage a cycle after the mismatch and holds off the compare in that
+  // The flush clears both stages a cycle after the mismatch and holds off the compare in that
   // cycle. Older records that arrive later fail the epoch check.
   always_ff @(posedge clk) begin
     if (!reset_n || cm_flush) begin
       main_in_valid <= '0;
-      shadow_in_valid <= '0;
-      main_delay1_valid <= '0;
-      main_delay2_valid <= '0;
-      main_delay2_injected <= 1'b0;
+      main_delay_valid <= '0;
+      main_delay_injected <= 1'b0;
     end else begin
       main_in_valid <= main_port_valid;
-      shadow_in_valid <= shadow_port_valid;
-      main_delay1_valid <= main_in_valid;
-      main_delay2_valid <= main_delay1_valid;
-      main_delay2_injected <= rec_inject;
+      main_delay_valid <= main_in_valid;
+      main_delay_injected <= rec_inject;
     end
   end
 
@@ -155,28 +148,28 @@ module vpu_checker #(
 
   for (genvar s = 0; s < 2; s++) begin : g_compare
     vpu_compare #(.W(W)) u_compare (
-      .main_valid    (main_delay2_valid[s]),
-      .main_kind     (main_delay2[s].kind),
-      .main_addr     (main_delay2[s].addr),
-      .main_data     (main_delay2[s].data),
-      .main_errors   (main_delay2[s].flags[2:1]),
-      .shadow_valid  (shadow_in_valid[s]),
-      .shadow_kind   (shadow_in[s].kind),
-      .shadow_addr   (shadow_in[s].addr),
-      .shadow_data   (shadow_in[s].data),
-      .shadow_errors (shadow_in[s].flags[2:1]),
+      .main_valid    (main_delay_valid[s]),
+      .main_kind     (main_delay[s].kind),
+      .main_addr     (main_delay[s].addr),
+      .main_data     (main_delay[s].data),
+      .main_errors   (main_delay[s].flags[2:1]),
+      .shadow_valid  (shadow_port_valid[s]),
+      .shadow_kind   (shadow_port[s].kind),
+      .shadow_addr   (shadow_port[s].addr),
+      .shadow_data   (shadow_port[s].data),
+      .shadow_errors (shadow_port[s].flags[2:1]),
       .equal         (slice_equal[s])
     );
   end
 
-  assign records_present = |{main_delay2_valid, shadow_in_valid};
+  assign records_present = |{main_delay_valid, shadow_port_valid};
   assign compare_enable = records_present & ~cm_flush & ~fault_fatal;
   assign records_match = &slice_equal;
   assign commit_now = compare_enable & records_match;
   assign mismatch_now = compare_enable & ~records_match;
-  assign corrected_any = main_delay2[0].flags[0] | main_delay2[1].flags[0] | shadow_in[0].flags[0] | shadow_in[1].flags[0];
-  assign commit_out = commit_now & (main_delay2[0].kind == KIND_OUT);
-  assign commit_store = commit_now & (main_delay2[0].kind == KIND_STORE);
+  assign corrected_any = main_delay[0].flags[0] | main_delay[1].flags[0] | shadow_port[0].flags[0] | shadow_port[1].flags[0];
+  assign commit_out = commit_now & (main_delay[0].kind == KIND_OUT);
+  assign commit_store = commit_now & (main_delay[0].kind == KIND_STORE);
 
   // COMMIT AND FLUSH
   // Separate registers for the slice and sequencer copies, so that each output port has a
@@ -244,15 +237,15 @@ module vpu_checker #(
   end
 
   // RECORD INJECTION
-  // The bit is inverted on the way into the last delay stage to keep it off the compare path,
-  // and the count drops only when an inverted record is compared. The record behind an inverted
+  // The bit is inverted on the way into the delay stage to keep it off the compare path, and
+  // the count drops only when an inverted record is compared. The record behind an inverted
   // one may be inverted as well, but the flush that follows always drops it.
   logic [2:0]       rec_count;
   logic [6:0]       rec_bit;
   logic             rec_spent;
 
-  assign rec_spent = main_delay2_injected & compare_enable;
-  assign rec_inject = main_delay1_valid[0] & (main_delay1[0].kind != KIND_NONE) & (rec_count != 3'd0);
+  assign rec_spent = main_delay_injected & compare_enable;
+  assign rec_inject = main_in_valid[0] & (main_in[0].kind != KIND_NONE) & (rec_count != 3'd0);
   assign rec_flip = rec_inject ? (W'(1) << rec_bit) : '0;
 
   always_ff @(posedge clk) begin
@@ -303,8 +296,8 @@ module vpu_checker #(
     .load_data   (ld_data),
     .load_check  (ld_check),
     .store_valid (commit_store),
-    .store_line  (main_delay2[0].addr),
-    .store_data  ({main_delay2[1].data, main_delay2[0].data}),
+    .store_line  (main_delay[0].addr),
+    .store_data  ({main_delay[1].data, main_delay[0].data}),
     .store_flip  (spad_flip)
   );
 
@@ -319,7 +312,7 @@ module vpu_checker #(
   );
 
   always_ff @(posedge result_clk) begin
-    res_data <= {main_delay2[1].data, main_delay2[0].data};
+    res_data <= {main_delay[1].data, main_delay[0].data};
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Eight-entry commit buffer: results wait for commit and forward to younger operand reads.
+// Eight-entry commit buffer: results wait for commit and forward to younger operand reads and loads.
 module vpu_commit_buffer #(
   parameter int LANES = 8,
   localparam int W = 16 * LANES
@@ -12,6 +12,7 @@ module vpu_commit_buffer #(
   input  logic                write_valid,
   input  logic                write_reg,
   input  logic                write_acc,
+  input  logic                write_store,        // kept for a forwarded VLD, never retired to the bank
   input  logic [4:0]          write_address,
   input  logic [W-1:0]        write_data,
   input  logic [40*LANES-1:0] write_accumulators,
@@ -99,7 +100,7 @@ module vpu_commit_buffer #(
 
     vpu_clock_gate u_low_gate (
       .clk         (clk),
-      .enable      (write_here & (write_reg | write_acc)),
+      .enable      (write_here & (write_reg | write_acc | write_store)),
       .test_enable (scan_en),
       .gated_clk   (low_clk)
     );

@@ -1,6 +1,6 @@
 // Credit return and sender credit count of one west link.
 module vpu_credit #(
-  parameter int ENTRIES = 6
+  parameter int ENTRIES = 5
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -8,6 +8,9 @@ module vpu_credit #(
   input  logic hold,      // the memory clear after a core reset is still running
   input  logic valid,     // link valid from the port
   input  logic freed,     // one entry freed this cycle
+  input  logic waited,    // the head of the FIFO waited in the previous cycle
+  input  logic queued,    // another entry stands behind the head
+  input  logic empty,     // the FIFO holds nothing
   output logic accept,    // the transfer in the west input register is taken
   output logic credit
 );
@@ -18,6 +21,25 @@ module vpu_credit #(
   logic [2:0] sender_count;
   logic [2:0] sender_count_next;
   logic       sender_ready;
+
+  // HOLD BACK
+  // An entry freed right after a wait, with more entries queued, keeps its credit until the
+  // FIFO is empty, so that the sender has one credit less while operations wait.
+  logic held;
+  logic hold_back;
+  logic give_back;
+  logic returned;
+
+  assign hold_back = freed && waited && queued && !held;
+  assign give_back = held && empty;
+  assign returned = (freed && !hold_back) || give_back;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || hold)
+      held <= 1'b0;
+    else
+      held <= hold_back || (held && !give_back);
+  end
 
   // RETURN
   // One credit a cycle while any is owed. Both outcomes of freed are formed first, because
@@ -31,11 +53,11 @@ module vpu_credit #(
       owed <= 3'(ENTRIES);
       credit <= 1'b0;
     end else if (stop) begin
-      owed <= owed + {2'b00, freed};
+      owed <= owed + {2'b00, returned};
       credit <= 1'b0;
     end else begin
-      owed <= freed ? owed : owed - {2'b00, owed != 3'd0};
-      credit <= freed || owed != 3'd0;
+      owed <= returned ? owed : owed - {2'b00, owed != 3'd0};
+      credit <= returned || owed != 3'd0;
     end
   end
 

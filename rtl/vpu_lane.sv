@@ -10,6 +10,8 @@ module vpu_lane (
   input  logic        multiply_enable,
   input  logic [15:0] operand_a,
   input  logic [15:0] operand_b,
+  input  logic        forward_alu_a,        // distance 1, take this lane's execute 1 result
+  input  logic        forward_alu_b,
   input  logic        forward_a,            // distance 2, take this lane's execute 2 result
   input  logic        forward_b,
   input  logic        alu_add,
@@ -72,8 +74,10 @@ module vpu_lane (
   logic        committed_clk;
 
   // OPERANDS
-  assign a = forward_a ? result : operand_a;
-  assign b = forward_b ? result : operand_b;
+  // The operand register is zero whenever a forward is selected, so the three sources meet in
+  // one AND-OR level with selects that were registered a cycle earlier.
+  assign a = operand_a | ({16{forward_alu_a}} & alu_q) | ({16{forward_a}} & result);
+  assign b = operand_b | ({16{forward_alu_b}} & alu_q) | ({16{forward_b}} & result);
 
   // ALU
   // The 17-bit difference is exact, so its sign is the comparison for VMIN and VMAX.

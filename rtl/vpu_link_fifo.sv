@@ -10,6 +10,7 @@ module vpu_link_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
+  output logic             queued,          // another entry stands behind the head
   output logic [WIDTH-1:0] head_data
 );
 
@@ -35,6 +36,7 @@ module vpu_link_fifo #(
   endfunction
 
   assign head_valid = out_valid || push;
+  assign queued = out_valid && (count != 3'd0 || push);
   assign head_data = out_valid ? out_data : push_data;
 
   // STORAGE

@@ -1,27 +1,18 @@
-// Issue hazards of the sequencer and its model of the store buffer.
+// Issue hazards of the sequencer and the store distance of a load.
 module vpu_scoreboard (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       flush,
-  input  logic       commit,
-  input  logic [3:0] commit_slot,
 
   input  logic       issue,
-  input  logic [3:0] issue_slot,
-  input  logic       issue_load,
   input  logic       issue_store,
-  input  logic [3:0] line_slot,
-  input  logic       line_slot_free,   // the slot holds no older operation
-  input  logic       line_store,
-  input  logic [7:0] line,
+  input  logic [7:0] issue_line,
 
-  input  logic       ring_load,
   input  logic       ring_src_a,
   input  logic       ring_src_b,
   input  logic [4:0] ring_ra,
   input  logic [4:0] ring_rb,
   input  logic [7:0] ring_line,
-  input  logic       head_load,
   input  logic       head_src_a,
   input  logic       head_src_b,
   input  logic [4:0] head_ra,
@@ -29,85 +20,53 @@ module vpu_scoreboard (
   input  logic [7:0] head_line,
 
   input  logic       last_valid,
-  input  logic       last_writes_reg,
+  input  logic       last_multiply,    // a VMUL or VACCR, whose result comes from execute 2
   input  logic [4:0] last_rd,
   output logic       ring_hold,
   output logic       head_hold,
-  output logic       buffer_full       // a load issued now would meet a full store buffer
+  output logic [2:0] ring_distance,
+  output logic [2:0] head_distance
 );
 
-  // UNCOMMITTED STORES
-  // A store is pending from its issue in the current epoch to its commit. A flush clears
-  // every pending store, so a replayed load waits only for the older stores replayed before it.
-  // The line of a store candidate is written into its own slot before it issues, which keeps
-  // the issue decision off these registers. A store replayed on a flush finds its line in place.
-  logic [15:0] store_pending;
-  logic [7:0]  store_line [16];
-
-  for (genvar i = 0; i < 16; i++) begin : g_store
-    logic [7:0] stored_line;
-
-    always_ff @(posedge clk) begin
-      if (line_store && line_slot_free && line_slot == 4'(i))
-        stored_line <= line;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        store_pending[i] <= 1'b0;
-      else if (issue && issue_store && issue_slot == 4'(i))
-        store_pending[i] <= 1'b1;
-      else if (flush || (commit && commit_slot == 4'(i)))
-        store_pending[i] <= 1'b0;
-    end
-
-    assign store_line[i] = stored_line;
-  end
-
-  // STORE-BUFFER MODEL
-  // A store commits 11 cycles after its issue and a load reads the scratchpad 2 cycles after
-  // its issue. The buffer drains one entry in each cycle without a load read. Flushed stores
-  // stay in the count, so the model is never below the checker's real occupancy.
-  logic [10:0] store_history;   // bit k: a store issued k+1 cycles ago
-  logic [1:0]  load_history;    // bit k: a load issued k+1 cycles ago
-  logic [1:0]  occupancy;
-  logic [1:0]  occupancy_next;
-  logic [1:0]  occupancy_at_read;
-
-  assign occupancy_next = occupancy - {1'b0, occupancy != 2'd0 && !load_history[1]} + {1'b0, store_history[10]};
-  assign occupancy_at_read = occupancy_next - {1'b0, occupancy_next != 2'd0 && !load_history[0]} + {1'b0, store_history[9]};
-  assign buffer_full = occupancy_at_read == 2'd2 && store_history[8];
+  // RECENT STORES
+  // The lines of the VSTs issued in the last seven cycles. A flush forgets them, because the
+  // replay issues every uncommitted store again before any younger load.
+  logic [6:0]      recent_store;
+  logic [6:0][7:0] recent_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_history <= 11'd0;
-      load_history <= 2'd0;
-      occupancy <= 2'd0;
+      recent_store <= 7'd0;
     end else begin
-      store_history <= {store_history[9:0], issue && issue_store};
-      load_history <= {load_history[0], issue && issue_load};
-      occupancy <= occupancy_next;
+      recent_store <= {recent_store[5:0] & {6{~flush}}, issue & issue_store};
     end
   end
 
-  // HAZARDS
-  // Both possible candidates are checked at once and the sequencer picks one result.
-  function automatic logic hazard(input logic load, input logic src_a, input logic src_b,
-                                  input logic [4:0] ra, input logic [4:0] rb, input logic [7:0] load_line);
-    logic register_hazard;
-    logic store_hazard;
-    register_hazard = last_valid && last_writes_reg
-                   && ((src_a && ra == last_rd) || (src_b && rb == last_rd));
-    store_hazard = 1'b0;
-    for (int i = 0; i < 16; i++)
-      store_hazard = store_hazard || (store_pending[i] && store_line[i] == load_line);
-    return register_hazard || (load && (store_hazard || buffer_full));
+  always_ff @(posedge clk)
+    recent_line <= {recent_line[5:0], issue_line};
+
+  // STORE DISTANCE
+  // Cycles from the youngest VST of the line to this issue, 1 to 7, or 0 when the line is read.
+  function automatic logic [2:0] distance(input logic [7:0] line);
+    logic [2:0] found;
+    found = 3'd0;
+    for (int k = 6; k >= 0; k--)
+      if (recent_store[k] && recent_line[k] == line)
+        found = 3'(k + 1);
+    return found;
   endfunction
 
-  always_comb
-    ring_hold = hazard(ring_load, ring_src_a, ring_src_b, ring_ra, ring_rb, ring_line);
+  assign ring_distance = distance(ring_line);
+  assign head_distance = distance(head_line);
 
-  always_comb
-    head_hold = hazard(head_load, head_src_a, head_src_b, head_ra, head_rb, head_line);
+  // HAZARDS
+  // Only a multiply result misses distance-1 forwarding. Both possible candidates are checked
+  // at once and the sequencer picks one result.
+  function automatic logic hazard(input logic src_a, input logic src_b, input logic [4:0] ra, input logic [4:0] rb);
+    return last_valid && last_multiply && ((src_a && ra == last_rd) || (src_b && rb == last_rd));
+  endfunction
+
+  assign ring_hold = hazard(ring_src_a, ring_src_b, ring_ra, ring_rb);
+  assign head_hold = hazard(head_src_a, head_src_b, head_ra, head_rb);
 
 endmodule

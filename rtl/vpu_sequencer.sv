@@ -19,6 +19,7 @@ module vpu_sequencer #(
   output logic [32*LANES-1:0]   iss_din,
   output logic [LANES-1:0]      iss_din_par,
   output logic                  iss_epoch,
+  output logic [2:0]            iss_store_distance,
 
   output logic                  shadow_valid,
   output logic [63:0]           shadow_op,
@@ -26,6 +27,7 @@ module vpu_sequencer #(
   output logic [32*LANES-1:0]   shadow_din,
   output logic [LANES-1:0]      shadow_din_par,
   output logic                  shadow_epoch,
+  output logic [2:0]            shadow_store_distance,
   output logic                  shadow_load,     // a VLD on the shadow issue ports
 
   output logic                  sq_ld_valid,
@@ -40,9 +42,10 @@ module vpu_sequencer #(
   localparam int DIN_WORDS = DIN_BITS / 32;
   localparam int OP_ENTRY = 72;     // {class, parity, operation}
   localparam int DIN_ENTRY = DIN_BITS + DIN_WORDS;
-  localparam int FIFO_ENTRIES = 6;
+  localparam int FIFO_ENTRIES = 5;
   localparam int CLEAR_OPS = 32 + 256;
 
+  localparam logic [5:0] VMUL = 6'h10;
   localparam logic [5:0] VACCR = 6'h13;
   localparam logic [5:0] VIN = 6'h18;
   localparam logic [5:0] VLD = 6'h19;
@@ -64,20 +67,14 @@ module vpu_sequencer #(
   // CHECKER INPUTS
   // sq_flush acts in its own cycle, so that the replay issues at once, and only as the last
   // select of results formed without it. sq_commit moves tail at once, so that tail is the
-  // failing operation when a flush follows a commit. The store check takes the registered
-  // commit, which sets the 13-cycle wait of a load behind a store.
-  logic       commit_q;
-  logic [3:0] commit_slot;
+  // failing operation when a flush follows a commit.
   logic       fatal_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_q <= 1'b0;
+    if (!rst_n)
       fatal_q <= 1'b0;
-    end else begin
-      commit_q <= sq_commit;
+    else
       fatal_q <= sq_fatal;
-    end
   end
 
   // CREDITS
@@ -86,27 +83,42 @@ module vpu_sequencer #(
   logic op_pop;
   logic din_pop;
   logic clear_hold;
+  logic op_head_valid;
+  logic op_queued;
+  logic op_head_waited;
 
-  vpu_credit u_op_credit (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .stop   (sq_fatal),
-    .hold   (clear_hold),
-    .valid  (op_valid),
-    .freed  (op_pop),
-    .accept (op_accept),
-    .credit (op_credit)
+  // One operation credit is held back while operations wait, so that a sender that keeps the
+  // FIFO full cannot stretch the wait of the operations behind a stall past the latency bound.
+  vpu_credit #(
+    .ENTRIES (FIFO_ENTRIES)
+  ) u_op_credit (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .stop     (sq_fatal),
+    .hold     (clear_hold),
+    .valid    (op_valid),
+    .freed    (op_pop),
+    .waited   (op_head_waited),
+    .queued   (op_queued),
+    .empty    (!op_head_valid),
+    .accept   (op_accept),
+    .credit   (op_credit)
   );
 
-  vpu_credit u_din_credit (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .stop   (sq_fatal),
-    .hold   (clear_hold),
-    .valid  (din_valid),
-    .freed  (din_pop),
-    .accept (din_accept),
-    .credit (din_credit)
+  vpu_credit #(
+    .ENTRIES (FIFO_ENTRIES)
+  ) u_din_credit (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .stop     (sq_fatal),
+    .hold     (clear_hold),
+    .valid    (din_valid),
+    .freed    (din_pop),
+    .waited   (1'b0),
+    .queued   (1'b0),
+    .empty    (1'b1),
+    .accept   (din_accept),
+    .credit   (din_credit)
   );
 
   // WEST INPUT REGISTERS
@@ -201,13 +213,16 @@ module vpu_sequencer #(
     clear_entry <= {decode(clear_op_d[5:0]), ^clear_op_d[63:32], ^clear_op_d[31:0], clear_op_d};
 
   // INPUT FIFOS
-  logic                 op_head_valid;
   logic [OP_ENTRY-1:0]  op_head;
   logic                 din_head_valid;
   logic [DIN_ENTRY-1:0] din_head;
+  // verilator lint_off UNUSEDSIGNAL
+  logic                 din_queued;      // data-in credits are never held back
+  // verilator lint_on UNUSEDSIGNAL
 
   vpu_link_fifo #(
-    .WIDTH (OP_ENTRY)
+    .WIDTH (OP_ENTRY),
+    .DEPTH (FIFO_ENTRIES)
   ) u_op_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -216,11 +231,13 @@ module vpu_sequencer #(
     .push_data  (clear_hold ? clear_entry : {op_west_class, op_west_par, op_west_data}),
     .pop        (op_pop),
     .head_valid (op_head_valid),
+    .queued     (op_queued),
     .head_data  (op_head)
   );
 
   vpu_link_fifo #(
-    .WIDTH (DIN_ENTRY)
+    .WIDTH (DIN_ENTRY),
+    .DEPTH (FIFO_ENTRIES)
   ) u_din_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -229,6 +246,7 @@ module vpu_sequencer #(
     .push_data  ({din_west_par, din_west_data}),
     .pop        (din_pop),
     .head_valid (din_head_valid),
+    .queued     (din_queued),
     .head_data  (din_head)
   );
 
@@ -260,11 +278,13 @@ module vpu_sequencer #(
   // HAZARD CHECK
   // The ring entry and the FIFO head are checked side by side, and from_ring, a register,
   // picks the result. A flush overrides it with the entry at tail, the oldest uncommitted
-  // operation, which has no register or store hazard, so only the store-buffer check applies.
+  // operation, which has no hazard and no store in flight before it.
   // A flush during a replay walk issues nothing and restarts the walk from tail.
   logic       ring_hold;
   logic       head_hold;
-  logic       buffer_full;
+  logic [2:0] ring_distance;
+  logic [2:0] head_distance;
+  logic [2:0] issue_distance;
   logic       ring_fire;
   logic       head_fire;
   logic       check_fire;
@@ -278,39 +298,34 @@ module vpu_sequencer #(
   logic [3:0] iss_slot;
   logic       iss_op_clk;
   logic       iss_din_clk;
+  logic       last_multiply;
+
+  assign last_multiply = iss_op[5:0] == VMUL || iss_op[5:0] == VACCR;
 
   vpu_scoreboard u_scoreboard (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .flush           (sq_flush),
-    .commit          (commit_q),
-    .commit_slot     (commit_slot),
-    .issue           (fire),
-    .issue_slot      (issue_slot),
-    .issue_load      (issue_class[1]),
-    .issue_store     (issue_class[0]),
-    .line_slot       (from_ring ? read_ptr[3:0] : head[3:0]),
-    .line_slot_free  (from_ring || !ring_full),
-    .line_store      (from_ring ? ring_class[0] : head_class[0]),
-    .line            (from_ring ? ring_op[33:26] : op_head[33:26]),
-    .ring_load       (ring_class[1]),
-    .ring_src_a      (ring_class[4]),
-    .ring_src_b      (ring_class[3]),
-    .ring_ra         (ring_op[15:11]),
-    .ring_rb         (ring_op[20:16]),
-    .ring_line       (ring_op[33:26]),
-    .head_load       (head_class[1]),
-    .head_src_a      (head_class[4]),
-    .head_src_b      (head_class[3]),
-    .head_ra         (op_head[15:11]),
-    .head_rb         (op_head[20:16]),
-    .head_line       (op_head[33:26]),
-    .last_valid      (iss_valid),
-    .last_writes_reg (iss_class[5]),
-    .last_rd         (iss_op[10:6]),
-    .ring_hold       (ring_hold),
-    .head_hold       (head_hold),
-    .buffer_full     (buffer_full)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (sq_flush),
+    .issue         (fire),
+    .issue_store   (issue_class[0]),
+    .issue_line    (issue_from_ring ? ring_op[33:26] : op_head[33:26]),
+    .ring_src_a    (ring_class[4]),
+    .ring_src_b    (ring_class[3]),
+    .ring_ra       (ring_op[15:11]),
+    .ring_rb       (ring_op[20:16]),
+    .ring_line     (ring_op[33:26]),
+    .head_src_a    (head_class[4]),
+    .head_src_b    (head_class[3]),
+    .head_ra       (op_head[15:11]),
+    .head_rb       (op_head[20:16]),
+    .head_line     (op_head[33:26]),
+    .last_valid    (iss_valid),
+    .last_multiply (last_multiply),
+    .last_rd       (iss_op[10:6]),
+    .ring_hold     (ring_hold),
+    .head_hold     (head_hold),
+    .ring_distance (ring_distance),
+    .head_distance (head_distance)
   );
 
   // A replayed VIN reads its word from the ring. A new one waits for a data-in word and
@@ -318,7 +333,7 @@ module vpu_sequencer #(
   assign ring_fire = !ring_hold && !fatal_q;
   assign head_fire = op_head_valid && !head_hold && !fatal_q && !ring_full && !(head_class[2] && !din_head_valid);
   assign check_fire = from_ring ? ring_fire : head_fire;
-  assign flush_fire = !from_ring && tail != head && !fatal_q && !(ring_class[1] && buffer_full);
+  assign flush_fire = !from_ring && tail != head && !fatal_q;
 
   // FLUSH SELECT
   // fault_fatal rises with the flush of the last permitted mismatch, so that flush issues nothing.
@@ -329,6 +344,18 @@ module vpu_sequencer #(
   assign issue_class = issue_from_ring ? ring_class : head_class;
   assign issue_slot = issue_from_ring ? ring_slot : head[3:0];
 
+  // A load issued in the flush cycle is the oldest uncommitted operation, so every older store
+  // has committed and the load reads the line.
+  assign issue_distance = (sq_flush || !issue_class[1]) ? 3'd0 : from_ring ? ring_distance : head_distance;
+
+  // HEAD WAIT
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      op_head_waited <= 1'b0;
+    else
+      op_head_waited <= op_head_valid && !op_pop;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 5'd0;
@@ -337,13 +364,11 @@ module vpu_sequencer #(
       from_ring <= 1'b0;
       ring_slot <= 4'd0;
       epoch <= 1'b0;
-      commit_slot <= 4'd0;
     end else begin
       if (op_pop)
         head <= head + 5'd1;
       if (sq_commit)
         tail <= tail + 5'd1;
-      commit_slot <= tail[3:0];
       if (sq_flush) begin
         read_ptr <= flush_fire ? tail + 5'd1 : tail;
         from_ring <= flush_fire ? tail + 5'd1 != head : tail != head;
@@ -370,7 +395,7 @@ module vpu_sequencer #(
       sq_ld_valid <= 1'b0;
     end else begin
       iss_valid <= fire;
-      sq_ld_valid <= fire && issue_class[1];
+      sq_ld_valid <= fire && issue_class[1] && issue_distance == 3'd0;
     end
   end
 
@@ -385,6 +410,7 @@ module vpu_sequencer #(
     iss_op <= issue_from_ring ? ring_op[63:0] : op_head[63:0];
     iss_op_par <= issue_from_ring ? ring_op[65:64] : op_head[65:64];
     iss_epoch <= epoch ^ sq_flush;
+    iss_store_distance <= issue_distance;
     iss_class <= issue_class;
     iss_alloc <= !issue_from_ring;
     iss_slot <= issue_slot;
@@ -428,6 +454,7 @@ module vpu_sequencer #(
   logic [DIN_BITS-1:0]  delay_din;
   logic [DIN_WORDS-1:0] delay_din_par;
   logic                 delay_epoch;
+  logic [2:0]           delay_store_distance;
   logic                 delay_vin;
   logic                 delay_load;
   logic                 delay_op_clk;
@@ -464,6 +491,7 @@ module vpu_sequencer #(
     delay_op <= iss_op;
     delay_op_par <= iss_op_par;
     delay_epoch <= iss_epoch;
+    delay_store_distance <= iss_store_distance;
     delay_vin <= iss_class[2];
     delay_load <= iss_class[1];
   end
@@ -491,6 +519,7 @@ module vpu_sequencer #(
     shadow_op <= delay_op;
     shadow_op_par <= delay_op_par;
     shadow_epoch <= delay_epoch;
+    shadow_store_distance <= delay_store_distance;
     shadow_is_load <= delay_load;
   end
 

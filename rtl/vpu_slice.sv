@@ -16,6 +16,7 @@ module vpu_slice #(
   input  logic [W-1:0]    iss_din,
   input  logic [W/32-1:0] iss_din_par,
   input  logic            iss_epoch,
+  input  logic [2:0]      iss_store_distance,   // VLD: cycles since the youngest VST of its line, or 0
   input  logic            iss_inject_arm,
   input  logic            iss_inject_double,
   input  logic [5:0]      iss_inject_bit,
@@ -130,6 +131,7 @@ module vpu_slice #(
   logic [W-1:0]     issue_din;
   logic [PAIRS-1:0] issue_din_par;
   logic             issue_epoch;
+  logic [2:0]       issue_store_distance;
 
   vpu_clock_gate u_issue_gate (
     .clk         (clk),
@@ -149,6 +151,7 @@ module vpu_slice #(
     issue_op <= iss_op;
     issue_op_par <= iss_op_par;
     issue_epoch <= iss_epoch;
+    issue_store_distance <= iss_store_distance;
   end
 
   always_ff @(posedge issue_din_clk) begin
@@ -168,6 +171,7 @@ module vpu_slice #(
   logic             uses_a;
   logic             uses_b;
   logic             is_vin;
+  logic             store_forward;            // a VLD that takes a VST's data from this pipeline
   logic [PAIRS-1:0] din_parity_error;
   control_t         control;
 
@@ -179,6 +183,7 @@ module vpu_slice #(
   assign two_operand = (opcode >= VADD) && (opcode <= VMAX);
   assign shift = (opcode == VSLL) || (opcode == VSRL) || (opcode == VSRA);
   assign is_vin = (opcode == VIN);
+  assign store_forward = (opcode == VLD) && (issue_store_distance != 3'd0);
   assign control.vmul = (opcode == VMUL);
   assign control.vaccr = (opcode == VACCR);
   assign control.accumulate = (opcode == VMAC) || (opcode == VMACZ);
@@ -206,8 +211,8 @@ module vpu_slice #(
   assign control.alu_shift_left = (opcode == VSLL);
   assign control.alu_shift_right = (opcode == VSRL);
   assign control.alu_shift_arithmetic = (opcode == VSRA);
-  assign control.alu_pass = is_vin || control.kind_store || control.kind_out;
-  assign control.alu_load = (opcode == VLD);
+  assign control.alu_pass = is_vin || control.kind_store || control.kind_out || store_forward;
+  assign control.alu_load = (opcode == VLD) && !store_forward;
 
   // PARITY
   for (genvar p = 0; p < PAIRS; p++) begin : g_din_parity
@@ -228,6 +233,7 @@ module vpu_slice #(
   logic         decode_uses_a;
   logic         decode_uses_b;
   logic         decode_vin;
+  logic [2:0]   decode_store_distance;
   logic [W-1:0] decode_din;
 
   vpu_clock_gate u_decode_gate (
@@ -251,6 +257,7 @@ module vpu_slice #(
     decode_uses_a <= uses_a;
     decode_uses_b <= uses_b;
     decode_vin <= is_vin;
+    decode_store_distance <= store_forward ? issue_store_distance : 3'd0;
   end
 
   always_ff @(posedge decode_din_clk) begin
@@ -291,10 +298,13 @@ module vpu_slice #(
   );
 
   // FORWARDING SELECT, CYCLE 4
-  // The select for the operand stage is one-hot and registered here. Distance 2 is taken in
-  // execute 1 from the execute 2 register, distance 3 from the execute 2 register in the operand
-  // stage, distance 4 from the entry that the write stage fills at this edge, and longer distances
+  // The select for the operand stage is one-hot and registered here, newest source first.
+  // Distance 1 is taken in execute 1 from the execute 1 register, distance 2 in execute 1 from
+  // the execute 2 register, distance 3 from the execute 2 register in the operand stage,
+  // distance 4 from the entry that the write stage fills at this edge, and longer distances
   // from the buffer's newest entry for the register.
+  // A forwarded VLD finds its VST by the store distance in the same positions, and at distances
+  // 5 to 7 in the entry written that many cycles less four before this one.
   logic           operand_valid;
   control_t       operand_control;
   logic           execute1_valid;
@@ -309,13 +319,19 @@ module vpu_slice #(
   logic [2:0]     write_pointer;
   logic [7:0]     match_a;
   logic [7:0]     match_b;
+  logic           hit1_a;
   logic           hit2_a;
   logic           hit3_a;
   logic           hit4_a;
+  logic           hit1_b;
   logic           hit2_b;
   logic           hit3_b;
   logic           hit4_b;
   logic [7:0]     write_slot;
+  logic [2:0][7:0] written_slot;              // slot written at each of the last three edges
+  logic [7:0]     store_slot;
+  logic           forward_alu_a;
+  logic           forward_alu_b;
   logic           forward_a;
   logic           forward_b;
   logic           select_a_result;
@@ -324,30 +340,49 @@ module vpu_slice #(
   logic [7:0]     select_b_slot;
   logic           select_a_bank;
   logic           select_b_bank;
+  logic           read_valid;
+  control_t       read_control;
 
+  assign hit1_a = read_valid & read_control.kind_reg & (read_control.rd == decode_ra);
   assign hit2_a = operand_valid & operand_control.kind_reg & (operand_control.rd == decode_ra);
   assign hit3_a = execute1_valid & execute1_reg & (execute1_address[4:0] == decode_ra);
   assign hit4_a = execute2_valid & execute2_reg & (execute2_address[4:0] == decode_ra);
+  assign hit1_b = read_valid & read_control.kind_reg & (read_control.rd == decode_rb);
   assign hit2_b = operand_valid & operand_control.kind_reg & (operand_control.rd == decode_rb);
   assign hit3_b = execute1_valid & execute1_reg & (execute1_address[4:0] == decode_rb);
   assign hit4_b = execute2_valid & execute2_reg & (execute2_address[4:0] == decode_rb);
   assign write_slot = 8'(1) << write_pointer;
 
-  assign forward_a = decode_uses_a & hit2_a;
-  assign select_a_result = decode_uses_a & ~hit2_a & hit3_a;
-  assign select_a_slot = {8{decode_uses_a & ~hit2_a & ~hit3_a}} & (hit4_a ? write_slot : match_a);
-  assign select_a_bank = decode_uses_a & ~hit2_a & ~hit3_a & ~hit4_a & ~(|match_a);
+  always_ff @(posedge clk)
+    written_slot <= {written_slot[1:0], execute2_valid ? write_slot : 8'd0};
 
-  assign forward_b = decode_uses_b & hit2_b;
-  assign select_b_result = decode_uses_b & ~hit2_b & hit3_b;
-  assign select_b_slot = {8{decode_uses_b & ~hit2_b & ~hit3_b}} & (hit4_b ? write_slot : match_b);
-  assign select_b_bank = decode_uses_b & ~hit2_b & ~hit3_b & ~hit4_b & ~(|match_b);
+  always_comb begin
+    case (decode_store_distance)
+      3'd4:    store_slot = write_slot;
+      3'd5:    store_slot = written_slot[0];
+      3'd6:    store_slot = written_slot[1];
+      3'd7:    store_slot = written_slot[2];
+      default: store_slot = 8'd0;
+    endcase
+  end
+
+  assign forward_alu_a = (decode_uses_a & hit1_a) | (decode_store_distance == 3'd1);
+  assign forward_a = (decode_uses_a & ~hit1_a & hit2_a) | (decode_store_distance == 3'd2);
+  assign select_a_result = (decode_uses_a & ~hit1_a & ~hit2_a & hit3_a) | (decode_store_distance == 3'd3);
+  assign select_a_slot = ({8{decode_uses_a & ~hit1_a & ~hit2_a & ~hit3_a}} & (hit4_a ? write_slot : match_a)) | store_slot;
+  assign select_a_bank = decode_uses_a & ~hit1_a & ~hit2_a & ~hit3_a & ~hit4_a & ~(|match_a);
+
+  assign forward_alu_b = decode_uses_b & hit1_b;
+  assign forward_b = decode_uses_b & ~hit1_b & hit2_b;
+  assign select_b_result = decode_uses_b & ~hit1_b & ~hit2_b & hit3_b;
+  assign select_b_slot = {8{decode_uses_b & ~hit1_b & ~hit2_b & ~hit3_b}} & (hit4_b ? write_slot : match_b);
+  assign select_b_bank = decode_uses_b & ~hit1_b & ~hit2_b & ~hit3_b & ~hit4_b & ~(|match_b);
 
   // READ REGISTER
-  logic         read_valid;
   logic         read_clk;
   logic         read_din_clk;
-  control_t     read_control;
+  logic         read_forward_alu_a;
+  logic         read_forward_alu_b;
   logic         read_forward_a;
   logic         read_forward_b;
   logic         read_select_a_result;
@@ -375,6 +410,8 @@ module vpu_slice #(
 
   always_ff @(posedge read_clk) begin
     read_control <= decode_control;
+    read_forward_alu_a <= forward_alu_a;
+    read_forward_alu_b <= forward_alu_b;
     read_forward_a <= forward_a;
     read_forward_b <= forward_b;
     read_select_a_result <= select_a_result;
@@ -428,6 +465,8 @@ module vpu_slice #(
   logic         load_clk;
   logic [W-1:0] operand_a;
   logic [W-1:0] operand_b;
+  logic         operand_forward_alu_a;
+  logic         operand_forward_alu_b;
   logic         operand_forward_a;
   logic         operand_forward_b;
   logic         operand_corrected;
@@ -461,6 +500,8 @@ module vpu_slice #(
     operand_control <= read_control;
     operand_a <= operand_a_next;
     operand_b <= operand_b_next;
+    operand_forward_alu_a <= read_forward_alu_a;
+    operand_forward_alu_b <= read_forward_alu_b;
     operand_forward_a <= read_forward_a;
     operand_forward_b <= read_forward_b;
     operand_corrected <= (read_select_a_bank & bank_corrected_a) | (read_select_b_bank & bank_corrected_b);
@@ -562,6 +603,8 @@ module vpu_slice #(
       .multiply_enable      (operand_valid & operand_control.multiply),
       .operand_a            (operand_a[16*l +: 16]),
       .operand_b            (operand_b[16*l +: 16]),
+      .forward_alu_a        (operand_forward_alu_a),
+      .forward_alu_b        (operand_forward_alu_b),
       .forward_a            (operand_forward_a),
       .forward_b            (operand_forward_b),
       .alu_add              (operand_control.alu_add),
@@ -627,7 +670,6 @@ module vpu_slice #(
       operand_valid <= 1'b0;
       execute1_valid <= 1'b0;
       execute2_valid <= 1'b0;
-      wr_valid <= 1'b0;
     end else begin
       issue_valid <= iss_valid;
       decode_valid <= accept;
@@ -635,45 +677,18 @@ module vpu_slice #(
       operand_valid <= read_valid & ~flush_q;
       execute1_valid <= operand_valid & ~flush_q;
       execute2_valid <= execute1_valid & ~flush_q;
-      wr_valid <= execute2_valid & ~flush_q;
     end
   end
 
-  // WRITE STREAM REGISTER, CYCLE 8
-  logic record_clk;
-  logic record_data_clk;
-
-  vpu_clock_gate u_record_gate (
-    .clk         (clk),
-    .enable      (execute2_valid | ~reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (record_clk)
-  );
-
-  vpu_clock_gate u_record_data_gate (
-    .clk         (clk),
-    .enable      (execute2_valid),
-    .test_enable (scan_en),
-    .gated_clk   (record_data_clk)
-  );
-
-  always_ff @(posedge record_clk) begin
-    if (!reset_n) begin
-      wr_kind <= 3'd0;
-      wr_addr <= 8'd0;
-      wr_flags <= 3'd0;
-      wr_epoch <= 1'b0;
-    end else begin
-      wr_kind <= {execute2_out, execute2_acc | execute2_store, execute2_reg | execute2_store};
-      wr_addr <= execute2_address;
-      wr_flags <= execute2_flags;
-      wr_epoch <= epoch;
-    end
-  end
-
-  always_ff @(posedge record_data_clk) begin
-    wr_data <= lane_result;
-  end
+  // WRITE STREAM, CYCLE 8
+  // The record leaves the execute 2 registers in the cycle in which the commit buffer takes it,
+  // with no register of its own, to keep the checked result within the latency bound.
+  assign wr_valid = execute2_valid & ~flush_q;
+  assign wr_kind = {execute2_out, execute2_acc | execute2_store, execute2_reg | execute2_store};
+  assign wr_addr = execute2_address;
+  assign wr_flags = execute2_flags;
+  assign wr_epoch = epoch;
+  assign wr_data = lane_result;
 
   // COMMIT BUFFER
   vpu_commit_buffer #(.LANES(LANES)) u_commit_buffer (
@@ -684,6 +699,7 @@ module vpu_slice #(
     .write_valid         (execute2_valid),
     .write_reg           (execute2_reg),
     .write_acc           (execute2_acc),
+    .write_store         (execute2_store),
     .write_address       (execute2_address[4:0]),
     .write_data          (lane_result),
     .write_accumulators  (lane_accumulator),

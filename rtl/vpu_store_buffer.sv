@@ -1,9 +1,10 @@
-// Two-entry buffer of encoded scratchpad stores waiting for a free port cycle.
+// Eight-entry buffer of encoded scratchpad stores waiting for a free port cycle.
 module vpu_store_buffer #(
   parameter  int W          = 128,
   localparam int LINE_BITS  = 2 * W,
   localparam int WORDS      = LINE_BITS / 32,
-  localparam int CHECK_BITS = 7 * WORDS
+  localparam int CHECK_BITS = 7 * WORDS,
+  localparam int ENTRIES    = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -43,82 +44,91 @@ module vpu_store_buffer #(
   assign stored_data = push_data ^ LINE_BITS'(push_flip[31:0]);
   assign stored_check = push_check ^ CHECK_BITS'(push_flip[38:32]);
 
-  // ENTRIES
-  // Entry 0 is always the head and entry 1 the newer store, so the macro write port is driven
-  // straight from entry 0 and the wide select sits on the input side of that entry.
-  logic                  push_head;
-  logic                  push_tail;
-  logic                  shift;
-  logic [1:0]            entry_valid;
-  logic [1:0]            entry_load;
-  logic                  head_clk;
-  logic                  tail_clk;
-  logic [7:0]            tail_line;
-  logic [LINE_BITS-1:0]  tail_data;
-  logic [CHECK_BITS-1:0] tail_check;
-
-  assign shift = pop & entry_valid[1];
-  assign push_head = push & (~entry_valid[0] | (pop & ~entry_valid[1]));
-  assign push_tail = push & ~push_head;
-  assign entry_load[0] = push_head | shift;
-  assign entry_load[1] = push_tail;
-
-  vpu_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (entry_load[0]),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  vpu_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (entry_load[1]),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
-
-  // Entry 0 loads from entry 1 exactly when entry 1 is occupied, so the select of the wide
-  // multiplexer comes straight from a register rather than from the port arbitration.
-  always_ff @(posedge head_clk) begin
-    if (entry_valid[1]) begin
-      head_line <= tail_line;
-      head_data <= tail_data;
-      head_check <= tail_check;
-    end else begin
-      head_line <= push_line;
-      head_data <= stored_data;
-      head_check <= stored_check;
-    end
-  end
-
-  always_ff @(posedge tail_clk) begin
-    tail_line <= push_line;
-    tail_data <= stored_data;
-    tail_check <= stored_check;
-  end
+  // POINTERS
+  // Eight entries are the most that any sequence of stores and loads at one operation a cycle
+  // can fill, so a push never meets a full buffer.
+  logic [2:0]                           head_pointer;
+  logic [2:0]                           tail_pointer;
+  logic [ENTRIES-1:0]                   entry_valid;
+  logic [ENTRIES-1:0]                   entry_newest;   // newest buffered store of its line
+  logic [ENTRIES-1:0][7:0]              entry_line;
+  logic [ENTRIES-1:0][LINE_BITS-1:0]    entry_data;
+  logic [ENTRIES-1:0][CHECK_BITS-1:0]   entry_check;
+  logic [ENTRIES-1:0]                   push_here;
+  logic [ENTRIES-1:0]                   pop_here;
+  logic [ENTRIES-1:0]                   same_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      head_pointer <= 3'd0;
+      tail_pointer <= 3'd0;
     end else begin
-      entry_valid[0] <= push_head | shift | (entry_valid[0] & ~pop);
-      entry_valid[1] <= push_tail | (entry_valid[1] & ~shift);
+      if (push)
+        tail_pointer <= tail_pointer + 3'd1;
+      if (pop)
+        head_pointer <= head_pointer + 3'd1;
     end
   end
 
-  assign head_valid = entry_valid[0];
+  // ENTRIES
+  // A push clears the newest mark of every older store to the same line, so a lookup matches
+  // at most one entry. The older stores still drain in order, each a whole line.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                  entry_clk;
+    logic [7:0]            line_q;
+    logic [LINE_BITS-1:0]  data_q;
+    logic [CHECK_BITS-1:0] check_q;
 
-  // The sequencer holds back a load whose read would meet a full buffer and a committing store
+    assign push_here[e] = push && tail_pointer == 3'(e);
+    assign pop_here[e] = pop && head_pointer == 3'(e);
+    assign same_line[e] = entry_line[e] == push_line;
+
+    vpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_here[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line_q <= push_line;
+      data_q <= stored_data;
+      check_q <= stored_check;
+    end
+
+    assign entry_line[e] = line_q;
+    assign entry_data[e] = data_q;
+    assign entry_check[e] = check_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[e] <= 1'b0;
+        entry_newest[e] <= 1'b0;
+      end else begin
+        entry_valid[e] <= push_here[e] | (entry_valid[e] & ~pop_here[e]);
+        entry_newest[e] <= push_here[e] | (entry_newest[e] & ~pop_here[e] & ~(push & same_line[e]));
+      end
+    end
+  end
+
+  assign head_valid = entry_valid[head_pointer];
+  assign head_line = entry_line[head_pointer];
+  assign head_data = entry_data[head_pointer];
+  assign head_check = entry_check[head_pointer];
+
+  // No sequence of operations fills all eight entries and pushes again
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (&entry_valid) && !pop));
 
   // LOAD FORWARDING
   // The matched entry cannot drain or be refilled before the next edge because the load holds
-  // the port, so the select is registered here and the data is read from the entry a cycle later.
-  logic [1:0] hit;
-  logic       forward_select;
+  // the port and the buffer is never full, so the select is registered here and the data is
+  // read from the entry a cycle later.
+  logic [ENTRIES-1:0] hit;
+  logic [ENTRIES-1:0] forward_select;
 
-  assign hit[0] = entry_valid[0] & (head_line == lookup_line);
-  assign hit[1] = entry_valid[1] & (tail_line == lookup_line);
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_hit
+    assign hit[e] = entry_newest[e] & (entry_line[e] == lookup_line);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -128,10 +138,16 @@ module vpu_store_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    forward_select <= hit[1];
+    forward_select <= hit;
   end
 
-  assign forward_data = forward_select ? tail_data : head_data;
-  assign forward_check = forward_select ? tail_check : head_check;
+  always_comb begin
+    forward_data = '0;
+    forward_check = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      forward_data = forward_data | ({LINE_BITS{forward_select[e]}} & entry_data[e]);
+      forward_check = forward_check | ({CHECK_BITS{forward_select[e]}} & entry_check[e]);
+    end
+  end
 
 endmodule
