@@ -29,8 +29,12 @@ set_output_delay {*}$outside -max 566 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Write streams from the four slices
-set_input_delay {*}$outside -max 566 [get_ports {m0_wr_* m1_wr_* s0_wr_* s1_wr_*}]
-set_input_delay {*}$outside -min 0 [get_ports {m0_wr_* m1_wr_* s0_wr_* s1_wr_*}]
+# The shadow records go straight into the compare, so their ports get 50% of the
+# period outside (472 ps): the slice's 40% and one channel.
+set_input_delay {*}$outside -max 566 [get_ports {m0_wr_* m1_wr_*}]
+set_input_delay {*}$outside -min 0 [get_ports {m0_wr_* m1_wr_*}]
+set_input_delay {*}$outside -max 472 [get_ports {s0_wr_* s1_wr_*}]
+set_input_delay {*}$outside -min 0 [get_ports {s0_wr_* s1_wr_*}]
 
 # Commit and flush to the slices
 set_output_delay {*}$outside -max 566 [get_ports {cm_commit cm_flush}]

@@ -16,12 +16,21 @@ name = "shift"
 sdc = ["constraints/vpu_checker_shift.sdc"]
 
 # PORT BUDGETS
-# Every partition port meets a register inside; 60% of the period is outside (specification, Port budgets of the partitions)
+# 60% of the period is outside every port (specification, Port budgets of the partitions), except
+# the shadow records, which go straight into the compare and have the slice's 40% and one
+# channel outside (50%). The catch-all holds their figure and the named entry tightens the rest.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.566]
+input_ns = [0.0, 0.472]
 output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*", "m0_wr_*", "m1_wr_*", "sq_*"]
+modes = ["func"]
+input_ns = [0.0, 0.566]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
