@@ -465,10 +465,10 @@ module vpu_slice #(
   logic         load_clk;
   logic [W-1:0] operand_a;
   logic [W-1:0] operand_b;
-  logic         operand_forward_alu_a;
-  logic         operand_forward_alu_b;
-  logic         operand_forward_a;
-  logic         operand_forward_b;
+  logic [LANES-1:0] operand_forward_alu_a;   // a copy for each lane, to keep the select's fanout low
+  logic [LANES-1:0] operand_forward_alu_b;
+  logic [LANES-1:0] operand_forward_a;
+  logic [LANES-1:0] operand_forward_b;
   logic         operand_corrected;
   logic         operand_double_error;
   logic [31:0]  operand_constant_row;
@@ -500,10 +500,10 @@ module vpu_slice #(
     operand_control <= read_control;
     operand_a <= operand_a_next;
     operand_b <= operand_b_next;
-    operand_forward_alu_a <= read_forward_alu_a;
-    operand_forward_alu_b <= read_forward_alu_b;
-    operand_forward_a <= read_forward_a;
-    operand_forward_b <= read_forward_b;
+    operand_forward_alu_a <= {LANES{read_forward_alu_a}};
+    operand_forward_alu_b <= {LANES{read_forward_alu_b}};
+    operand_forward_a <= {LANES{read_forward_a}};
+    operand_forward_b <= {LANES{read_forward_b}};
     operand_corrected <= (read_select_a_bank & bank_corrected_a) | (read_select_b_bank & bank_corrected_b);
     operand_double_error <= (read_select_a_bank & bank_double_error_a) | (read_select_b_bank & bank_double_error_b);
   end
@@ -560,9 +560,10 @@ module vpu_slice #(
   logic [2:0]  execute1_flags;
   logic [4:0]  execute1_shamt;
   logic        execute1_accumulate;
-  logic        execute1_add_accumulator;
-  logic        execute1_select_alu;
-  logic        execute1_select_rounded;
+  logic [LANES-1:0] execute1_lane_accumulate;       // copies for each lane, to keep the fanout low
+  logic [LANES-1:0] execute1_add_accumulator;
+  logic [LANES-1:0] execute1_select_alu;
+  logic [LANES-1:0] execute1_select_rounded;
   logic [30:0] execute1_rounding_bit;
   logic [24:0] execute1_saturation_mask;
 
@@ -581,9 +582,10 @@ module vpu_slice #(
     execute1_flags <= execute1_flags_next;
     execute1_shamt <= operand_control.shamt;
     execute1_accumulate <= operand_control.accumulate;
-    execute1_add_accumulator <= operand_control.add_accumulator;
-    execute1_select_alu <= ~operand_control.multiply;
-    execute1_select_rounded <= operand_control.vmul | operand_control.vaccr;
+    execute1_lane_accumulate <= {LANES{operand_control.accumulate}};
+    execute1_add_accumulator <= {LANES{operand_control.add_accumulator}};
+    execute1_select_alu <= {LANES{~operand_control.multiply}};
+    execute1_select_rounded <= {LANES{operand_control.vmul | operand_control.vaccr}};
     execute1_rounding_bit <= rounding_bit;
     execute1_saturation_mask <= saturation_mask;
   end
@@ -603,10 +605,10 @@ module vpu_slice #(
       .multiply_enable      (operand_valid & operand_control.multiply),
       .operand_a            (operand_a[16*l +: 16]),
       .operand_b            (operand_b[16*l +: 16]),
-      .forward_alu_a        (operand_forward_alu_a),
-      .forward_alu_b        (operand_forward_alu_b),
-      .forward_a            (operand_forward_a),
-      .forward_b            (operand_forward_b),
+      .forward_alu_a        (operand_forward_alu_a[l]),
+      .forward_alu_b        (operand_forward_alu_b[l]),
+      .forward_a            (operand_forward_a[l]),
+      .forward_b            (operand_forward_b[l]),
       .alu_add              (operand_control.alu_add),
       .alu_add_saturate     (operand_control.alu_add_saturate),
       .alu_subtract         (operand_control.alu_subtract),
@@ -624,14 +626,14 @@ module vpu_slice #(
       .load_data            (load_data[16*l +: 16]),
       .constant_row         ({BOOTH_CONSTANT[40:32], operand_constant_row}),
       .execute2_enable      (execute1_valid),
-      .accumulate           (execute1_valid & execute1_accumulate),
-      .add_accumulator      (execute1_add_accumulator),
+      .accumulate           (execute1_valid & execute1_lane_accumulate[l]),
+      .add_accumulator      (execute1_add_accumulator[l]),
       .rounding_bit         (execute1_rounding_bit),
       .round_shift          (execute1_shamt),
       .saturation_mask      (execute1_saturation_mask),
-      .select_alu           (execute1_select_alu),
-      .select_rounded       (execute1_select_rounded),
-      .select_fold          (execute1_accumulate),
+      .select_alu           (execute1_select_alu[l]),
+      .select_rounded       (execute1_select_rounded[l]),
+      .select_fold          (execute1_lane_accumulate[l]),
       .commit_accumulator   (commit_q & retire_acc),
       .committed_value      (retire_accumulators[40*l +: 40]),
       .result               (lane_result[16*l +: 16]),
