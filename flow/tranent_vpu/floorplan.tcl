@@ -17,18 +17,16 @@ lassign [block_size u_checker] checker_width checker_height
 # From west to east: the sequencer strip, the main column, the shadow column
 # and the checker, as the data flows. The slices stand two to a column with a
 # channel between the rows, and the checker is exactly as tall as a column and
-# as the core. The strip holds the top's own cells at the starting
-# utilization. Block origins sit on a 0.432 um grid, where the sites and the
-# partitions' M5 tracks meet the top's.
-set utilization 0.53
+# as the core. The strip was sized for the top's own cells at 53% and fixed at
+# RTL freeze, with the main column at 44.928 um. Block origins sit on a
+# 0.432 um grid, where the sites and the partitions' M5 tracks meet the top's.
 set margin 2.16
 set halo 1.08
 set channel [expr {$checker_height - 2 * $slice_height}]
 set core_height $checker_height
 set cell_area [lindex [design_area] 0]
-set strip_width [expr {$cell_area / $utilization / $core_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-set main_x [snap [expr {$margin + $strip_width + $halo}] 0.432]
+set main_x 44.928
 set shadow_x [expr {$main_x + $slice_width + $channel}]
 set checker_x [expr {$shadow_x + $slice_width + $channel}]
 

@@ -5,17 +5,15 @@ set out_dir $::env(LEVEL_DIR)
 
 # OUTLINE
 # The height is chosen so that the top comes out at about 1.6:1 with two
-# slices and a channel as tall as the checker, and the width follows from the
-# area at the starting utilization.
-set utilization 0.53
+# slices and a channel as tall as the checker. The width came from the area at
+# the starting utilization of 53% and was fixed at RTL freeze.
 set die_height 97.2
+set die_width 110.592
 set margin 2.16
 lassign [design_area] cell_area macro_area
-set core_height [expr {$die_height - 2 * $margin}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set die_width [snap_nearest [expr {$core_width + 2 * $margin}] 0.432]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, %.1f%% of the core" \
+  $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
