@@ -183,3 +183,48 @@ The change that answers R2 was reviewed in the same way, from the requirements a
      - held
      - The sequencer takes the decision once, at issue, as the store distance in the issue bundle, and both copies forward alike from their own pipelines.
      - Pipeline model (both copies and the shared read); bench run ``loadstore`` (VST and VLD of one line at every distance up to the commit, then VOUT)
+   * - R5
+     - The held-credit rule read as "the operation at the head of the FIFO waited" misses a wait in the bypass and an operation written in the issue cycle: five VMULs, each reading the one before, sent in cycles 1 to 5 after a VMUL in cycle 0 with a turnaround of two, then a VADD of the last result in cycle 6, which takes 17 cycles.
+     - held for the text; the RTL already counts both
+     - The rule now names the bypass and counts an operation written in the issue cycle (specification, "Credits"; interface, "Credit links").
+     - Bench run ``hazards`` (the review's sequence); pipeline model (latency invariant with any turnaround)
+   * - R6
+     - A held credit falls due in the same cycle as the credit of the operation that empties the FIFO (VMUL r1, VADD r2 of r1, a third operation in cycles 0 to 2). Merged on the one-bit credit output, one credit would be lost for good each time.
+     - did not hold
+     - The held credit joins the owed credits, which leave one a cycle, so it leaves a cycle later. The text now says so.
+     - Bench run ``hazards`` (the sequence repeated, then a full-rate stream at one operation a cycle and five credits counted when idle); pipeline model (credit conservation)
+   * - R7
+     - The first replayed operation is issued in the cycle of ``sq_flush`` and could take a store distance from stores issued after it before the flush (a failing VLD of line 20, four NOPs, a VST of line 20), and read a commit-buffer entry that was never written.
+     - did not hold
+     - The operation issued in the flush cycle gets distance 0, as the RTL already did. The text now says so.
+     - Bench run ``mismatch_one`` (the review's sequence with REC and ``COUNT`` 1: one mismatch, the old line read)
+   * - R8
+     - An operation that arrives in the cycle of a failing compare is not replayed, but issues after the replay and takes 21 cycles, outside the exception as first written.
+     - held
+     - The exception covers every operation issued between a flush and the end of its replay, bounded by ``fault_mismatch``, which is sticky. This departs from the requirement's bound and is listed for the customer's acceptance.
+     - Bench run ``mismatch_one`` (every latency recorded, only operations behind the replay past 16)
+   * - R9
+     - Gating ``wr_valid`` with the incoming ``cm_flush`` would put a port-to-port path through the slice with a negative budget.
+     - did not hold
+     - The gate uses the slice's registered flush, so no input reaches ``wr_``. It drops the record of the flush cycle, which the checker's epoch check would also drop.
+     - Sign-off timing of ``vpu_slice`` (port budgets)
+   * - R10
+     - The eight-entry store buffer takes the checker past its starting utilization of 52% inside the frozen outline (estimate 57.4% before the lookup logic).
+     - held
+     - The outline stays as frozen, as the freeze requires. The starting utilization applied when the outline was derived, and the measured figure after the change is given in "Placement results".
+     - Layout of ``vpu_checker`` (utilization at placement)
+   * - R11
+     - The interface gave ``fault_mismatch`` 13 cycles after the failing operation's arrival, the plan 11.
+     - held
+     - Corrected to 11, and within 16 when the operation waited.
+     - Bench run ``mismatch_one``
+   * - R12
+     - The model sections, the bench table and the protocol model's credit count described the old timing, and the cited proof of the bound was not in them.
+     - held
+     - The pipeline model was extended to the new timing, credits and store forwarding, and the sections were written again from its runs.
+     - ``make model``
+   * - R13
+     - The six-entry commit-buffer run that must fail now passes, since the main copy needs six entries.
+     - held
+     - The run that must fail was replaced (see "Model checking").
+     - ``make model``

@@ -56,8 +56,11 @@ While ``rst_n`` is asserted, and from the cycle after ``fault_fatal`` rises unti
 A valid input while the core is in reset is ignored, and so is a valid input that arrives without a credit, which is a protocol error of the sender.
 
 An operation credit returns in the cycle after the operation is issued, with one exception.
-When an operation is issued in the cycle after the operation at the head of the FIFO waited, and another operation is still in the FIFO, the sequencer holds that credit back.
-It returns the held credit in the cycle after the FIFO is next empty. At most one credit is held at a time, so the sender has four credits while operations wait and five otherwise.
+An operation waits in a cycle in which it is at the head of the FIFO, in its output register or in the bypass, and is not issued.
+When an operation is issued in the cycle after the head waited, the FIFO still holds an operation after this cycle (one written in this cycle counts), and no credit is held, the sequencer holds that operation's credit back.
+The held credit joins the credits owed in the cycle after the FIFO is next empty.
+Owed credits leave one a cycle, so a held credit that falls due together with another leaves a cycle later, and none is lost.
+At most one credit is held at a time, so the sender has four credits while operations wait and five otherwise.
 A data-in credit returns in the cycle after its word is taken by a VIN, and is never held back.
 
 The data-in word of a VIN must be valid on ``din_`` no later than the cycle in which the VIN is valid on ``op_``.
@@ -79,7 +82,7 @@ A failing operation raises ``fault_mismatch`` within 16 cycles of its arrival in
 Fault outputs
 ~~~~~~~~~~~~~
 
-``fault_mismatch`` rises in the cycle after a failing compare, 13 cycles after the failing operation's arrival when it did not wait.
+``fault_mismatch`` rises in the cycle after a failing compare, 11 cycles after the failing operation's arrival when it did not wait, and within 16 when it waited.
 It stays high until a write of 1 to ``FAULT_CLEAR`` or a core reset.
 ``fault_fatal`` rises with the mismatch that reaches the retry limit on one operation and stays high until a core reset.
 A clear and a new mismatch in the same ``clk`` cycle leave ``fault_mismatch`` high.

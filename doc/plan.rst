@@ -124,6 +124,9 @@ The bound of 16 cycles holds for every operation, waits included, at one operati
 A mismatch is the one exception.
 The failing operation and every operation flushed and replayed behind it are bounded by ``fault_mismatch`` rising within 16 cycles of the failing operation's arrival.
 It rises in cycle 11 of a failing operation that did not wait.
+The replay also delays the operations that arrive while it runs, which were never issued and so are not replayed: an operation that arrives in the cycle of the failing compare issues after the replay and takes 21 cycles.
+We bound those too by ``fault_mismatch``, which is high from the failing operation's cycle 11 (it is sticky, so a second mismatch before a clear shows no new rise).
+This widens the exception to every operation issued between a flush and the end of its replay, a departure from the requirement's bound that the customer must accept.
 The bound also rests on the interface's rule that a VIN's data-in word reaches the west port no later than the VIN itself.
 A sender that breaks the rule gets no bound, because a late word holds the VIN in issue and every operation queued behind it.
 
@@ -173,6 +176,7 @@ The VLD reads the entry by cycle 12 of the store, so the data is still there in 
 From ``d`` = 8 the store has entered the store buffer (at the end of its cycle 10) before the VLD's lookup (cycle 3 of the VLD), so the raw line carries the data.
 A forwarded VLD sends no load request to the checker, and its record carries no load error flags.
 The sequencer keeps the line of each VST issued in the last seven cycles and forgets them at a flush, because the replay issues every uncommitted VST again ahead of the younger VLDs.
+The operation issued in the cycle of ``sq_flush``, the first of the replay, gets distance 0: every store older than it has committed, and the stores in the history are younger.
 A fault in the decision itself reaches both copies alike and is not seen by the compare, as for any fault in the sequencer's issue logic.
 
 Hazards and arrival patterns
@@ -215,8 +219,10 @@ Credits
 
 Each link has five credits and a five-entry input FIFO.
 An operation credit returns in the cycle after its operation is issued from the FIFO, with one exception.
-When an operation is issued in the cycle after the FIFO head waited, and the FIFO still holds an operation, that credit is held back.
-The held credit returns in the cycle after the FIFO is next empty, and at most one credit is held.
+An operation waits when it is at the head of the FIFO (in the output register or in the bypass) and is not issued.
+When an operation is issued in the cycle after the head waited, the FIFO still holds an operation after this cycle (one written in this cycle counts), and no credit is held, that credit is held back.
+The held credit joins the owed credits in the cycle after the FIFO is next empty, and owed credits leave one a cycle, so none is lost when two fall due together.
+At most one credit is held.
 A data-in credit returns in the cycle after a VIN moves its word into the replay ring. Data-in credits are never held, because a word waits for nothing but its VIN.
 
 Commit buffer depth
@@ -819,4 +825,4 @@ Mutants meet their bars in both partitions (slice 100% and 95%, checker 90% and 
 At the freeze the top met its control bar (75%, bar 70%) but not the bar for all logic (83.3%, bar 85%), whose survivors no port could reach.
 Bench changes since then, and no RTL change, took the top to 96.7% (29 of 30) and 80% (16 of 20): cell faults in the macro models (see "Protection") and a flush before the first accumulator commit after a core reset (runs mutants-t1 and mutants-t2).
 The one survivor left in the draw over all logic is the carry into bit 24 of ``COMMITS``, which needs 2^24 commits.
-Later RTL changes need a reason from a report, a review or a failing test. The open one is review case R2 (latency behind hazard waits).
+Later RTL changes need a reason from a report, a review or a failing test. The latency change for review case R2 was such a change, and the freeze was declared again after it (below).
