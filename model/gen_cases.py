@@ -344,7 +344,7 @@ def apply_timing(segment, timing):
         if op.opcode == VOUT:
             latency = timing.latency(index)
             segment.ctl[index] |= min(latency, 255) << LATENCY_SHIFT
-            if timing.exact[index] and not unbounded:
+            if timing.exact[index] and segment.timed and not unbounded:
                 segment.ctl[index] |= EXACT
         if index in segment.stated:
             segment.ctl[index] |= REPORTED if op.opcode == VOUT else 0
