@@ -59,6 +59,7 @@ LATENCY_LIMIT = 16
 STORE_WINDOW = 7           # a VLD this many cycles or fewer behind a VST of its line is forwarded
 BANK_DISTANCE = 10         # both copies read the bank from here on, the shadow copy from 8
 LATE_RESULTS = {VMUL, VACCR}
+RING_ENTRIES = 16
 
 
 class ModelError(Exception):
@@ -396,13 +397,15 @@ class VectorUnit:
 # TIMING MODEL
 
 class Sequencer:
-    """Cycle model of the west links, the input FIFOs, issue and the credits.
+    """Cycle model of the west links, the input FIFOs, issue, replay and the credits.
 
     step() is called once a cycle with what the sender drives in that cycle. An operation
     or word is a candidate from the next cycle on, as the west input register holds it.
+    failures gives, for each operation that fails its compare, how many times it fails, and
+    fatal says that its last failure raises fault_fatal.
     """
 
-    def __init__(self):
+    def __init__(self, failures=None, fatal=False):
         self.waiting = deque()        # (index, operation) not yet issued, oldest first
         self.words = 0                # data-in words taken in and not yet used by a VIN
         self.previous = None          # operation issued in the previous cycle
@@ -410,24 +413,62 @@ class Sequencer:
         self.held = False
         self.op_credit = False
         self.din_credit = False
+        self.failures = dict(failures or {})
+        self.fatal = fatal
+        self.stopped = False
+        self.ring = []                # (index, operation) issued and not known to be committed
+        self.replay = deque()
+        self.replaying = None
+        self.flushes = {}             # cycle of sq_flush: index of the failing operation
+        self.replay_end = {}          # failing operation: cycle of the last issue of its replay
 
     def outputs(self):
         """Credit outputs in this cycle."""
         return self.op_credit, self.din_credit
 
-    def blocked(self, op):
-        if self.previous is not None and self.previous.opcode in LATE_RESULTS \
-                and self.previous.rd in op.sources():
-            return True
-        return op.opcode == VIN and self.words == 0
+    def waits_for_result(self, op):
+        return self.previous is not None and self.previous.opcode in LATE_RESULTS \
+            and self.previous.rd in op.sources()
 
-    def step(self, arrival=None, word=False):
-        """Issue in this cycle, then take the inputs. arrival is (index, Operation) or None.
+    def issue(self, now, index, op):
+        self.previous = op
+        self.ring = self.ring[-RING_ENTRIES:] + [(index, op)]
+        if self.failures.get(index):
+            self.flushes[now + ISSUE_TO_RESULT] = index
+
+    def flush(self, failing):
+        self.failures[failing] -= 1
+        self.replay = deque(entry for entry in self.ring if entry[0] >= failing)
+        self.replaying = failing
+        self.ring = []
+        self.flushes = {}
+        self.stopped = self.fatal and not any(self.failures.values())
+
+    def step(self, now, arrival=None, word=False):
+        """Issue in cycle now, then take the inputs. arrival is (index, Operation) or None.
         Returns the index of the operation issued in this cycle, or None."""
         issued = None
         op_credit = False
         din_credit = False
-        if not self.waiting:
+        flushed = now in self.flushes
+        if flushed:
+            self.flush(self.flushes[now])
+
+        # Replay first, and its first operation without a hazard check
+        if self.stopped:
+            self.previous = None
+        elif self.replay:
+            index, op = self.replay[0]
+            if flushed or not self.waits_for_result(op):
+                self.replay.popleft()
+                issued = index
+                self.issue(now, index, op)
+                if not self.replay:
+                    self.replay_end[self.replaying] = now
+            else:
+                self.previous = None
+            self.head_waited = bool(self.waiting)
+        elif not self.waiting:
             if self.held:
                 self.held = False
                 op_credit = True
@@ -435,12 +476,13 @@ class Sequencer:
             self.previous = None
         else:
             index, op = self.waiting[0]
-            if self.blocked(op):
+            if self.waits_for_result(op) or (op.opcode == VIN and self.words == 0):
                 self.head_waited = True
                 self.previous = None
             else:
                 self.waiting.popleft()
                 issued = index
+                self.issue(now, index, op)
                 if op.opcode == VIN:
                     self.words -= 1
                     din_credit = True
@@ -449,7 +491,7 @@ class Sequencer:
                 else:
                     op_credit = True
                 self.head_waited = False
-                self.previous = op
+
         if arrival is not None:
             self.waiting.append(arrival)
             if len(self.waiting) > CREDITS:
