@@ -514,6 +514,22 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
      - The three arrival patterns of "Hazards and arrival patterns": a burst of five dependent multiplies after an idle time, a chain kept going as the credits allow, and a full-rate stream that turns into the chain (review case L1), with a credit-to-valid turnaround of one and of two cycles. The ports time an operation other than VOUT only by the next VOUT's result, so the chain that the credits keep going has a VOUT after every second multiply.
      - Every operation within 16 cycles, the VOUT behind the burst and behind L1 in exactly 16
      - ``hazards``
+   * - Held credit after a wait in the bypass
+     - A VMUL, then five VMULs each reading the one before and a VADD of the last, sent as the credits allow with a turnaround of one and of two cycles (review case R5). Shorter copies of the chain end in a VOUT, which times each place in it.
+     - The VADD and every VOUT within 16 cycles, each VMUL within the model's bound
+     - ``hazards``
+   * - Two credits due in one cycle
+     - VMUL r1, VADD r2 of r1 and a VOUT of r2 in consecutive cycles, eight times, then 40 independent operations (review case R6).
+     - The 40 operations at one a cycle, and five credits at the sender when idle
+     - ``hazards``
+   * - Replayed load after a younger store
+     - A VLD of line 20 with a record injection, four NOPs and a VST of line 20 (review case R7).
+     - One mismatch, and the replayed VLD reads the old line
+     - ``mismatch_one``
+   * - Operations behind a replay
+     - A record injection in a stream at full rate, with every operation timed (review case R8).
+     - ``fault_mismatch`` within 16 cycles of the failing operation, and only the operations replayed or queued while the replay runs past 16
+     - ``mismatch_one``
    * - Store and load in both copies
      - VST and then VLD of the same line at every distance from 1 to 14, with a VOUT of the loaded register (review case L3).
      - The stored data at every distance and no mismatch, 11 cycles for each VOUT
