@@ -753,11 +753,10 @@ def mismatch_one(generator):
 
 
 def replay_walk(generator):
-    """Two mismatches on one operation, with replays that wait in issue.
+    """Two mismatches on one operation, with replays that form hazards and store distances again.
 
     The first block replays a chain of register dependences. In the second the failing operation
-    is a VLD behind stores and loads, and at its second flush the store-buffer model is full,
-    because flushed stores stay in its count, so that flush issues nothing at once.
+    is a VLD behind stores and loads of other lines, and the third is review case R7.
     """
     segment = Segment("mismatch_one_walk", generator, timed=False)
     for line in range(8):
