@@ -541,6 +541,12 @@ def dependent(generator):
 def loadstore(generator):
     segment = Segment("loadstore", generator)
     load_registers(segment, range(16))
+
+    # Two stores of one line, the first into the buffer entry that the memory clear leaves
+    # next. The line must end with the younger data once both have drained.
+    segment.add(VST, ra=1, line=60)
+    segment.add(VST, ra=2, line=61)
+    segment.add(VST, ra=3, line=60)
     for line in range(32):
         segment.add(VST, ra=line % 16, line=line)
     segment.add(NOP, gap=20)
@@ -608,6 +614,15 @@ def loadstore(generator):
         segment.vout(24)
         segment.vout(25)
 
+    # One store in each buffer entry, kept there by loads of other lines in every cycle and
+    # then hit by a load of its line.
+    for entry in range(BUFFER_ENTRIES):
+        segment.add(VST, ra=entry, line=130 + entry, gap=20)
+        for index in range(12):
+            segment.add(VLD, rd=16 + index % 8, line=index)
+        segment.add(VLD, rd=24, line=130 + entry)
+        segment.vout(24)
+
     # Three stores meet a stream of loads, and no load waits.
     segment.add(VST, ra=8, line=125, gap=20)
     segment.add(VST, ra=9, line=126)
@@ -662,6 +677,11 @@ def loadstore(generator):
         segment.vout(27)
         for _ in range(RING_ENTRIES - 4):
             segment.add(NOP)
+
+    # Every line read back once the store buffer has drained
+    for line in range(256):
+        segment.add(VLD, rd=28, line=line, gap=20 if line == 0 else 0)
+        segment.vout(28)
     return [segment]
 
 
