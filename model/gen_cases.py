@@ -678,6 +678,18 @@ def loadstore(generator):
         for _ in range(RING_ENTRIES - 4):
             segment.add(NOP)
 
+    # Stores of one line two entries apart in the buffer, held there by loads, at each entry
+    # and in both phases of the first free cycle. The younger must still win once both drain.
+    for index in range(16):
+        segment.add(VST, ra=index % 16, line=140 + index, gap=4 + index % 2)
+        segment.add(VST, ra=(index + 3) % 16, line=156 + index)
+        segment.add(VST, ra=(index + 5) % 16, line=140 + index)
+        for _ in range(4):
+            segment.add(NOP)
+        for load in range(3):
+            segment.add(VLD, rd=16 + load, line=load)
+        segment.vout(16)
+
     # Every line read back once the store buffer has drained
     for line in range(256):
         segment.add(VLD, rd=28, line=line, gap=20 if line == 0 else 0)
