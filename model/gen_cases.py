@@ -788,7 +788,8 @@ def replay_walk(generator):
     """Two mismatches on one operation, with replays that form hazards and store distances again.
 
     The first block replays a chain of register dependences. In the second the failing operation
-    is a VLD behind stores and loads of other lines, and the third is review case R7.
+    is a VLD behind stores and loads of other lines, the third is review case R7, and the last
+    ones replay a VST and a VLD of its line at each distance.
     """
     segment = Segment("mismatch_one_walk", generator, timed=False)
     for line in range(8):
@@ -829,6 +830,17 @@ def replay_walk(generator):
     segment.add(VLD, rd=29, line=20, gap=4)
     segment.add(NOP)
     segment.vout(29)
+
+    # A VST and a VLD of its line at each distance, replayed behind a failing operation, so
+    # that the replay forms the store distance again from the ring
+    for distance in range(1, 8):
+        segment.arm(INJECT_REC | 1 << 4 | (9 * distance) << 8)
+        segment.alu(VADD, 30, distance, distance + 1)
+        segment.add(VST, ra=distance + 8, line=21 + distance)
+        for _ in range(distance - 1):
+            segment.add(NOP)
+        segment.add(VLD, rd=31, line=21 + distance)
+        segment.vout(31)
     return segment
 
 
