@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/eco_trial.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include tb/bench.mk
 

@@ -90,7 +90,7 @@ plan-figures-bad:
 
 # SIGN-OFF
 # Every level is built to GDS from its sources, signed off one at a time, and
-# then held to the project's own checks. Every step runs whatever the outcome
+# then held to the project's own checks. The hand-off views come last. Every step runs whatever the outcome
 # of the others, and the target fails at the end if any step failed.
 SIGNOFF_LOG_DIR ?= $(FLAT_DIR)/signoff
 SIGNOFF_STAGES  := floorplan pdn place cts route final
@@ -151,6 +151,7 @@ signoff: | $(call flat_libs,SS) $(call flat_libs,FF)
 	$(call signoff_step,xcheck,$(call signoff_check,tranent_vpu,xcheck))
 	$(call signoff_step,eco-trial,$(MAKE) --no-print-directory eco-trial)
 	$(call signoff_step,latency-bound,$(MAKE) --no-print-directory latency-bound)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_LOG_DIR)/summary.txt
 	@failed=$$(awk '$$2 == "FAIL"' $(SIGNOFF_LOG_DIR)/summary.txt | grep -c .); \
