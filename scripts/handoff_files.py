@@ -1,6 +1,7 @@
 """Finish the hand-off files: stand-alone SDC, marked Liberty and README."""
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -131,6 +132,14 @@ def kind_of(name):
     return "other"
 
 
+def file_sum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()[:16]
+
+
 def write_readme(args):
     levels = [item.split("=", 1) for item in args.level]
     estimates = {os.path.basename(os.path.dirname(path)): read_estimates(path) for path in args.estimates}
@@ -139,12 +148,12 @@ def write_readme(args):
              f"Written by ``make handoff`` from commit {git_state()}.",
              "Each level's files come from its routed database in the build folder named below.", ""]
 
-    rows = [["Level", "Build folder", "File", "Content", "Bytes"]]
+    rows = [["Level", "Build folder", "File", "Content", "Bytes", "SHA-256, first 16 digits"]]
     for level, folder in levels:
         for index, name in enumerate(sorted(os.listdir(os.path.join(args.dir, level)))):
-            size = os.path.getsize(os.path.join(args.dir, level, name))
+            path = os.path.join(args.dir, level, name)
             first = [level, folder] if index == 0 else ["", ""]
-            rows.append(first + [name, kind_of(name), f"{size:,}"])
+            rows.append(first + [name, kind_of(name), f"{os.path.getsize(path):,}", file_sum(path)])
     lines += table(rows) + [""]
 
     lines += ["Estimates", "---------", ""]
