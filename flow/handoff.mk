@@ -138,8 +138,9 @@ $(HANDOFF_DIR)/$(revision)/README.rst: $(foreach level,$(LEVELS),$(call handoff_
 
 # HAND-OFF
 # handoff writes every revision in HANDOFF_REVISIONS and checks it.
-# handoff-check-bad damages a copy of the base hand-off in three ways (an
-# empty file, a sourced file and a renamed pin) and must see each fail.
+# handoff-check-bad damages a copy of the base hand-off in four ways (an
+# empty file, a sourced file, a library of one corner and a renamed pin) and
+# must see each fail.
 
 handoff_check_run = python3 scripts/check_handoff.py --dir $(1) $(foreach level,$(LEVELS),--level $(level)) \
   $(foreach corner,$(CORNERS),--corner $(corner)) $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) \
@@ -166,6 +167,9 @@ handoff-check-bad: $(call handoff_files,base)
 	@rm $(HANDOFF_BAD_DIR)/base/vpu_slice/vpu_slice_shift.sdc
 	@{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/base/vpu_slice/vpu_slice_shift.sdc; } \
 	  > $(HANDOFF_BAD_DIR)/base/vpu_slice/vpu_slice_shift.sdc
+	@rm $(HANDOFF_BAD_DIR)/base/vpu_checker/vpu_checker_func.sdc
+	@sed '0,/^set_driving_cell /s//set_driving_cell -library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120 /' \
+	  $(HANDOFF_DIR)/base/vpu_checker/vpu_checker_func.sdc > $(HANDOFF_BAD_DIR)/base/vpu_checker/vpu_checker_func.sdc
 	@rm $(HANDOFF_BAD_DIR)/base/tranent_vpu/tranent_vpu_func.sdc
 	@sed 's/\[get_ports {res_valid}\]/[get_ports {res_ready}]/' $(HANDOFF_DIR)/base/tranent_vpu/tranent_vpu_func.sdc \
 	  > $(HANDOFF_BAD_DIR)/base/tranent_vpu/tranent_vpu_func.sdc
@@ -175,6 +179,7 @@ handoff-check-bad: $(call handoff_files,base)
 	  cat $(HANDOFF_BAD_DIR)/check.log; echo "handoff-check-bad: the damaged hand-off passed"; exit 1; \
 	fi
 	@for expected in "^FAIL vpu_checker/vpu_checker_FF.lib: empty" "^FAIL vpu_slice/vpu_slice_shift.sdc: line 1 sources" \
+	  "^FAIL vpu_checker/vpu_checker_func.sdc: line [0-9]+ names library asap7sc7p5t_INVBUF_RVT_SS" \
 	  "^FAIL tranent_vpu/tranent_vpu_func.sdc: .*res_ready.* matches nothing"; do \
 	  grep -E "$$expected" $(HANDOFF_BAD_DIR)/check.log \
 	    || { cat $(HANDOFF_BAD_DIR)/check.log; echo "handoff-check-bad: unseen: $$expected"; exit 1; }; \

@@ -55,7 +55,7 @@ def content_error(path, level):
 
 
 def sdc_errors(path):
-    """Sourced files, calls of the sign-off helper, and port delays without a reference pin."""
+    """Sourced files, calls of the sign-off helper, named libraries and port delays without a reference pin."""
     errors = []
     delays = 0
     with open(path) as file:
@@ -63,6 +63,9 @@ def sdc_errors(path):
             code = line.split("#", 1)[0] if line.lstrip().startswith("#") else line
             if re.search(r"(^|[\s\[;{])source\s", code):
                 errors.append(f"line {number} sources {code.split('source', 1)[1].split()[0]}")
+            library = re.search(r"\s-library\s+(\S+)", code)
+            if library:
+                errors.append(f"line {number} names library {library.group(1)}, which one corner alone has")
             for helper in HELPERS:
                 if helper in code:
                     errors.append(f"line {number} calls {helper}")

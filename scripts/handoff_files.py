@@ -74,7 +74,7 @@ def finish_sdc(args):
 
     # The driver's library name differs by corner, so the cell is named alone
     # and resolves in whichever corner's libraries the reader loads.
-    body = re.sub(r"^(set_driving_cell .*?) -library \S+", r"\1", body, flags=re.M)
+    body = re.sub(r"^(set_driving_cell\b.*?) -library \S+", r"\1", body, flags=re.M)
 
     header = wrap(f"Stand-alone {args.mode} constraints of {args.level}, revision {args.revision}, "
                   f"written from {args.database} and {args.source}. Every port budget counts from "
