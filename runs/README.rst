@@ -93,3 +93,14 @@ signoff-t8  2026-12-20 bc6cf3d  tranent_vpu SIGNOFF PASS            +89.7 (2)   
 (7) Open: IR drop on VDD 2.03% and the mutant bar (83.3%). Levels and record failed only on two pending rows with nothing under them, which are removed.
 (8) ``--only bench,coverage,mutants`` (mutants-t1) and ``--only bench,mutants`` (mutants-t2): the bar for all logic, and for mutants-t2 the control bar too.
 (9) Tracks of overflow left on the global routes (3 tracks on 3 edges), which detailed routing cleared.
+
+Hand-off
+--------
+
+A hand-off run writes the views of a revision from its routed databases and checks them (see "Hand-off contents" in the integration notes).
+
+=========== ========== ======== ========== ============================ ====== ================
+Run         Date       Commit   Revision   Result                       Time   Record
+=========== ========== ======== ========== ============================ ====== ================
+handoff-b1  2026-12-20 5833819  base       34 of 34 files and SDCs pass 39 s   handoff.rst
+=========== ========== ======== ========== ============================ ====== ================
