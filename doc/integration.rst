@@ -185,7 +185,7 @@ The port budgets do not enter the models. A top model written from an SDC with t
 Rebuilding
 ----------
 
-Each revision rebuilds from a checkout with the installed tools (see tools/).
+Each revision rebuilds from a checkout with the installed tools.
 
 ============================================= =====================================================
 Command                                       Result
