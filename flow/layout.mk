@@ -218,6 +218,15 @@ $(addsuffix -bad,$(addprefix check-,$(LEVELS))): check-%-bad: $(LAYOUT_DIR)/%/pl
 	  echo "check-$*-bad: failed as expected"; \
 	fi
 
+# HOLD BUFFERS
+# hold-LEVEL counts the hold buffers of the routed block by the kind of path
+# they pad, and the clock gates at both ends of the register paths.
+HOLD_STAGE ?= route
+
+.PHONY: $(addprefix hold-,$(LEVELS))
+$(addprefix hold-,$(LEVELS)): hold-%: $(LAYOUT_DIR)/%/$(HOLD_STAGE).odb
+	$(OPENROAD) -python scripts/hold_census.py $(call lef_args,$*) --def $(LAYOUT_DIR)/$*/$(HOLD_STAGE).def
+
 # README PICTURE
 # A small picture of the routed top for the README, made from the current
 # build and committed with the run that it shows.
