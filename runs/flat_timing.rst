@@ -5,6 +5,7 @@ Sign-off times the top with the partitions' Liberty views, so it sees neither th
 ``make flat-timing`` times the whole hierarchy flat instead.
 It reads each level's routed netlist (``layout/final.v``) and extracted parasitics (``parasitics/SS.spef``, ``FF.spef``) from that level's sign-off run under ``build/signoff``, links the top with the four slice copies and the checker below it, and reads each copy's SPEF under its instance name.
 Both modes (``func`` and ``shift``) are timed at SS and at FF, one corner per session, with the level's own SDCs, clocks propagated and the SDCs' derates (5%, and 10% on the macros, which have a typical view only).
+While the SDC is read, the register query leaves out the registers inside the partition copies, so that the level's port budgets count from the mean arrival at its own registers, as in its sign-off.
 The Liberty files are the kit's LVT, SLVT and RVT libraries at the corner, followed by the macros' views.
 
 The script (``scripts/flat_timing.tcl``) uses only OpenSTA commands, and ``scripts/flat_timing.py`` runs one session of it for each mode and corner and reads the reports.
@@ -175,7 +176,7 @@ On run signoff-t7 (commit 491762e, the top's M7 straps at 5.4 um) the check pass
 
 ``make plan-figures`` on the same run passes all 51 figures.
 
-On the sign-off runs of commit bc6cf3d (signoff-s10, signoff-c7 and signoff-t8, the top's M6 pairs over the partitions' centre lines) the check passes again. The worst hold at FF, +3.18 ps, is the input ``din_valid`` to its west register in the sequencer (sign-off's worst hold for the top is +6.3 ps, on another path; why the two differ on this input was not traced):
+On the sign-off runs of commit bc6cf3d (signoff-s10, signoff-c7 and signoff-t8, the top's M6 pairs over the partitions' centre lines) the check passes again. The worst hold at FF, +3.18 ps, is the input ``din_valid`` to its west register in the sequencer, where sign-off gives +10.1 ps on the same path:
 
 ::
 
@@ -186,6 +187,22 @@ On the sign-off runs of commit bc6cf3d (signoff-s10, signoff-c7 and signoff-t8, 
    flat-timing: PASS (4 sessions of tranent_vpu)
 
 ``make plan-figures`` on the same runs passes all 51 figures (slice insertion 170.8 to 173.3 ps, checker 141.5 ps, flat port-register skew 19.6 ps at SS, SLVT share 4.8%).
+
+The flat figure on ``din_valid`` was wrong.
+The top's SDC places its port budgets at the register nearest the mean clock arrival, and flat, that mean took in the 25,240 registers of the partition copies as well as the top's 9,812.
+At FF it fell from 199.4 ps (the top's own registers, as sign-off has it) to 193.1 ps, and the reference register came from inside ``u_slice_shadow0``, behind a slice clock gate, so every west input was timed 6.3 ps early and on a reference branch that shares only the first two buffers with the sequencer.
+The script now hides the partitions' registers from the SDC while it is read, and on the same inputs the check gives:
+
+::
+
+   func   SS       182287      27.47       0.00        0      17.85       0.00        0                0
+   func   FF       182287     287.54       0.00        0       5.73       0.00        0                0
+   shift  SS       182287     556.00       0.00        0      17.85       0.00        0                0
+   shift  FF       182287     735.25       0.00        0       5.73       0.00        0                0
+   flat-timing: PASS (4 sessions of tranent_vpu)
+
+``din_valid`` to its west register now has +10.01 ps (sign-off +10.14 ps), and the worst hold at FF is a scan shift path inside each slice copy at +5.73 ps, the slice's own sign-off figure.
+The setup figure at FF moved with the reference (287.54 against 290.50 ps), and at SS only hold moved (+17.85 ps, now on a scan shift path from a replay ring entry into the data-in FIFO).
 
 Not checked
 -----------

@@ -72,7 +72,42 @@ result unannotated_loaded_drivers $loaded
 # The SDC reads the clock arrival at the registers for its port budgets, so
 # the tree counts as built.
 set ::clock_tree_built 1
+
+# The level's port budgets count from the mean arrival at its own registers,
+# as in its sign-off, where the partitions are timing views. Flat, the
+# partitions' registers would outnumber the top's and move that mean (6.3 ps
+# earlier at FF on run signoff-t8), so the register query leaves them out
+# while the SDC is read. The query is replaced under both of its names,
+# because the timers' own procedures call it in their namespace.
+set own_registers_only 0
+proc own_registers {query args} {
+  set pins [$query {*}$args]
+  if {!$::own_registers_only} {
+    return $pins
+  }
+  set own {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach instance $::env(FLAT_BLOCKS) {
+      if {[string match "$instance/*" $name]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend own $pin
+    }
+  }
+  return $own
+}
+foreach query [lsort -unique [list [namespace which all_registers] [namespace origin all_registers]]] {
+  rename $query ${query}_all
+  interp alias {} $query {} own_registers ${query}_all
+}
+set own_registers_only 1
 read_sdc $::env(FLAT_SDC)
+set own_registers_only 0
 set_propagated_clock [all_clocks]
 foreach clock [all_clocks] {
   result period_[get_name $clock] [get_property $clock period]
