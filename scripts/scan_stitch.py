@@ -6,6 +6,8 @@ import math
 import re
 import sys
 
+import numpy
+
 import odb
 import openroad
 
@@ -108,6 +110,15 @@ def clock_domain(flop):
     return source.getInst().getName()
 
 
+def clock_gate(flop):
+    """The clock gate nearest a flop's clock pin, or None on an ungated branch."""
+    source = source_through_repeaters(input_of(flop, "CLK").getNet())
+    if source is None or isinstance(source, odb.dbBTerm):
+        return None
+    inst = source.getInst()
+    return inst.getName() if CLOCK_GATE.match(inst.getMaster().getName()) else None
+
+
 def remove_dangling(block, net):
     """Delete repeaters and ties that drove only this net, and the net."""
     while net is not None and not any(True for _ in net.getITerms() if not _.isOutputSignal()) \
@@ -176,27 +187,23 @@ def sink_location(iterm):
     return centre(iterm.getInst())
 
 
-def order_strip(units, band):
-    """Up the west half and down the east half, in bands that snake in x."""
-    xs = sorted(unit["x"] for unit in units)
-    middle = xs[len(xs) // 2] if xs else 0
-    west = [unit for unit in units if unit["x"] < middle]
-    east = [unit for unit in units if unit["x"] >= middle]
-
-    def snake(half, upward):
-        rows = {}
-        for unit in half:
-            rows.setdefault(int(unit["y"] // band), []).append(unit)
-        ordered = []
-        for turn, key in enumerate(sorted(rows, reverse=not upward)):
-            ordered += sorted(rows[key], key=lambda unit: unit["x"], reverse=bool(turn % 2))
-        return ordered
-
-    return snake(west, True) + snake(east, False)
+def centres(units):
+    """Mean location of the units of each clock gate."""
+    sums = {}
+    for unit in units:
+        total = sums.setdefault(unit["gate"], [0.0, 0.0, 0])
+        total[0] += unit["x"]
+        total[1] += unit["y"]
+        total[2] += 1
+    return {gate: (x / count, y / count) for gate, (x, y, count) in sums.items()}
 
 
 def split_by_x(units, count):
-    ordered = sorted(units, key=lambda unit: unit["x"])
+    """Strips from west to east, with the flops of each clock gate together
+    in the order of the gates' centres, so that a gate is split only where a
+    strip fills."""
+    centre = centres(units)
+    ordered = sorted(units, key=lambda unit: (centre[unit["gate"]][0], str(unit["gate"]), unit["x"]))
     flops = sum(len(unit["flops"]) for unit in ordered)
     strips = [[] for _ in range(count)]
     taken = 0
@@ -207,6 +214,65 @@ def split_by_x(units, count):
     return strips
 
 
+def shorten(units, start, end, penalty):
+    """A short walk through located units from start to end, where a step
+    between two clock gates costs penalty on top of its length: a
+    nearest-neighbour walk, then segments reversed while that saves (2-opt).
+    """
+    xs = numpy.array([unit["x"] for unit in units], dtype=float)
+    ys = numpy.array([unit["y"] for unit in units], dtype=float)
+    names = sorted({str(unit["gate"]) for unit in units})
+    gates = numpy.array([names.index(str(unit["gate"])) for unit in units])
+
+    def cost(one, other):
+        return (numpy.abs(xs[one] - xs[other]) + numpy.abs(ys[one] - ys[other])
+                + penalty * (gates[one] != gates[other]))
+
+    left = numpy.ones(len(units), dtype=bool)
+    left[[start, end]] = False
+    order = [start]
+    for _ in range(int(left.sum())):
+        distance = cost(order[-1], numpy.arange(len(units)))
+        distance[~left] = numpy.inf
+        index = int(numpy.argmin(distance))
+        left[index] = False
+        order.append(index)
+    if end != start:
+        order.append(end)
+    if len(order) != len(units):
+        sys.exit(f"a chain walk holds {len(order)} of {len(units)} flops")
+    order = numpy.array(order)
+
+    # Both ends stay in place. Each pass tries every first step and takes
+    # the best reversal that follows it.
+    count = len(order)
+    for _ in range(50):
+        improved = False
+        for first in range(count - 3):
+            last = numpy.arange(first + 2, count - 1)
+            removed = cost(order[first], order[first + 1]) + cost(order[last], order[last + 1])
+            added = cost(order[first], order[last]) + cost(order[first + 1], order[last + 1])
+            gain = removed - added
+            best = int(numpy.argmax(gain))
+            if gain[best] > 1e-6:
+                stop = int(last[best]) + 1
+                order[first + 1:stop] = order[first + 1:stop][::-1].copy()
+                improved = True
+        if not improved:
+            break
+    return [units[index] for index in order]
+
+
+def order_by_gate(units, penalty):
+    """A strip's flops on a short walk from its south-west to its south-east
+    corner, so that both ends lie near the scan ports, on which a change of
+    clock gate costs as much wire as penalty."""
+    start = min(range(len(units)), key=lambda index: units[index]["y"] + units[index]["x"])
+    others = [index for index in range(len(units)) if index != start] or [start]
+    end = min(others, key=lambda index: units[index]["y"] - units[index]["x"])
+    return shorten(units, start, end, penalty)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", action="append", required=True)
@@ -214,6 +280,8 @@ def main():
     parser.add_argument("--def-out", required=True)
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--max-length", type=int, default=500)
+    parser.add_argument("--gate-penalty", type=float, default=20.0,
+                        help="wire in um that a change of clock gate along a chain is worth")
     args = parser.parse_args()
 
     tech = openroad.Tech()
@@ -270,6 +338,13 @@ def main():
                 sys.exit(f"synchronizer stage {flop.getName()} has no single second stage")
             first_stage[flop.getName()] = second[0].getName()
 
+    # CLOCK GATES
+    # Flops behind different gates see the skew between the gated branches,
+    # which a shift path with no logic cannot absorb, so a chain takes the
+    # flops of one gate in a row and changes gate as seldom as its strip
+    # allows.
+    gate = {flop.getName(): clock_gate(flop) for flop in flops}
+
     paired = set(first_stage.values())
     units = {}
     for flop in flops:
@@ -278,7 +353,7 @@ def main():
             continue
         members = [name, first_stage[name]] if name in first_stage else [name]
         x, y = centre(flop)
-        units.setdefault(domain[name], []).append({"flops": members, "x": x, "y": y})
+        units.setdefault(domain[name], []).append({"flops": members, "gate": gate[name], "x": x, "y": y})
 
     # CHAINS PER DOMAIN
     # Each domain gets chains in proportion to its flops, at least enough to
@@ -313,9 +388,14 @@ def main():
 
     # STITCH
     report = []
-    band = 1.08 * dbu
+    changes = 0
+    length = 0.0
     for clock, strip, index in strips:
-        order = [name for unit in order_strip(strip, band) for name in unit["flops"]]
+        order = [name for unit in order_by_gate(strip, args.gate_penalty * dbu) for name in unit["flops"]]
+        gate_changes = sum(1 for first, second in zip(order, order[1:]) if gate[first] != gate[second])
+        changes += gate_changes
+        places = [centre(by_name[name]) for name in order]
+        length += sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(places, places[1:])) / dbu
         scan_in = ports[("scan_in", index)]
         scan_out = ports[("scan_out", index)]
         previous = scan_in.getNet()
@@ -336,7 +416,8 @@ def main():
             remove_dangling(block, old)
         scan_out.connect(previous)
         report.append({"index": index, "clock": clock, "scan_in": scan_in.getName(),
-                       "scan_out": scan_out.getName(), "length": len(order), "flops": order})
+                       "scan_out": scan_out.getName(), "length": len(order), "gate_changes": gate_changes,
+                       "flops": order})
 
     # TEST ENABLE TREE
     # Every scan flop and clock gate takes its test enable from scan_en
@@ -364,9 +445,11 @@ def main():
                    "synchronizers": first_stage}, file, indent=1)
 
     for chain in sorted(report, key=lambda chain: chain["index"]):
-        print(f"chain {chain['index']:3d} {chain['clock']:8s} {chain['length']:4d} flops")
+        print(f"chain {chain['index']:3d} {chain['clock']:8s} {chain['length']:4d} flops, "
+              f"{chain['gate_changes']} gate changes")
     print(f"{len(flops)} scan flops in {len(report)} chains, {len(first_stage)} synchronizers, "
-          f"{len(sinks)} test enables under {levels} buffer levels")
+          f"{len(sinks)} test enables under {levels} buffer levels, {changes} gate changes along the chains, "
+          f"{length:.0f} um between neighbours")
 
 
 if __name__ == "__main__":

@@ -3,12 +3,10 @@ source flow/vpu_slice/setup.tcl
 
 # LAYER ADJUSTMENTS
 # Usage is lowest on M2 and highest on M4, and the only crowded places are the
-# east pin edges of the bank macros. Light adjustments leave no overflow
-# there, where 0.25 on M3 to M5 and 0.3 on M2 left three edges over.
-set_global_routing_layer_adjustment M2 0.1
-set_global_routing_layer_adjustment M3 0.1
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.1
+# east pin edges of the bank macros. Chains that keep to their clock gates
+# carry more wire past those edges, where the light adjustments of 0.05 to 0.1
+# left two edges over by one track, so no layer is reduced.
+set_global_routing_layer_adjustment M2-M5 0
 
 set hold_margin 5
 source flow/route.tcl
