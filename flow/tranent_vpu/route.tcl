@@ -8,10 +8,5 @@ source flow/tranent_vpu/setup.tcl
 # so no layer is reduced.
 set_global_routing_layer_adjustment M2-M7 0
 
-# HOLD MARGIN
-# Detailed routing took 6.7 ps of hold from the scan paths between replay ring
-# entries at FF (5.0 ps after global routing, -1.7 ps after detailed routing),
-# so hold is repaired on the global routes to 12 ps here, against 5 ps in the
-# partitions.
-set hold_margin 12
+set hold_margin 5
 source flow/route.tcl
