@@ -82,6 +82,30 @@ mutants-t2  2026-12-20 bc6cf3d  tranent_vpu mutants 96.7%, 80% (8)  n/a         
 signoff-s10 2026-12-20 bc6cf3d  vpu_slice   SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
 signoff-c7  2026-12-20 bc6cf3d  vpu_checker SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
 signoff-t8  2026-12-20 bc6cf3d  tranent_vpu SIGNOFF PASS            +89.7 (2)      +6.3 (2) 3 (9)    0         7,289     87.0% (4) signoff_top.rst
+hold-s1     2026-12-20 35b7cd2  vpu_slice   GDS                     +20.8 / -40.1  +5.2     0        0         4,960     58.5%     hold.rst
+hold-c1     2026-12-20 35b7cd2  vpu_checker GDS                     +110.8 / +26.5 +6.0     0        0         1,599     56.1%     hold.rst
+hold-t1     2026-12-20 35b7cd2  tranent_vpu GDS                     +79.0 / -215.0 +4.6     0        0         7,289     87.0% (4) hold.rst
+hold-s2     2026-12-20 35b7cd2+ vpu_slice   global route fails (10) n/a            n/a      11       n/a       n/a       n/a       hold.rst
+hold-s3     2026-12-20 35b7cd2+ vpu_slice   global route fails (10) n/a            n/a      2        n/a       n/a       n/a       hold.rst
+hold-s4     2026-12-20 35b7cd2+ vpu_slice   GDS (10)                +29.7 / -53.3  +5.8     0        0         n/a       n/a       hold.rst
+hold-c2     2026-12-20 35b7cd2+ vpu_checker GDS (10)                +83.5 / n/a    n/a      0        0         n/a       n/a       hold.rst
+hold-t2     2026-12-20 35b7cd2+ tranent_vpu route, hold margin 12   +77.6 / -143.1 +10.2    0        0         5,946     85.1% (4) hold.rst
+hold-t3     2026-12-20 35b7cd2+ tranent_vpu GDS, hold margin 8      +76.8 / -143.2 +8.3     0        0         5,933     85.1% (4) hold.rst
+hold-t4     2026-12-20 35b7cd2+ tranent_vpu GDS, hold margin 5      +74.6 / n/a    +7.1     0        0         n/a       n/a       hold.rst
+hold-c3     2026-12-20 35b7cd2+ vpu_checker clock tree, skew 12 ps  +105.4 / n/a   +6.1     n/a      n/a       n/a       n/a       hold.rst
+hold-c4     2026-12-20 35b7cd2+ vpu_checker clock tree, no useful   +112.3 / n/a   +5.8     n/a      n/a       n/a       n/a       hold.rst
+                                            skew
+hold-s5     2026-12-20 e759f62  vpu_slice   GDS                     +4.0 / -60.7   +6.0     0        0         4,836     57.3%     hold.rst
+hold-c5     2026-12-20 e759f62  vpu_checker GDS                     +95.8 / +4.6   +5.1     0        0         1,610     56.2%     hold.rst
+hold-t5     2026-12-20 e759f62  tranent_vpu GDS                     +86.0 / -226.6 +6.1     0        0         5,882     85.0% (4) hold.rst
+hold-s6     2026-12-20 35b7cd2+ vpu_slice   route, no hold repair   -3.0 / n/a     +4.8     0        0         n/a       n/a       hold.rst
+                                            after the tree
+hold-c6     2026-12-20 35b7cd2+ vpu_checker route, no hold repair   +92.5 / n/a    +5.8     0        0         n/a       n/a       hold.rst
+                                            after the tree
+hold-t6     2026-12-20 35b7cd2+ tranent_vpu route, no hold repair   +83.5 / n/a    +4.8     0        0         n/a       n/a       hold.rst
+                                            after the tree
+hold-c7     2026-12-20 35b7cd2+ vpu_checker route, hold margin 0    +95.3 / n/a    +5.8     0        0         n/a       n/a       hold.rst
+                                            after the tree
 =========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.
@@ -93,3 +117,4 @@ signoff-t8  2026-12-20 bc6cf3d  tranent_vpu SIGNOFF PASS            +89.7 (2)   
 (7) Open: IR drop on VDD 2.03% and the mutant bar (83.3%). Levels and record failed only on two pending rows with nothing under them, which are removed.
 (8) ``--only bench,coverage,mutants`` (mutants-t1) and ``--only bench,mutants`` (mutants-t2): the bar for all logic, and for mutants-t2 the control bar too.
 (9) Tracks of overflow left on the global routes (3 tracks on 3 edges), which detailed routing cleared.
+(10) Chains kept to their clock gates: in row bands for each gate (hold-s2), and as a walk from which the chain's end is free, with the slice's earlier layer adjustments (hold-s3) and without them (hold-s4, hold-c2).
