@@ -106,6 +106,12 @@ hold-t6     2026-12-20 35b7cd2+ tranent_vpu route, no hold repair   +83.5 / n/a 
                                             after the tree
 hold-c7     2026-12-20 35b7cd2+ vpu_checker route, hold margin 0    +95.3 / n/a    +5.8     0        0         n/a       n/a       hold.rst
                                             after the tree
+slack-s1    2026-12-20 e759f62  vpu_slice   sign-off slack only,    +18.5 (2)      +3.7 (2) 0        0         4,836     57.3%     hold.rst
+                                            PASS
+slack-c1    2026-12-20 e759f62  vpu_checker sign-off slack only,    +115.3 (2)     +5.0 (2) 0        0         1,610     56.2%     hold.rst
+                                            PASS
+slack-t1    2026-12-20 e759f62  tranent_vpu sign-off slack only,    +101.4 (2)     +7.1 (2) 0        0         5,882     85.0% (4) hold.rst
+                                            PASS
 =========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.

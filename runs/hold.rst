@@ -119,6 +119,20 @@ Detailed routing then took 10.3 ps in the slice, on the commit buffer's retire p
 The setup figure with ``scan_en`` free, which is only a guide, fell from -40.1 to -60.7 ps (slice), from +26.5 to +4.6 ps (checker) and from -215.0 to -226.6 ps (top).
 Runs of the same flow with small changes to the walk gave +29.7 ps and +4.0 ps in the slice and +83.5 and +95.8 ps in the checker after detailed routing, so detailed routing alone moves these figures by more than the differences above.
 
+Sign-off's timing alone (``signoff run --only slack``, runs slack-s1, slack-c1 and slack-t1) passes on the new layouts of every level, against the sign-off runs of bc6cf3d:
+
+=========== ============== ============== ============= =============
+Level       Setup before   Setup after    Hold before   Hold after
+            (ps)           (ps)           (ps)          (ps)
+=========== ============== ============== ============= =============
+vpu_slice   +29.4          +18.5          +5.7          +3.7
+vpu_checker +119.3         +115.3         +5.8          +5.0
+tranent_vpu +89.7          +101.4         +6.3          +7.1
+=========== ============== ============== ============= =============
+
+The slice's worst setup path is the retire pointer into the bank macro's write data with its two hold buffers, and its worst hold path the input ``iss_din[125]`` into ``issue_din[125]``.
+The top sign-off read the new partitions' views.
+
 The layout checks pass at every level (``make check-LEVEL``), the scan shift passes on the placed and on the routed netlists of every level (12, 8 and 80 chains), and the placed slice is still proven equal to the RTL (``make eq-vpu_slice``).
 From placement to GDS the slice took 76 s, the checker 76 s and the top 123 s, with 4 threads.
 The stitch takes 7 s in each partition and 32 s in the top (17 s before).
@@ -131,4 +145,5 @@ Not fixed
 * Macro inputs keep their padding. The SRAM and bank macro views ask for 50 ps of hold. We asked the tree builder for the checker's three SRAM clocks 30 ps early, as a pin latency that it builds as skew: the SRAMs came 15 ps earlier against the registers, but the whole tree grew by about 40 ps (to 220 ps at SS, over the 200 ps budget). In the slice an earlier bank clock would cost setup on the write data, which is the slice's worst path.
 * Repairing hold only on the global routes and not after the clock tree (runs hold-s6, hold-c6 and hold-t6) gave the fewest buffers in the slice (1,176) and the checker (2,407), but the slice then missed setup by 3.0 ps after detailed routing, because the hold buffers went onto the bank write paths after the last setup repair. Repairing after the tree only where hold fails (a margin of 0, run hold-c7) left the checker at 2,656.
 * The specification's section "Scan" still describes the chains as running north along the west half of a strip and back south along its east half.
-* No level was signed off on these layouts, so the slacks above are the flow's own, and flat timing was run only on the sign-off runs of bc6cf3d.
+* Setup is lower than before in the slice (11 ps in sign-off) and the checker (4 ps), and the slice's hold is 2 ps thinner, although both pass. The slice's loss sits on one bank write path that carries hold buffers for the macro's 50 ps hold, so it belongs with the macro inputs above.
+* Only sign-off's timing was run on these layouts, none of its other checks, and flat timing was run only on the sign-off runs of bc6cf3d.
