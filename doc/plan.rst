@@ -348,21 +348,23 @@ Model checking
 --------------
 
 The commit and replay protocol and the slice pipeline that reads and writes its state are checked in two Murphi models, model/protocol.m and model/pipeline.m.
-``make model`` generates a verifier for each with the Rumur model checker, compiles it into build/model/ and runs it on two threads.
-It also builds the pipeline model with a six-entry commit buffer, a run that must fail.
+``make model`` generates a verifier for each with the Rumur model checker, compiles it into build/model/ and runs it on four threads.
+The pipeline model runs in three configurations, and once more without the held-back credit, a run that must fail.
 The models are run by hand and are not part of CI.
 Every reachable state is explored, so a pass covers every sequence the model allows, not a sample of them.
 
-====================== ========= ========== ====== ====== ==========================================
-Run                    States    Rules      Time   Memory Result
-====================== ========= ========== ====== ====== ==========================================
-Protocol               223,423   1,079,268  4 s    24 MB  no error, liveness proved
-Pipeline               17,219    39,112     1 s    4 MB   no error
-Pipeline, six entries  < 4,000   < 5,000    < 1 s         overflow in the main copy, as required
-====================== ========= ========== ====== ====== ==========================================
+============================== ========= =========== ====== ====== ==========================================
+Run                            States    Rules       Time   Memory Result
+============================== ========= =========== ====== ====== ==========================================
+Protocol                       223,423   1,079,268   3 s    24 MB  no error, liveness proved
+Pipeline, registers            2,095,824 8,152,464   91 s   352 MB no error
+Pipeline, stores               5,456,232 22,885,956  204 s  849 MB no error
+Pipeline, credits              315,437   800,903     4 s    52 MB  no error
+Pipeline, no held-back credit  < 60,000  < 100,000   < 1 s  8 MB   latency bound missed, as required
+============================== ========= =========== ====== ====== ==========================================
 
-Compiling the generated verifiers takes longer than checking them (about 50 s for the protocol model and 15 s for each pipeline build), so ``make model`` takes about 1.5 minutes in all.
-The state count at which the six-entry run stops depends on how the two threads share the search.
+Compiling the generated verifiers takes about 1.5 minutes in all, so ``make model`` takes about 7 minutes.
+The state count at which the failing run stops depends on how the threads share the search.
 
 Protocol model
 ~~~~~~~~~~~~~~
@@ -382,7 +384,7 @@ We used the smallest sizes at which requests collide: the ring fills before the 
 Parameter                       Model  Design
 =============================== ====== ======
 Operations delivered            3
-Credits and input FIFO entries  2      6
+Credits and input FIFO entries  2      5
 Replay ring entries             2      16
 Retry limit                     2      3
 Transient faults in one run     2
@@ -403,48 +405,80 @@ Pipeline model
 ~~~~~~~~~~~~~~
 
 This model steps both copies one clock edge at a time, as the table in "Pipeline and latency" gives it.
-The main copy has the issue register (cycle 1), the slice input register (2), decode with the bank address sampled at its end (3), the macro read (4), the operand stage (5), execute 1 (6), execute 2 (7) and the write stage into the commit buffer (8).
-Its record passes the checker input register (9) and two delay stages to the compare (12).
-The shadow copy takes the same bundle from a two-stage delay line and runs the same stages two cycles later, so its record reaches the compare in the same cycle 12.
-A commit reaches both copies as a registered ``cm_commit`` in cycle 13, loads the bank write register at the end of cycle 13, and the macro samples the write at the end of cycle 14.
+The main copy has the issue register (cycle 1), the slice input register (2), decode with the bank address sampled at its end (3), the macro read (4), the operand stage (5), execute 1 (6), execute 2 (7) and the write stage (8).
+In the write stage the execute 2 register fills a commit-buffer entry and the checker input register at one edge.
+The main record passes the checker input register (9) and the delay stage to the compare (10).
+The shadow copy takes the same bundle from a two-stage delay line and runs the same stages two cycles later, and the compare takes its record straight from its execute 2 register in the same cycle 10.
+A commit reaches both copies as a registered ``cm_commit`` in cycle 11, loads the bank write register at the end of cycle 11, and the macro samples the write at the end of cycle 12.
 A read sampled at the same edge as a write returns the old word.
 
-Forwarding is as specified: the second execute register feeds execute 1 and the operand stage, the commit buffer feeds the operand stage, and the youngest source wins.
-The sequencer holds an operation for one cycle when it reads the destination of the operation issued in the previous cycle.
-An operation is issued in every cycle in which the scoreboard allows it.
-Any compare may fail, which flushes both copies and the checker, and the sequencer issues again in the cycle in which ``sq_flush`` arrives.
+The whole did not fit in five minutes, so the model has three configurations, set by constants at its top.
 
-The register file has two registers, and every operation is either ``VADD r0, r1, r1`` or ``VADD r1, r0, r0``.
-Each operation thus reads one register and writes the other, which gives reads of both registers at every distance, with writes to the other register in between.
+============= ================================================ ================================================ ======
+Configuration Operations                                       Issue                                            Faults
+============= ================================================ ================================================ ======
+registers     a VMUL that reads the register that the previous any operation or none in each cycle, with the    any compare
+              operation wrote, or an ALU operation that reads  scoreboard wait
+              the other register and writes the same one
+stores        VST and VLD of one scratchpad line               any operation or none in each cycle, with the    any compare
+                                                               store distance
+credits       the same two kinds as registers                  a sender on the credit link, the input FIFO and  none
+                                                               the held-back credit
+============= ================================================ ================================================ ======
+
+The register file has two registers, and each operation reads one and writes the other.
+Between them the two kinds give reads of both registers at every distance, a read of an ALU result at distance 1 and a dependent VMUL chain.
 A value is kept as its age, the number of writes to the same register issued after the one that produced it.
 A read wants age 0 when it issues, and each later write to its register raises the wanted age and every age in flight together.
 A stale value can never equal the wanted one, however many writes it missed, and the ages add no states of their own.
 
+Forwarding is as specified: the execute 1 register feeds execute 1 unless it holds a VMUL, the execute 2 register feeds execute 1 and the operand stage, the commit buffer feeds the operand stage, and the youngest source wins.
+The sequencer holds an operation for one cycle when it reads the destination of a VMUL issued in the previous cycle.
+Any compare may fail, which flushes both copies and the checker, and the sequencer issues again in the cycle in which ``sq_flush`` arrives.
+After a flush the model issues any operations, which include the replay.
+
+In the stores configuration a VST stores a value of its own, kept as an age of the line in the same way, and a VLD wants the youngest older store.
+The sequencer keeps the line of each VST issued in the last seven cycles, forgets them at a flush, and gives each VLD its store distance.
+Each copy takes the data at the position that the distance names (the table in "Store to load"), without comparing lines, and a position that holds anything but a store of the line gives a value that no load wants.
+A VLD of distance 0 reads the line once, in cycle 3 of the main copy, and both copies get that one value.
+A committed VST changes the line at the end of its cycle 10, which stands for its store-buffer entry.
+
+The credits configuration keeps the sender's count, the credit register, the west input register, the five-entry FIFO with its bypass and the held-back credit, as "Credits" gives them.
+The sender may send in any cycle in which its count is above zero, and its count rises at the end of each cycle with the credit register high, so the search covers every turnaround of one cycle or more and every arrival pattern that the credits allow.
+Each operation has a latency counter that starts at its arrival and runs up to the issue register.
+Nothing stalls after issue, so an operation in the issue register in cycle c has its result in cycle c + 9, and the bound is checked there as counter + 9 <= 16.
+This configuration leaves out the data of both copies and the faults.
+
 The model checks these properties in both copies:
 
-* Every read gets the value of the youngest older write, checked in execute 1. Cover counts show reads served at every distance from 2 to 11 in the main copy and 2 to 9 in the shadow copy, and reads served by the bank.
-* The commit buffer never overflows. The main copy fills all eight entries, and the shadow copy never holds more than six.
+* Every read gets the value of the youngest older write, checked in execute 1. Cover counts show reads served at every distance from 1 to 9 in the main copy and 1 to 7 in the shadow copy, reads served by the bank, and loads at every store distance from 0 to 7.
+* The commit buffer never overflows. The main copy never holds more than six entries and the shadow copy never more than four, and both reach those counts.
 * No entry is freed while a read that sampled the bank before the entry's write landed still needs it.
-* Every commit arrives in cycle 13 of its operation and retires that operation's entry.
+* Every commit arrives in cycle 11 of its operation and retires that operation's entry, and the main and shadow records of one operation meet at the compare.
 * After a flush no operation of the old epoch is left in either slice, and a dropped write can never be forwarded, because its value is given an age that no read wants.
+* Every operation has its result within 16 cycles of its arrival, and some operations take exactly 16 (credits).
+* The sender's count, the credit register, the west input register, the FIFO entries and the held credit add up to five (credits).
+* The replay ring never holds more than its 16 operations.
 
 Findings
 ~~~~~~~~
 
-Both models pass at the design's settings.
+All runs pass at the design's settings, and the run without the held-back credit fails as it must.
 Some findings come from those runs and their cover counts.
-The others come from runs with one constant changed at the top of a model (``CB_DEPTH``, ``CB_HOLD`` and ``SCOREBOARD`` in the pipeline model, ``SYNC_RELEASE`` and ``FLUSH_FIRST`` in the protocol model) or with one line changed, and each of those ended in the counterexample given.
+The others come from runs with one constant changed at the top of a model (``CB_DEPTH``, ``CB_HOLD``, ``SCOREBOARD`` and ``HOLD_CREDIT`` in the pipeline model, ``SYNC_RELEASE`` and ``FLUSH_FIRST`` in the protocol model) or with one line changed, and each of those ended in the counterexample given.
 
-* The reader at distance 11 takes its operand from the commit buffer in cycle 16 of the writer. The second execute register and the commit buffer therefore serve distances 3 to 11 in the main copy, and the bank serves distance 12 and beyond. In the shadow copy they serve 3 to 9, and the bank 10 and beyond. The forwarding list in "Pipeline and latency" was corrected from 3 to 10 to match.
-* Eight entries are exactly enough in the main copy, and six in the shadow copy, as "Commit buffer depth" derives.
-* With six entries the main buffer overflows when the seventh of a run of register writes reaches its write stage, in cycle 14 of the first one. A six-entry ring that overwrote instead would lose the entry that readers at distance 10 and 11 still need, which is the fault the design review found (O2, B2). Seven entries overflow one cycle later.
-* An entry freed at the end of cycle 14, when the macro takes its write, or at the end of cycle 15 loses a reader. The first counterexamples are a shadow-copy reader at distance 8 (freed in cycle 14) or 9 (freed in cycle 15). With the shadow copy's checks turned off, the main copy fails in the same way at distance 10 or 11. An entry must forward until the end of cycle 16 in both copies.
-* A macro that returned the new word on a read during a write would pass with the same hold, so the old-word behaviour alone sets cycle 16.
-* Without the scoreboard stall, a reader at distance 1 takes a stale operand in execute 1.
+* The reader at distance 9 takes its operand from the commit buffer in cycle 14 of the writer. Forwarding therefore serves distances 1 to 9 in the main copy and 1 to 7 in the shadow copy, and the bank serves the rest, as "Forwarding" lists.
+* Six entries are enough in the main copy and four in the shadow copy, as "Commit buffer depth" derives. With five entries the main buffer overflows when the sixth of a run of operations reaches its write stage.
+* An entry freed at the end of cycle 13 loses a reader. The first counterexample is a main-copy reader at distance 9, which samples the bank at the end of cycle 12 of the writer, the edge at which the macro takes the write, and reaches its operand stage in cycle 14. An entry must forward until the end of cycle 14.
+* Without the scoreboard wait a VMUL that reads the destination of a VMUL issued in the previous cycle takes a stale operand in execute 1, because the producer's result reaches the execute 2 register only at the end of that cycle.
+* In a first version of the credits configuration an operation that the west input register writes into the FIFO at the same edge did not count as one that the FIFO still holds, and the bound failed. A sender with all five credits sends seven dependent VMULs in cycles 0 to 6. The second is issued in cycle 3, after the head waited, while the third is still in the west input register, so its credit returns. The sender spends that credit and the first one's on the sixth and seventh operations, and the seventh is issued in cycle 13 and has its result in cycle 23, 17 cycles after its arrival. Counting the operation in the west input register holds the second credit back, and the configuration passes.
+* Without the held-back credit a sender with a one-cycle turnaround sends an ALU operation in cycle 0, dependent VMULs in cycles 1 to 3 and again in cycles 5 to 9, and the last one is issued in cycle 16 and has its result in cycle 26, 17 cycles after its arrival. Every credit goes back in the cycle after its issue, so the queue stays full while issue runs at one operation in two cycles.
+* With the held credit some operations take exactly 16 cycles, so the bound has no margin.
+* A sequencer that kept its store lines across a flush gave a replayed VLD the distance of a VST that the flush had dropped. In the counterexample a VST of the line is issued in the cycle in which the compare of an older VLD fails, and the VLD issued in the cycle after takes its data from an empty execute 1 register in both copies.
 * ``cm_flush`` of an operation arrives one cycle after ``cm_commit`` of the operation before it, when the bank write register still holds that commit. A flush that cleared the register lost the write. An early version of the model took its golden values after a flush from the bank itself and could not see this loss, so the golden count of uncommitted writes replaced it.
-* The epoch check at the slice input register matters in the shadow copy. The bundles issued in cycles 11 and 12 of the failing operation leave the delay line after ``cm_flush`` and must be dropped. In the main copy the flush clears the last old bundle at the edge where it would be taken.
+* The epoch check at the slice input register matters in the shadow copy. The bundles issued in cycles 9 and 10 of the failing operation leave the delay line after ``cm_flush`` and must be dropped.
 * A credit granted while the sender is still in reset is lost. The two-stage reset synchronizer, which releases the sequencer after the sender, is what keeps every credit.
-* A replayed bundle that reached a slice before its ``cm_flush`` carried an epoch that the slice did not yet have, so the slice dropped it and the compare later met records of two operations. The replay issues in cycle 13 of the failing operation and reaches the main slice input register at the end of cycle 14, one cycle after the flush has acted.
+* A replayed bundle that reached a slice before its ``cm_flush`` carried an epoch that the slice did not yet have, so the slice dropped it and the compare later met records of two operations. The replay issues in cycle 11 of the failing operation and reaches the main slice input register at the end of cycle 12, one cycle after the flush has acted.
 * With the error flags left out of the match, a double error in the shared scratchpad read commits wrong data (design review E3).
 * A sequencer that did not rewind on a flush presented the next operation to the compare out of issue order.
 * One epoch bit is enough. Every path is in order, and a second flush needs a record pair of the new epoch at the compare, which can come only after every older record.
@@ -456,25 +490,30 @@ Decisions taken in the models
 The specification does not state the following, and the models fix them as listed.
 The RTL must follow them, or the models must be rerun with the change.
 
-* A commit-buffer slot freed at a clock edge takes the write stage's new entry at the same edge. Without this the main copy needs nine entries.
-* An entry is freed at the end of cycle 16 of its operation in both copies, three cycles after the cycle of its ``cm_commit``.
-* A flush drops the pipeline and every commit-buffer entry, including committed entries that are still forwarding, and lets the bank write register finish. This is safe because the first replayed read samples the bank at the end of cycle 15 of the failing operation, and the last committed write lands at the end of cycle 13.
+* A commit-buffer slot freed at a clock edge takes the write stage's new entry at the same edge.
+* An entry is freed at the end of cycle 14 of its operation in both copies, three cycles after the cycle of its ``cm_commit``.
+* A flush drops the pipeline and every commit-buffer entry, including committed entries that are still forwarding, and lets the bank write register finish. This is safe because the first replayed read samples the bank at the end of cycle 13 of the failing operation, and the last committed write lands at the end of cycle 11.
 * The sequencer issues the oldest uncommitted operation in the cycle in which ``sq_flush`` arrives, without a scoreboard check against the bundle in the issue register, which is of the old epoch.
-* The slice input register takes a bundle only when its epoch is the slice's, and the checker drops its two delay stages at a mismatch.
+* The slice input register takes a bundle only when its epoch is the slice's, the checker drops its delay stage at a mismatch, and the shadow record is ignored in the cycle of ``cm_flush``.
 * The replay's first bundle reaches each slice after that slice has acted on ``cm_flush``.
+* An operation that the west input register writes into the FIFO at the edge of an issue counts as one that the FIFO still holds, for the held-back credit.
+* The held credit goes back in the cycle after one at whose end the FIFO is empty. When an issue returns its own credit in that cycle, the held one waits for the next such cycle, since the credit output carries one credit a cycle.
+* For a store distance of 4 to 7 a slice takes the entry that its write stage filled in the named cycle, and not the entry that many writes back, because a cycle without an operation fills no entry.
 * ``sq_fatal`` arrives with the flush of the last permitted mismatch, and after it the checker compares nothing.
 * After a core reset the sender starts again from the oldest operation without a committed result, and the sequencer leaves reset after the sender.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The data-in link and the VIN words kept in the ring, the store buffer and a load behind a store, the accumulators, the result stream and the APB registers (retry limit changes, ``FAULT_CLEAR`` and the arming of injections).
-* More than one core reset, more than two faults and the design's sizes. The protocol model was also run once with the retry limit of 3 and three faults, for 741,080 states in 18 s with no error.
+* The data-in link and the VIN words kept in the ring, the store buffer's entries and drain, the accumulators, the result stream and the APB registers (retry limit changes, ``FAULT_CLEAR`` and the arming of injections).
+* More than one core reset, more than two faults in the protocol model and the design's sizes. The protocol model was also run once with the retry limit of 3 and three faults, for 741,080 states in 18 s with no error.
 * Fairness. The liveness check proves that completion or ``fault_fatal`` stays reachable from every state, not that every run reaches it.
 * The exact cycle timing in the protocol model, which the pipeline model covers.
-* In the pipeline model, operations that write no register (NOP, VOUT, VST) and the second operand. Their entries match no read, as writes to the other register already do. Adding NOP as a third operation took the model past ten million states without finishing in five minutes.
+* In the registers configuration, operations that write no register (NOP, VOUT, VST) and the second operand. Their entries match no read, as writes to the other register already do.
+* In the registers configuration, VACCR, which waits like a VMUL, and an ALU operation that reads the result of the operation just before it. A VMUL reads an ALU result at distance 1 from the same execute 1 register.
+* In the stores configuration, a second line, the register that a VST reads and the register that a VLD writes. The line holds the newest committed store, which is what a load sees while the store buffer never fills.
+* In the credits configuration, the data of both copies and the faults. No configuration combines the credit link with a flush, so operations that wait in the FIFO behind a replay are not checked against the bound, and the specification bounds only the failing operation and those replayed behind it.
 * The load data path, the ECC correction and the accumulator forwarding.
-* An idle sender. Full rate is the case that fills the buffer.
 * The replay of exactly the same operations. After a flush the model issues any operations, which include the replay.
 * The memory clear after a core reset and the delay of the first credit behind it. Its operations are ordinary operations to the protocol, and the bench runs ``core_reset`` and ``apb_regs`` cover the clear itself.
 
