@@ -847,7 +847,7 @@ ruleset send: boolean; first: boolean; l: Loc; fault: boolean do
       undefine stores;
     end;
 
-    -- candidate: the FIFO head, else the bypass
+    -- candidate: the held or a new operation, or the FIFO head, else the bypass
     from_queue := false;
     head := fifo_count > 0 | queued(west);
     undefine cand;
