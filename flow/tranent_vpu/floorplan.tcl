@@ -17,16 +17,17 @@ lassign [block_size u_checker] checker_width checker_height
 # From west to east: the sequencer strip, the main column, the shadow column
 # and the checker, as the data flows. The slices stand two to a column with a
 # channel between the rows, and the checker is exactly as tall as a column and
-# as the core. The strip was sized for the top's own cells at 53% and fixed at
-# RTL freeze, with the main column at 44.928 um. Block origins sit on a
-# 0.432 um grid, where the sites and the partitions' M5 tracks meet the top's.
+# as the core. The die is fixed at RTL freeze, and the strip gave the checker
+# 6.48 um at the latency change, which leaves the main column at 38.448 um.
+# Block origins sit on a 0.432 um grid, where the sites and the partitions'
+# M5 tracks meet the top's.
 set margin 2.16
 set halo 1.08
 set channel [expr {$checker_height - 2 * $slice_height}]
 set core_height $checker_height
 set cell_area [lindex [design_area] 0]
 set die_height [expr {$core_height + 2 * $margin}]
-set main_x 44.928
+set main_x 38.448
 set shadow_x [expr {$main_x + $slice_width + $channel}]
 set checker_x [expr {$shadow_x + $slice_width + $channel}]
 
