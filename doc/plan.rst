@@ -649,7 +649,20 @@ The next step, 99.36 um, gives a narrower slice (108.3 um) and 1.55:1, so we tak
 The slice is then 8.2 um narrower and 6.5 um taller than in the first round (118.8 x 90.7 um).
 
 The sequencer strip is sized from the top's own cells, which are mostly its 9,811 scan flops (3,576 um2 as SDFH twins).
-The plan's first estimate of 36 um was for 7,300 flops, and the strip is now 41.7 um wide, one grid step more since the memory clear went into the sequencer.
+The plan's first estimate of 36 um was for 7,300 flops, and the strip was 41.7 um wide at the first freeze, one grid step more since the memory clear went into the sequencer.
+
+The latency change moved 6.48 um from the strip to the checker, inside the same die.
+Its eight-entry store buffer took the checker's cells to 2,037 um2, 60.9% of the old core, and the checker then placed at 132% routing demand with 157 crowded places, and its detailed route grew from 1,433 to 1,701 violations instead of converging (run latency-c1).
+At 56.16 um the checker starts at 53.2% and routes clean.
+The top's own cells fell to 9,465 flops, and its hold buffers from 18,607 to 2,588 (run record "Hold buffers"), so the strip of 35.2 um still holds them, with the channels beside it:
+
+=========== =============== ================ =============== ================= ===========
+Level       Cells (um2)     Macros (um2)     Core (um2)      Outline (um)      Start
+=========== =============== ================ =============== ================= ===========
+vpu_checker 2,037.4         3,511.2 (3)      10,414          56.160 x 205.200  53.3%
+top strip   own cells                        7,224           35.208 x 205.200
+tranent_vpu                 54,522 (blocks)                  343.008 x 209.520 1.64:1
+=========== =============== ================ =============== ================= ===========
 
 Lane slice
 ~~~~~~~~~~
@@ -730,7 +743,9 @@ Scan
 ~~~~
 
 Every plain flop becomes its scan twin (SDFH, of the same drive and threshold voltage) after the floorplan.
-After a first timing-driven placement, the flops of each clock domain are split into strips from west to east, and each strip forms one chain that runs north along its west half and back south along its east half, so that both ends lie near the south edge.
+After a first timing-driven placement, the flops of each clock domain are split into strips from west to east, in the order of their clock gates' centres, so that a gate's flops share a strip unless the strip is full.
+Each strip forms one chain, ordered by a walk from its south-west to its south-east corner in which a step between two clock gates costs 20 um of wire on top of its length, so that both ends lie near the south edge and neighbours share a gate.
+A shift path has no logic, so skew between two gated branches goes straight into its hold check, and chains ordered by location alone had needed about 16,000 hold buffers at the top (run record "Hold buffers by cause").
 The chains take the scan ports that the netlist leaves free, so their number follows the width of the scan ports.
 The clock with the most flops takes the lowest free ports, so the top's chains on ``clk`` take ports 56 to 78 and its chain on ``pclk`` takes port 79.
 A synchronizer's first stage is always followed in its chain by its second stage, so it never ends a chain.
