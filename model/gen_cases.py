@@ -64,7 +64,8 @@ class Segment:
 
     In a timed segment the testbench holds every operation to the latency limit. It times
     an operation other than VOUT by the next VOUT's result, so a VOUT is added before each
-    pause of the sender and at the end.
+    pause of the sender and at the end. Operations added while loose is set, in chains of
+    waits, may be timed only loosely and are held to the model's bound instead.
     """
 
     def __init__(self, name, generator, strict=False, timed=True, turnaround=1, din_interval=1):
@@ -126,7 +127,7 @@ class Segment:
             gap=0, latency=0, rate=False, fault=False, distance=0):
         if self.writes and self.writes[-1][0] == len(self.ops):
             gap = max(gap, QUIET)
-        if gap and self.timed:
+        if gap and self.timed and not self.loose:
             self.close()
         if self.strict and self.previous_rd is not None:
             op_sources = (ra, rb) if opcode in TWO_SOURCE else (ra,) if opcode in ONE_SOURCE else ()
@@ -1429,8 +1430,9 @@ def arrival_patterns(segment):
     # Review case R5: a multiply, five multiplies each reading the one before, and a VADD of
     # the last. The VOUT at the end of each shorter copy of the chain times the operation in
     # its place, which the VOUT behind the whole chain bounds only loosely.
+    segment.close()
     segment.loose = True
-    for length in range(1, 7):
+    for length in range(1, 9):
         segment.alu(VMUL, 16, 1, 2, shamt=3, gap=20)
         for step in range(length - 1):
             segment.alu(VMUL, 17 + step, 16 + step, chain[step], shamt=3)
@@ -1441,6 +1443,15 @@ def arrival_patterns(segment):
     segment.loose = False
     segment.alu(VADD, 22, 21, 1)
     segment.vout(22)
+
+    # The pipeline model's case without the held-back credit: an ALU operation, dependent
+    # multiplies in the next three cycles and, after one idle cycle, five more
+    segment.loose = True
+    segment.alu(VADD, 16, 1, 2, gap=20)
+    for step in range(8):
+        segment.alu(VMUL, 17 + step, 16 + step, chain[step % 7], shamt=3, gap=1 if step == 3 else 0)
+    segment.loose = False
+    segment.vout(24)
 
     # Review case R6: a held credit falls due with the credit of the operation that empties
     # the FIFO. A credit lost there would show in the full-rate stream behind it and in the
