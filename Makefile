@@ -24,7 +24,7 @@ ci-function:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$$level.function || exit 1; \
 	done
-	$(MAKE) --no-print-directory latency-bound-listed
+	$(MAKE) --no-print-directory latency-bound latency-bound-bad
 
 ci-layout: place-vpu_slice check-vpu_slice check-vpu_slice-bad eq-vpu_slice scan-vpu_slice scan-vpu_slice-bad xcheck-rtl
 

@@ -112,6 +112,20 @@ slack-c1    2026-12-20 e759f62  vpu_checker sign-off slack only,    +115.3 (2)  
                                             PASS
 slack-t1    2026-12-20 e759f62  tranent_vpu sign-off slack only,    +101.4 (2)     +7.1 (2) 0        0         5,882     85.0% (4) hold.rst
                                             PASS
+latency-s1  2026-12-20 be54419+ vpu_slice   placement, outline not  -61.5 / n/a    n/a      n/a      n/a       4,553     54.9%     latency.rst
+                                            fixed (109.7 um)
+latency-s2  2026-12-20 265edde+ vpu_slice   global route fails      +22.5 / -57.9  +6.3     2        n/a       n/a       n/a       latency.rst
+latency-s3  2026-12-20 265edde+ vpu_slice   global route fails      n/a            n/a      1        n/a       n/a       n/a       latency.rst
+latency-s4  2026-12-20 53cdd00  vpu_slice   GDS                     +21.6 / -31.9  +1.1     0        0         5,056     59.5%     latency.rst
+latency-c1  2026-12-20 d676fd9  vpu_checker detailed route does not +8.6 / n/a     +5.2     0        1,701     2,410     65.0%     latency.rst
+                                            converge (49.68 um)
+latency-s5  2026-12-20 d676fd9  vpu_slice   GDS                     +25.0 / -61.3  +8.0     0        0         4,904     58.0%     latency.rst
+latency-c2  2026-12-20 dbc0e2f  vpu_checker GDS (56.16 um)          +32.1 / -23.1  +8.9     0        0         2,445     57.2%     latency.rst
+latency-t1  2026-12-20 dbc0e2f  tranent_vpu GDS                     +81.4 / -221.0 +6.9     0        0         5,650     86.6% (4) latency.rst
+try-s1      2026-12-20 05cdb3f  vpu_slice   sign-off timing only,   +36.7 (2)      +8.2 (2) 0        0         4,904     58.0%     latency.rst
+                                            PASS
+try-c1      2026-12-20 05cdb3f  vpu_checker sign-off timing only,   +35.8 (2)      +8.5 (2) 0        0         2,445     57.2%     latency.rst
+                                            PASS
 =========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.

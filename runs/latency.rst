@@ -1,0 +1,69 @@
+Latency change
+==============
+
+The requirement bounds the latency from an operation's arrival at the west port to its checked result at the east port at 16 cycles.
+The frozen RTL of d73c847 met it only for an operation that did not wait: behind hazard waits the run ``latency_bound`` read 18 cycles for five dependent register operations and a VOUT, and 27 for a VST, a VLD of the same line and a VOUT (design review, case R2).
+The specification was changed first (commit ab47af8, "Pipeline and latency"), reviewed from the requirements and the changed text alone (findings L1 to L3 and R5 to R13), and then built (be54419 and 265edde).
+
+Cause and change
+----------------
+
+Three things made up the latency behind waits:
+
+* An idle latency of 13 cycles, of which two registers lay on the shadow record's path alone: the slice's write-stream register and the checker's input register. Both were taken out, so the record leaves the execute 2 registers in the write stage and the compare takes the shadow record straight from its slice. The idle latency is 11 cycles.
+* A one-cycle wait behind every register producer issued in the previous cycle, and a wait of 13 cycles for a VLD behind an uncommitted VST of its line. ALU, shift, VIN and VLD results are now forwarded at distance 1 from the execute 1 register, and a VLD takes the data of a VST issued up to seven cycles before from its own copy's pipeline, by a store distance that the sequencer decides once at issue and carries to both copies. Only a VMUL or VACCR producer still costs one cycle, and no load waits: the store buffer has eight entries, the most that any sequence fills.
+* Six credits, which let a sender queue enough operations behind a wait to add more than five cycles. Each link now has five, and one operation credit is held back while operations wait (specification, "Credits").
+
+The first placement of the new slice missed by 61.5 ps on the accumulate path and by 49.9 ps on the new distance-1 select, whose single flops each drove 128 to 328 loads. Each lane now has its own copy of those selects and of the execute 1 control bits (265edde), and the routed slice met +21.6 ps in the flow.
+
+Before and after
+----------------
+
+The cases of the frozen bench, played on the frozen RTL and on the new RTL (the bench's expectations were still the old ones, so the new figures come from its LATENCY lines):
+
+============================================================== ========== ==========
+Case (run)                                                     d73c847    be54419
+============================================================== ========== ==========
+No hazard (``hazards``)                                        13         11
+VADD, then VOUT of its result (``hazards``)                    14         11
+VMUL, then VOUT of its result (``hazards``)                    14         12
+VIN, then VOUT of its register (``hazards``)                   14         11
+VLD, then VOUT of its register (``hazards``)                   14         11
+VST, VLD of the same line, VOUT of another register            26         11
+VST, VLD of the same line, VOUT of the loaded register         27         11
+VMAC or VMACZ, VACCR, VOUT (``hazards``)                       13         11
+Five dependent register operations, VOUT (``latency_bound``)   18         12
+VST, VLD, VOUT of the loaded register (``latency_bound``)      27         11
+VLD meeting a full store buffer (``loadstore``)                up to 15   11
+VOUT behind a VIN that waits for its word (``vin_credit``)     14         12
+Failing operation's replayed VOUT (``mismatch_one``)           25         21
+============================================================== ========== ==========
+
+The VIN case counts from the data-in word, because the sender held the word back, which the interface no longer allows.
+
+Layout
+------
+
+The change reached the layout in four steps.
+
+* The floorplans derived each outline from the synthesized area, so the first slice came out 109.7 um wide (run latency-s1). The outlines frozen at the first freeze are now constants in the floorplan scripts.
+* In the slice, the first placement missed by 61.5 ps on the accumulate path and by 49.9 ps on the new distance-1 select, each driven by one flop for 128 to 328 loads. A copy for each lane fixed both. The global routes then left one or two horizontal edges one track over at the north-east corner of a south bank macro (latency-s2, latency-s3), which routed with no reduction on the horizontal layers (latency-s4, +21.6 ps, but +1.1 ps of hold).
+* With the scan chains kept to their clock gates (run record "Hold buffers by cause"), the slice closed at +25.0 ps and +8.0 ps of hold in the flow (latency-s5).
+* The checker did not hold the eight-entry store buffer in its outline of 49.68 um. It started at 60.9%, placed at 132% routing demand with 157 crowded places, and its detailed route grew from 1,433 to 1,701 violations in the third pass (latency-c1), so we stopped it. The strip gave the checker 6.48 um in the same frozen die (specification, "Outlines"). At 56.16 um it started at 53.3% and routed with no violation, +32.1 ps and +8.9 ps of hold (latency-c2).
+
+The shadow records now go straight into the compare. At the checker's first placement the worst path ran from ``s0_wr_data`` through the compare into ``fault_mismatch`` at -186.2 ps against the budget of 472 ps outside, and the repair after the tree closed it. In sign-off timing alone the checker has +35.8 ps and the slice +36.7 ps (runs try-c1 and try-s1).
+
+Hold buffers
+------------
+
+============ ====================== ======================
+Level        35b7cd2 (hold-s1, -c1, dbc0e2f (latency-s5,
+             -t1)                   -c2, -t1)
+============ ====================== ======================
+vpu_slice    3,027                  1,704
+vpu_checker  2,475                  1,945
+tranent_vpu  18,607                 2,834
+whole chip   33,190                 11,595
+============ ====================== ======================
+
+Counted by ``make hold-LEVEL`` on the routed blocks, with the four slice copies in the chip's total.
