@@ -147,7 +147,7 @@ Each was turned into a bench case or an own check and run on the design as it st
      - The sequencer returned its six credits in the first cycles after reset, so a sender that left reset a few cycles later lost them and the link hung or ran below full rate.
      - held for the plan
      - The first credit now waits for the memory clear (R4), 296 cycles after the release, and the interface specification requires every sender to have left reset within 290 cycles.
-     - Bench run ``core_reset`` (senders leave reset six cycles after the core; all six credits and full traffic follow)
+     - Bench run ``core_reset`` (senders leave reset six cycles after the core; all credits (six then, five since the latency change) and full traffic follow)
    * - R4
      - Register banks and scratchpad lines hold arbitrary words at power-up, different in each copy, so reading one that was never written mismatches and ends in ``fault_fatal``. The accumulators were already cleared by every core reset.
      - held for the memories; the accumulators were already cleared

@@ -895,20 +895,22 @@ Each port that switches has a buffer of its own (339 inputs and 375 outputs, as 
 RTL freeze
 ----------
 
-The RTL is frozen at commit d73c847, after the memory clear and the second review's cases.
-The outline that the starting utilization of 53% (slice) and 52% (checker) gives is part of the freeze:
+The RTL is frozen at commit dbc0e2f, after the latency change for review case R2.
+The RTL itself last changed at 265edde, and dbc0e2f fixed the outlines that go with it.
+The die is the one frozen first (343.008 x 209.520 um, the locked goal on ``die_area_um2``), and the checker took 6.48 um of the strip for the eight-entry store buffer (see "Outlines"):
 
 =========== ================= ============ ============
 Level       Die (um)          Area (um2)   Aspect ratio
 =========== ================= ============ ============
 vpu_slice   110.592 x 97.200  10,749.5     1.14:1
-vpu_checker 49.680 x 205.200  10,194.3     0.24:1
+vpu_checker 56.160 x 205.200  11,524.0     0.27:1
 tranent_vpu 343.008 x 209.520 71,867.0     1.64:1
 =========== ================= ============ ============
 
-Coverage is 100% of lines and branches at every level.
-Mutants meet their bars in both partitions (slice 100% and 95%, checker 90% and 95%).
-At the freeze the top met its control bar (75%, bar 70%) but not the bar for all logic (83.3%, bar 85%), whose survivors no port could reach.
-Bench changes since then, and no RTL change, took the top to 96.7% (29 of 30) and 80% (16 of 20): cell faults in the macro models (see "Protection") and a flush before the first accumulator commit after a core reset (runs mutants-t1 and mutants-t2).
-The one survivor left in the draw over all logic is the carry into bit 24 of ``COMMITS``, which needs 2^24 commits.
-Later RTL changes need a reason from a report, a review or a failing test. The latency change for review case R2 was such a change, and the freeze was declared again after it (below).
+Coverage is 100% of lines and branches in both partitions, and 100% of lines and 99.2% of branches at the top, where the two branches left are a flush that meets a replay still reading the ring. No test reaches them, and we believe none can, because a replay is never slower than the first issue, but that is not proved.
+Mutants meet their bars at every level: slice 100% and 100%, checker 86.7% and 90%, top 96.7% and 80%.
+The survivors are listed in the run record of the latency change.
+
+The first freeze was at commit d73c847, after the memory clear and the second review's cases, with the checker 49.68 um wide.
+Coverage was then 100% of lines and branches at every level, and bench changes alone took the top's mutants to 96.7% and 80% (runs mutants-t1 and mutants-t2).
+Later RTL changes need a reason from a report, a review or a failing test, as the latency change had.

@@ -67,3 +67,44 @@ whole chip   33,190                 11,595
 ============ ====================== ======================
 
 Counted by ``make hold-LEVEL`` on the routed blocks, with the four slice copies in the chip's total.
+
+Bench and mutants
+-----------------
+
+The bench times every operation from the ports alone, because sign-off's design check refuses a probe inside the design: commits are in issue order and at most one a cycle, so an operation k places ahead of a VOUT committed at least k cycles before that VOUT's result. This gives an upper bound on each latency, exact where the commits in between are back to back. The case generator refuses a case in which its own model of issue and credits times an operation above 16.
+
+=============== ================== ==========================================
+Run             ``latency_cycles`` Notes
+=============== ================== ==========================================
+workload        11                 16.0 MACs and 1.0 operations a cycle
+dependent       12
+loadstore       11                 VST and VLD of one line at every distance
+vin_credit      15                 words sent ahead of their VINs
+mismatch_one    12                 fault-free segments and the failing one
+mismatch_fatal  11
+bank_errors     11
+spad_errors     11
+core_reset      11
+apb_reset       11
+apb_regs        11
+hazards         16                 the three arrival patterns, L1, R5, R6
+latency_bound   11 and 12          the review's two cases (own check)
+=============== ================== ==========================================
+
+``fault_mismatch`` rose 11 cycles after every failing operation's arrival. In ``mismatch_one`` only the 15 operations replayed or queued while the replay ran go past 16 (up to 21), as the exception of review case R8 allows.
+
+What the bench does not show:
+
+* 69 operations of ``hazards`` sit in long chains of dependent multiplies and are held to the case generator's bound, not timed exactly. The VOUT at each position of shorter copies of the chain is timed exactly.
+* The chain that the credits keep going has a VOUT after every second multiply, so it peaks at 15 cycles, not the 16 that multiplies alone would reach. The 16 cycles are reached behind the burst and in case L1.
+* Fault segments other than ``mismatch_one_fault`` are not timed. Only their ``fault_mismatch`` rise is checked.
+* The case "flush behind a commit" is still not a test.
+
+Mutants surviving on the new RTL, each within its level's bar:
+
+* top, all logic: the carry into bit 24 of ``COMMITS``, as before;
+* top, control: two terms of the APB copy condition in ``u_regs`` (as before), a shadow commit-buffer clock-gate enable (power only), and the slice's ``opcode == VLD`` held at 1, which we take to be unreachable because the sequencer sends a store distance of 0 for every other operation;
+* checker, all logic: a store-buffer entry's clock inverted, shadow slice 0's parity flag left out of the compare (no port gives the shadow copy alone a parity error), ``read_valid`` set out of reset, and ``main_delay_injected`` held in reset;
+* checker, control: two further survivors (mutants 98 and 101 of the draw).
+
+The new ``loadstore`` and replay cases killed the store buffer's drain order, one entry's newest-store flag and the replay's store distance, which first survived.
