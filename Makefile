@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/checks.mk
 -include flow/eco_trial.mk
+-include eco/eco.mk
 -include flow/signoff.mk
 -include model/model.mk
 -include tb/bench.mk
