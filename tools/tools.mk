@@ -9,11 +9,12 @@ EQCHECK := eqcheck
 STA     := sta -no_splash -exit
 OPENROAD := openroad -no_splash -exit -threads 4
 
-# Synthesis script, equivalence job writer, and the proof of a written job
-# from inside its folder
+# Synthesis script, equivalence job writer, the proof of a written job from
+# inside its folder, and the proof's exit code when it found a difference
 SYNTH_SCRIPT := tools/synth.tcl
 EQ_JOB       := python3 tools/eq_job.py
 EQ_RUN       := $(EQCHECK) --config job.yaml
+EQ_DIFFERENT := 1
 
 # KIT
 FLOW_HOME    ?= /opt/orfs/flow
