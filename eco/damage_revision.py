@@ -1,4 +1,4 @@
-"""Damage a copy of the revision's DEF so that one of its checks must fail."""
+"""Damage a copy of the revision's DEF or netlist so that one of its checks must fail."""
 
 import argparse
 import re
@@ -47,20 +47,39 @@ def resize_clock_cell(text):
     sys.exit("no buffer drives a clock net")
 
 
+def swap_results(text):
+    """Swaps the inputs of the buffers that drive res_data[0] and res_data[1] in a netlist."""
+    inputs = []
+    for port in ("res_data[0]", "res_data[1]"):
+        match = re.search(rf"\b\w+\s+\S+\s*\((?:[^;]*?)\.A\(([^()]+)\)(?:[^;]*?)\.Y\({re.escape(port)}\)", text)
+        if not match:
+            sys.exit(f"no buffer drives {port}")
+        inputs.append(match)
+    first, second = inputs
+    if first.start(1) > second.start(1):
+        first, second = second, first
+    text = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1)
+            + text[second.end(1):])
+    print(f"swapped the buffer inputs {first.group(1)} and {second.group(1)} of res_data[0] and res_data[1]")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("damage", choices=("move-cells", "resize-clock-cell"))
-    parser.add_argument("--def-in", required=True)
-    parser.add_argument("--def-out", required=True)
+    parser.add_argument("damage", choices=("move-cells", "resize-clock-cell", "swap-results"))
+    parser.add_argument("--def-in", "--netlist-in", dest="path_in", required=True)
+    parser.add_argument("--def-out", "--netlist-out", dest="path_out", required=True)
     parser.add_argument("--percent", type=float, default=3.0)
     args = parser.parse_args()
 
-    text = open(args.def_in).read()
+    text = open(args.path_in).read()
     if args.damage == "move-cells":
         text = move_cells(text, args.percent)
-    else:
+    elif args.damage == "resize-clock-cell":
         text = resize_clock_cell(text)
-    open(args.def_out, "w").write(text)
+    else:
+        text = swap_results(text)
+    open(args.path_out, "w").write(text)
 
 
 if __name__ == "__main__":

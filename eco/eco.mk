@@ -115,4 +115,35 @@ eco-pins-bad:
 	fi
 
 .PHONY: eco-checks
-eco-checks: eco-ports eco-instances eco-instances-bad eco-clock eco-clock-bad eco-pins eco-pins-bad
+eco-checks: eco-ports eco-instances eco-instances-bad eco-clock eco-clock-bad eco-pins eco-pins-bad \
+  eq-tranent_vpu_eco eq-tranent_vpu_eco-bad
+
+# EQUIVALENCE
+# The revision's routed netlist is proved against the frozen RTL in functional
+# mode, as the placed slice is, with the partitions as boxes compared at their
+# pins. eq-tranent_vpu_eco-bad swaps the inputs of two result buffers in a
+# copy and passes only when the proof finds the difference.
+revision_eq = $(EQ_JOB) --top tranent_vpu --netlist $(1) --work $(2) \
+  --liberty $(SS_LIBS) $(SS_DRIVER_LIB) $(synth_macro_libs_tranent_vpu) --boxes $(synth_blackboxes_tranent_vpu) \
+  --drop-outputs scan_out --hold scan_en=0 --clock $(eq_clocks_tranent_vpu) \
+  --hints $(REVISION_BASE_DIR)/stages --budget $(EQ_BUDGET)
+
+.PHONY: eq-tranent_vpu_eco eq-tranent_vpu_eco-bad
+eq-tranent_vpu_eco: | $(KIT_LIBS)
+	@test -f $(REVISION_DIR)/final.v || { echo "eq-tranent_vpu_eco: no netlist $(REVISION_DIR)/final.v"; exit 1; }
+	$(call revision_eq,$(REVISION_DIR)/final.v,$(REVISION_DIR)/eq)
+	cd $$(realpath $(REVISION_DIR)/eq) && $(EQ_RUN)
+
+eq-tranent_vpu_eco-bad: | $(KIT_LIBS)
+	@mkdir -p $(REVISION_CHECK_DIR)
+	python3 eco/damage_revision.py swap-results --netlist-in $(REVISION_DIR)/final.v \
+	  --netlist-out $(REVISION_CHECK_DIR)/swapped.v
+	$(call revision_eq,$(REVISION_CHECK_DIR)/swapped.v,$(REVISION_DIR)/eq_bad)
+	@cd $$(realpath $(REVISION_DIR)/eq_bad) && $(EQ_RUN) > proof.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  tail -n 5 proof.log; echo "eq-tranent_vpu_eco-bad: the damaged netlist was proved equal"; exit 1; \
+	elif [ $$status -ne $(EQ_DIFFERENT) ]; then \
+	  tail -n 5 proof.log; echo "eq-tranent_vpu_eco-bad: the proof ended with $$status, not with a difference"; exit 1; \
+	else \
+	  echo "eq-tranent_vpu_eco-bad: failed as expected"; \
+	fi
