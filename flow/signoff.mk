@@ -89,9 +89,10 @@ plan-figures-bad:
 	fi
 
 # SIGN-OFF
-# Every level is built to GDS from its sources, signed off one at a time, and
-# then held to the project's own checks. Every step runs whatever the outcome
-# of the others, and the target fails at the end if any step failed.
+# Every level and the ECO revision of the top are built to GDS from their
+# sources, signed off one at a time, and then held to the project's own
+# checks. Every step runs whatever the outcome of the others, and the target
+# fails at the end if any step failed.
 SIGNOFF_LOG_DIR ?= $(FLAT_DIR)/signoff
 SIGNOFF_STAGES  := floorplan pdn place cts route final
 
@@ -142,6 +143,8 @@ signoff: | $(call flat_libs,SS) $(call flat_libs,FF)
 	$(call signoff_step,signoff-vpu_slice,$(call signoff_level,vpu_slice))
 	$(call signoff_step,signoff-vpu_checker,$(call signoff_level,vpu_checker))
 	$(call signoff_step,signoff-tranent_vpu,$(call signoff_level,tranent_vpu))
+	$(call signoff_step,layout-tranent_vpu_eco,$(MAKE) --no-print-directory final-tranent_vpu_eco)
+	$(call signoff_step,signoff-tranent_vpu_eco,$(call signoff_level,tranent_vpu_eco))
 
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,plan-figures,$(MAKE) --no-print-directory plan-figures)
@@ -150,6 +153,7 @@ signoff: | $(call flat_libs,SS) $(call flat_libs,FF)
 	$(call signoff_step,scan-tranent_vpu,$(call signoff_check,tranent_vpu,scan-tranent_vpu))
 	$(call signoff_step,xcheck,$(call signoff_check,tranent_vpu,xcheck))
 	$(call signoff_step,eco-trial,$(MAKE) --no-print-directory eco-trial)
+	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory -k eco-checks)
 	$(call signoff_step,latency-bound,$(MAKE) --no-print-directory latency-bound)
 
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_LOG_DIR)/summary.txt
