@@ -9,10 +9,13 @@ gds = "build/tranent_vpu_eco/final.gds"
 # BASE
 # The revision is made from the routed base by the ECO script. The result pins
 # move south, and the pin check of the project holds them to the distance.
+# Moved and added cells are counted against their limits by the project's
+# own check, since the moved buffers' names follow the base build.
 [frozen]
 start = "build/tranent_vpu/final.def"
-keep = ["ports", "clock_tree", "logic", "pin_order", "outline"]
-reason = "the I/O ECO moves the result pins and their buffers and routes their nets again, and may size cells; the clock tree, the logic, the ports and their order on each edge, and the outline stay as in the base"
+keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
+except = ["res_valid", "res_data*"]
+reason = "the I/O ECO moves the result pins south with their buffers and routes their nets again, and may size cells; the clock tree, the logic, every other pin, the order of the pins on each edge and the outline stay as in the base"
 
 # MODES
 [[mode]]
