@@ -6,29 +6,17 @@ set block [ord::get_db_block]
 set out_dir $::env(LEVEL_DIR)
 set moved_ports {^res_(valid|data\[\d+\])$}
 
-# Cells of the block in a placement status, by name
-proc cells_in_status {status} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq $status} {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
-}
-
-# Legalizes all but the given cells, which stay where they stand
+# Legalizes the given cells, with every other placed cell held where it stands
 proc legalize_only {movable} {
-  set block [ord::get_db_block]
   set held {}
-  foreach name [cells_in_status PLACED] {
-    if {[dict exists $movable $name]} continue
-    [$block findInst $name] setPlacementStatus LOCKED
-    lappend held $name
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $movable [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
   detailed_placement
-  foreach name $held {
-    [$block findInst $name] setPlacementStatus PLACED
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 }
