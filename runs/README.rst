@@ -32,57 +32,63 @@ The flow's figures use estimated wires after the tree and extracted ones after r
 The setup figure with ``scan_en`` free is only a guide, because the test-enable tree shifts at 10 ns.
 Overflow is counted on the global routes after their repair, and the router's figure is the count of violations that detailed routing leaves.
 
-=========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
-Run         Date       Commit   Level       Stage reached           Setup WNS (ps) Hold WNS Overflow Router    Cell area Util.     Record
-                                                                    func / all     FF (ps)           viol.     (um2)
-=========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
-tree-s1     2026-12-20 bd17a6c+ vpu_slice   clock tree, hold fails  +0.2 / -96.4   -36.2    n/a      n/a       5,199     61.0%     layout_slice.rst
-tree-s2     2026-12-20 bd17a6c+ vpu_slice   clock tree              +21.6 / -77.8  +5.7     n/a      n/a       4,910     58.0%     layout_slice.rst
-route-s1    2026-12-20 bd17a6c+ vpu_slice   detailed route fails    +17.0 / -80.3  +5.7     0        no access 4,953     58.5%     layout_slice.rst
-signoff-s1  2026-12-20 85c2cd9+ vpu_slice   sign-off FAIL (1)       +20.4 (2)      +4.0 (2) 0        0         4,982     58.8%     layout_slice.rst
-signoff-s2  2026-12-20 85c2cd9+ vpu_slice   sign-off FAIL (3)       +43.0 (2)      +4.9 (2) 0        0         4,995     58.9%     layout_slice.rst
-signoff-s3  2026-12-20 85c2cd9+ vpu_slice   sign-off, recorded (3)  +43.0 (2)      +4.9 (2) 0        0         4,995     58.9%     layout_slice.rst
-tree-c1     2026-12-20 bd17a6c+ vpu_checker clock tree, hold fails  +122.2 / +5.9  -29.9    n/a      n/a       1,449     54.4%     layout_checker.rst
-tree-c2     2026-12-20 bd17a6c+ vpu_checker clock tree              +112.3 / +5.9  +5.6     n/a      n/a       1,529     55.3%     layout_checker.rst
-route-c1    2026-12-20 bd17a6c+ vpu_checker detailed route fails    n/a            n/a      0        17        n/a       n/a       layout_checker.rst
-signoff-c1  2026-12-20 85c2cd9+ vpu_checker sign-off FAIL (3)       +115.5 (2)     +5.8 (2) 0        0         1,598     56.1%     layout_checker.rst
-signoff-c2  2026-12-20 85c2cd9+ vpu_checker sign-off, recorded (3)  +119.4 (2)     +5.8 (2) 0        0         1,599     56.1%     layout_checker.rst
-route-t1    2026-12-20 85c2cd9+ tranent_vpu GDS, sign-off not run   +79.8 / -229.5 +2.3     0        0         6,620     87.1% (4) layout_top.rst
-signoff-c3  2026-12-20 631d7e8+ vpu_checker SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_checker.rst
-power-s1    2026-12-20 631d7e8+ vpu_slice   power and IR only (5)   n/a            n/a      0        0         4,995     58.9%     layout_slice.rst
-signoff-s4  2026-12-20 631d7e8+ vpu_slice   sign-off FAIL, IR 1.20% +28.0 (2)      +3.8 (2) 0        0         5,006     59.0%     layout_slice.rst
-signoff-s5  2026-12-20 7a28978  vpu_slice   SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     layout_slice.rst
-route-t2    2026-12-20 7a28978  tranent_vpu GDS, sign-off not run   +53.4 / -117.1 +4.5     0        0         6,649     87.1% (4) layout_top.rst
-signoff-c4  2026-12-20 3d78a1f  vpu_checker SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
-signoff-s6  2026-12-20 3d78a1f  vpu_slice   sign-off FAIL, record   +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
-signoff-s7  2026-12-20 51eaadc  vpu_slice   SIGNOFF PASS, recorded  +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
-route-t3    2026-12-20 3d78a1f+ tranent_vpu GDS, hold fails         +91.7 / -114.4 -1.7     0        0         6,495     86.8% (4) signoff_top.rst
-route-t4    2026-12-20 3d78a1f+ tranent_vpu GDS                     +88.6 / -99.7  +0.7     0        0         n/a       87.6% (4) signoff_top.rst
-signoff-t1  2026-12-20 3d78a1f+ tranent_vpu sign-off FAIL, stopped  n/a            n/a      0        0         n/a       87.6% (4) signoff_top.rst
-route-t5    2026-12-20 3d78a1f+ tranent_vpu GDS                     +80.7 / -165.2 +4.2     0        0         n/a       87.0% (4) signoff_top.rst
-route-t6    2026-12-20 3d78a1f+ tranent_vpu GDS                     +84.0 / -181.7 +6.5     0        0         6,668     87.0% (4) signoff_top.rst
-signoff-t3  2026-12-20 3d78a1f+ tranent_vpu sign-off FAIL, stopped  n/a            n/a      0        0         6,668     87.0% (4) signoff_top.rst
-route-t7    2026-12-20 51eaadc  tranent_vpu GDS                     +54.6 / -80.1  +6.7     0        0         6,970     86.6% (4) signoff_top.rst
-signoff-t4  2026-12-20 51eaadc  tranent_vpu sign-off FAIL, stopped  n/a            n/a      0        0         6,970     86.6% (4) signoff_top.rst
-route-t8    2026-12-20 d73c847  tranent_vpu GDS                     +30.5 / -216.4 +6.3     0        0         7,287     87.0% (4) signoff_top.rst
-signoff-c5  2026-12-20 d73c847  vpu_checker SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
-signoff-s8  2026-12-20 d73c847  vpu_slice   SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
-signoff-t5  2026-12-20 d73c847  tranent_vpu sign-off FAIL (6)       +39.3 (2)      +6.5 (2) 0        0         7,287     87.0% (4) signoff_top.rst
-signoff-t6  2026-12-20 d73c847  tranent_vpu sign-off FAIL, IR 2.55% n/a            n/a      0        0         7,287     87.0% (4) signoff_top.rst
-route-t9    2026-12-20 491762e  tranent_vpu GDS                     +67.6 / -205.1 +4.8     0        0         7,314     87.1% (4) signoff_top.rst
-signoff-t7  2026-12-20 491762e  tranent_vpu sign-off FAIL (7)       +75.3 (2)      +4.4 (2) 0        0         7,314     87.1% (4) signoff_top.rst
-signoff-s9  2026-12-20 7b4dbb5  vpu_slice   SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
-signoff-c6  2026-12-20 7b4dbb5  vpu_checker SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
-mutants-t1  2026-12-20 7b4dbb5  tranent_vpu mutants 96.7% (8)       n/a            n/a      n/a      n/a       n/a       n/a       signoff_top.rst
-route-t10   2026-12-20 7b4dbb5+ tranent_vpu GDS, M6 0.544 um        +47.5 / -125.9 +5.8     not kept 0         7,256     87.0% (4) signoff_top.rst
-ir-t1       2026-12-20 7b4dbb5+ tranent_vpu power and IR, IR 2.25%  n/a            n/a      not kept 0         7,256     87.0% (4) signoff_top.rst
-route-t11   2026-12-20 214d7b4  tranent_vpu GDS                     +79.0 / -215.0 +4.6     3 (9)    0         7,289     87.0% (4) signoff_top.rst
-ir-t2       2026-12-20 214d7b4  tranent_vpu power and IR, IR 0.87%  n/a            n/a      3 (9)    0         7,289     87.0% (4) signoff_top.rst
-mutants-t2  2026-12-20 bc6cf3d  tranent_vpu mutants 96.7%, 80% (8)  n/a            n/a      n/a      n/a       n/a       n/a       signoff_top.rst
-signoff-s10 2026-12-20 bc6cf3d  vpu_slice   SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
-signoff-c7  2026-12-20 bc6cf3d  vpu_checker SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
-signoff-t8  2026-12-20 bc6cf3d  tranent_vpu SIGNOFF PASS            +89.7 (2)      +6.3 (2) 3 (9)    0         7,289     87.0% (4) signoff_top.rst
-=========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
+=========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
+Run         Date       Commit   Level           Stage reached           Setup WNS (ps) Hold WNS Overflow Router    Cell area Util.     Record
+                                                                        func / all     FF (ps)           viol.     (um2)
+=========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
+tree-s1     2026-12-20 bd17a6c+ vpu_slice       clock tree, hold fails  +0.2 / -96.4   -36.2    n/a      n/a       5,199     61.0%     layout_slice.rst
+tree-s2     2026-12-20 bd17a6c+ vpu_slice       clock tree              +21.6 / -77.8  +5.7     n/a      n/a       4,910     58.0%     layout_slice.rst
+route-s1    2026-12-20 bd17a6c+ vpu_slice       detailed route fails    +17.0 / -80.3  +5.7     0        no access 4,953     58.5%     layout_slice.rst
+signoff-s1  2026-12-20 85c2cd9+ vpu_slice       sign-off FAIL (1)       +20.4 (2)      +4.0 (2) 0        0         4,982     58.8%     layout_slice.rst
+signoff-s2  2026-12-20 85c2cd9+ vpu_slice       sign-off FAIL (3)       +43.0 (2)      +4.9 (2) 0        0         4,995     58.9%     layout_slice.rst
+signoff-s3  2026-12-20 85c2cd9+ vpu_slice       sign-off, recorded (3)  +43.0 (2)      +4.9 (2) 0        0         4,995     58.9%     layout_slice.rst
+tree-c1     2026-12-20 bd17a6c+ vpu_checker     clock tree, hold fails  +122.2 / +5.9  -29.9    n/a      n/a       1,449     54.4%     layout_checker.rst
+tree-c2     2026-12-20 bd17a6c+ vpu_checker     clock tree              +112.3 / +5.9  +5.6     n/a      n/a       1,529     55.3%     layout_checker.rst
+route-c1    2026-12-20 bd17a6c+ vpu_checker     detailed route fails    n/a            n/a      0        17        n/a       n/a       layout_checker.rst
+signoff-c1  2026-12-20 85c2cd9+ vpu_checker     sign-off FAIL (3)       +115.5 (2)     +5.8 (2) 0        0         1,598     56.1%     layout_checker.rst
+signoff-c2  2026-12-20 85c2cd9+ vpu_checker     sign-off, recorded (3)  +119.4 (2)     +5.8 (2) 0        0         1,599     56.1%     layout_checker.rst
+route-t1    2026-12-20 85c2cd9+ tranent_vpu     GDS, sign-off not run   +79.8 / -229.5 +2.3     0        0         6,620     87.1% (4) layout_top.rst
+signoff-c3  2026-12-20 631d7e8+ vpu_checker     SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_checker.rst
+power-s1    2026-12-20 631d7e8+ vpu_slice       power and IR only (5)   n/a            n/a      0        0         4,995     58.9%     layout_slice.rst
+signoff-s4  2026-12-20 631d7e8+ vpu_slice       sign-off FAIL, IR 1.20% +28.0 (2)      +3.8 (2) 0        0         5,006     59.0%     layout_slice.rst
+signoff-s5  2026-12-20 7a28978  vpu_slice       SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     layout_slice.rst
+route-t2    2026-12-20 7a28978  tranent_vpu     GDS, sign-off not run   +53.4 / -117.1 +4.5     0        0         6,649     87.1% (4) layout_top.rst
+signoff-c4  2026-12-20 3d78a1f  vpu_checker     SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
+signoff-s6  2026-12-20 3d78a1f  vpu_slice       sign-off FAIL, record   +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
+signoff-s7  2026-12-20 51eaadc  vpu_slice       SIGNOFF PASS, recorded  +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
+route-t3    2026-12-20 3d78a1f+ tranent_vpu     GDS, hold fails         +91.7 / -114.4 -1.7     0        0         6,495     86.8% (4) signoff_top.rst
+route-t4    2026-12-20 3d78a1f+ tranent_vpu     GDS                     +88.6 / -99.7  +0.7     0        0         n/a       87.6% (4) signoff_top.rst
+signoff-t1  2026-12-20 3d78a1f+ tranent_vpu     sign-off FAIL, stopped  n/a            n/a      0        0         n/a       87.6% (4) signoff_top.rst
+route-t5    2026-12-20 3d78a1f+ tranent_vpu     GDS                     +80.7 / -165.2 +4.2     0        0         n/a       87.0% (4) signoff_top.rst
+route-t6    2026-12-20 3d78a1f+ tranent_vpu     GDS                     +84.0 / -181.7 +6.5     0        0         6,668     87.0% (4) signoff_top.rst
+signoff-t3  2026-12-20 3d78a1f+ tranent_vpu     sign-off FAIL, stopped  n/a            n/a      0        0         6,668     87.0% (4) signoff_top.rst
+route-t7    2026-12-20 51eaadc  tranent_vpu     GDS                     +54.6 / -80.1  +6.7     0        0         6,970     86.6% (4) signoff_top.rst
+signoff-t4  2026-12-20 51eaadc  tranent_vpu     sign-off FAIL, stopped  n/a            n/a      0        0         6,970     86.6% (4) signoff_top.rst
+route-t8    2026-12-20 d73c847  tranent_vpu     GDS                     +30.5 / -216.4 +6.3     0        0         7,287     87.0% (4) signoff_top.rst
+signoff-c5  2026-12-20 d73c847  vpu_checker     SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
+signoff-s8  2026-12-20 d73c847  vpu_slice       SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
+signoff-t5  2026-12-20 d73c847  tranent_vpu     sign-off FAIL (6)       +39.3 (2)      +6.5 (2) 0        0         7,287     87.0% (4) signoff_top.rst
+signoff-t6  2026-12-20 d73c847  tranent_vpu     sign-off FAIL, IR 2.55% n/a            n/a      0        0         7,287     87.0% (4) signoff_top.rst
+route-t9    2026-12-20 491762e  tranent_vpu     GDS                     +67.6 / -205.1 +4.8     0        0         7,314     87.1% (4) signoff_top.rst
+signoff-t7  2026-12-20 491762e  tranent_vpu     sign-off FAIL (7)       +75.3 (2)      +4.4 (2) 0        0         7,314     87.1% (4) signoff_top.rst
+signoff-s9  2026-12-20 7b4dbb5  vpu_slice       SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
+signoff-c6  2026-12-20 7b4dbb5  vpu_checker     SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
+mutants-t1  2026-12-20 7b4dbb5  tranent_vpu     mutants 96.7% (8)       n/a            n/a      n/a      n/a       n/a       n/a       signoff_top.rst
+route-t10   2026-12-20 7b4dbb5+ tranent_vpu     GDS, M6 0.544 um        +47.5 / -125.9 +5.8     not kept 0         7,256     87.0% (4) signoff_top.rst
+ir-t1       2026-12-20 7b4dbb5+ tranent_vpu     power and IR, IR 2.25%  n/a            n/a      not kept 0         7,256     87.0% (4) signoff_top.rst
+route-t11   2026-12-20 214d7b4  tranent_vpu     GDS                     +79.0 / -215.0 +4.6     3 (9)    0         7,289     87.0% (4) signoff_top.rst
+ir-t2       2026-12-20 214d7b4  tranent_vpu     power and IR, IR 0.87%  n/a            n/a      3 (9)    0         7,289     87.0% (4) signoff_top.rst
+mutants-t2  2026-12-20 bc6cf3d  tranent_vpu     mutants 96.7%, 80% (8)  n/a            n/a      n/a      n/a       n/a       n/a       signoff_top.rst
+signoff-s10 2026-12-20 bc6cf3d  vpu_slice       SIGNOFF PASS            +29.4 (2)      +5.7 (2) 0        0         4,960     58.5%     signoff_top.rst
+signoff-c7  2026-12-20 bc6cf3d  vpu_checker     SIGNOFF PASS            +119.3 (2)     +5.8 (2) 0        0         1,599     56.6%     signoff_top.rst
+signoff-t8  2026-12-20 bc6cf3d  tranent_vpu     SIGNOFF PASS            +89.7 (2)      +6.3 (2) 3 (9)    0         7,289     87.0% (4) signoff_top.rst
+eco-r1      2026-12-20 35b7cd2+ tranent_vpu_eco detailed route fails    +79.0 / -215.0 +4.6     0        257       7,289     87.0% (4) eco.rst
+eco-r2      2026-12-20 35b7cd2+ tranent_vpu_eco GDS, 338 cells resized  not kept       not kept 0        0         not kept  not kept  eco.rst
+eco-r3      2026-12-20 35b7cd2+ tranent_vpu_eco GDS                     +79.0 / -215.0 +4.6     0        0         7,289     87.0% (4) eco.rst
+eco-t1      2026-12-20 35b7cd2+ tranent_vpu_eco frozen, timing PASS     +89.7 (2)      +6.3 (2) 0        0         7,289     87.0% (4) eco.rst
+eco-t2      2026-12-20 35b7cd2+ tranent_vpu_eco frozen with pins PASS   n/a            n/a      0        0         7,289     87.0% (4) eco.rst
+eco-t3      2026-12-20 35b7cd2+ tranent_vpu_eco layout and equiv PASS   n/a            n/a      0        0         7,289     87.0% (4) eco.rst
+=========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.
 (2) Figures of the sign-off command, with extracted parasitics and every mode and corner.

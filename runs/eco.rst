@@ -1,0 +1,156 @@
+I/O ECO of the top
+==================
+
+The ECO revision of the top (``tranent_vpu``) tightens the budgets of the west inputs (``op_valid``, ``op_data``, ``din_valid``, ``din_data``) and of the east result outputs (``res_valid``, ``res_data``) from 380 ps to 470 ps in mode ``func``, and moves the result bus 40 um south along the east edge to meet the neighbouring block's revised pins.
+The credit outputs keep their 380 ps.
+The clock tree is frozen, at most 2% of the top's instances and 1% of a partition's may be added or moved, outlines and all other pins stay, and the revision must be equivalent to the frozen RTL.
+Both revisions are delivered, so the base keeps its RTL, scripts and database, and the revision is made from the base database by a script.
+
+The figures below are from a trial on the present base, the routed top of commit 35b7cd2.
+Its layout is that of run route-t11 (commit 214d7b4), which ``make final-tranent_vpu`` rebuilt into the same DEF.
+The base will be rebuilt after the latency change, and the ECO is written to run on whatever base ``make`` produces.
+
+The ECO stage
+-------------
+
+``make final-tranent_vpu_eco`` runs three steps into ``build/tranent_vpu_eco/``:
+
+* ``eco/move_result_bus.py`` reads the base DEF, finds each result port and the one buffer that drives it, checks that the buffer stands in the column of rows east of the checker, and writes the new places of the pins and buffers as a small DEF. A buffer moves by the even number of rows nearest to the pins' distance (148 rows, 39.960 um), so that it keeps its orientation.
+* ``eco/eco.tcl`` runs in the router on the base database. It holds every clock cell and clock net with ``dont_touch``, removes the fillers, reads the small DEF into the database inside an incremental global route, legalizes the moved buffers with every other cell locked, destroys the wires of their 514 nets and routes them again, globally and then in detail from the base wires. Setup is repaired by sizing alone, and only when the functional slack on the global routes is below 10 ps. The final stage of the flow then fills the rows and writes the database, DEF, netlist and SPEF.
+* The GDS is streamed as for the base.
+
+The constraints of the revision are ``eco/tranent_vpu.sdc`` (the base flow SDC with the two budgets set to 470 ps against the same reference register) and ``eco/tranent_vpu_func.sdc`` (scan enable held at 0). The shift mode keeps the base SDC.
+The sign-off configuration ``signoff/tranent_vpu_eco.toml`` includes the same locked limits, uses the base partitions' builds, adds 470 ps port entries for the west inputs and the result outputs in ``func``, and compares the revision with the base DEF under ``[frozen]`` (ports, clock tree, logic, pins with the result pins excepted, pin order and outline).
+
+Pins off the M4 grid
+--------------------
+
+The first run (eco-r1) moved the pins exactly 40 um.
+The router could not reach any of them and stopped with 257 violations, one at each result pin:
+
+::
+
+   violation type: RightWayOnGridOnly
+           srcs: net:res_data[128]
+           bbox = (342.9010, 49.3760) - (343.0080, 49.4000) on Layer M4
+
+The pins are on M4, whose wires must keep to the track grid (pitch 0.048 um), and 40 um is 833.33 tracks, so a pin moved exactly 40 um lies 16 nm off its track.
+The move is therefore rounded to whole tracks: the pins move 833 tracks, 39.984 um, and the router then leaves no violation.
+The pin check still holds the bus to 40 um and fails by 16 nm on every result pin, which signoff/pending lists.
+Exactly 40 um needs either the neighbour's pins on the top's M4 grid or a pin layer whose track pitch divides 40 um (M6 and M7 at 0.064 um would), which changes the pins' shapes and is a decision for the integration of the two blocks.
+
+After the move the bus spans 49.39 to 110.57 um on the east edge, and its 32 southernmost pins lie below the middle half of that edge (52.38 um), which the specification asks of the base.
+
+Results
+-------
+
+Port slack is the readiness trial's session (``make eco-trial`` on the base, ``make eco-ports`` on the revision), at SS with extracted parasitics, counted from the register nearest the mean clock arrival.
+The revision is run eco-r3, and its sign-off figures are from ``signoff run signoff/tranent_vpu_eco.toml --only frozen,timing -j 4`` (run eco-t1).
+
+=================================== ================== ==================
+Figure                              Base (route-t11)   Revision (eco-r3)
+=================================== ================== ==================
+West slack at 380 ps                +229.0 ps          +229.0 ps
+West slack at 470 ps                +139.0 ps          +139.0 ps
+East slack at 380 ps                +232.8 ps          +214.5 ps
+East slack at 470 ps                +142.8 ps          +124.5 ps
+Result pins, distance south         0                  39.984 um (40 asked)
+Top instances added, moved          0, 0               0, 257 of 48,195 (0.53%, limit 2%)
+Partition instances added, moved    0, 0               0, 0 (limit 1%)
+Cells resized                       0                  0
+Clock cells changed                 0                  0 of 1,139 (1,141 clock nets)
+Nets routed again (sign-off)        n/a                516
+Router violations                   0                  0
+Setup, func, SS (sign-off)          +89.7 ps           +89.7 ps
+Hold, FF (sign-off)                 +6.3 ps            +6.3 ps
+Equivalence with the frozen RTL     not run            proved
+=================================== ================== ==================
+
+The east paths lose 18.3 ps because each result net now runs about 40 um further, from the last repeater beside the checker's pin to the moved buffer.
+The worst east path at 470 ps leaves the checker on ``res_data[233]``:
+
+::
+
+   355.8  507.5 ^ u_checker/res_data[233] (vpu_checker)
+    60.0  567.5 ^ wire22382/Y (BUFx8_ASAP7_75t_L)
+    45.9  613.4 ^ output6365/Y (BUFx2_ASAP7_75t_L)
+     0.7  614.1 ^ res_data[233] (out)
+  -470.0  738.6   output external delay
+          124.5   slack (MET)
+
+The west paths do not touch the moved cells, and the design's worst setup path lies elsewhere, so neither figure moved.
+On the global routes the functional slack was 56.4 ps, above the 10 ps at which sizing starts, so no cell was resized.
+An earlier version of the script (eco-r2) called the router's repair without that condition, and it resized 338 cells on paths that met.
+
+Sign-off groups run on eco-r3 (eco-t1, 10.5 min at ``-j 4``):
+
+::
+
+   PASS  frozen       5 of 5 items passed, 128 s
+   PASS  parasitics   3 of 3 items passed, 313 s
+   PASS  electrical   13 of 13 items passed, 313 s
+   PASS  slack        42 of 42 items passed, 314 s
+   PASS  corners      11 of 11 items passed, 314 s
+   PASS  exceptions   3 of 3 items passed, 626 s
+   PASS  constrained  19 of 19 items passed, 626 s
+   PASS  clocks       16 of 16 items passed, 626 s
+   PASS  sdc          23 of 23 items passed, 627 s
+   figures: period_ns=0.943 setup_slack_ns=0.089702 hold_slack_ns=0.006313 ...
+   SIGNOFF PARTIAL tranent_vpu_eco (not signed off): 9 passed; not run: lock, design, ...
+
+The frozen figures were ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=257 nets_rerouted=516``.
+With the pins kept and the result pins excepted (the committed configuration), ``frozen`` passed 7 of 7 items (``pins: frozen.except allows 257 changes``, run eco-t2).
+
+The layout groups, ``structure`` and ``equiv`` passed as well (eco-t3, 4.5 min at ``-j 4``):
+
+::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  placement    4 of 4 items passed, 47 s
+   PASS  equiv        6 of 6 items passed, 67 s
+   PASS  grid         7 of 7 items passed, 93 s
+   PASS  routing      6 of 6 items passed, 262 s
+   PASS  macros       11 of 11 items passed, 267 s
+
+Own checks
+----------
+
+Each check has a ``-bad`` twin that feeds it a damaged copy of the revision and passes only when the check fails on it.
+
+=============================== ============================================== ====================================================== =========
+Target                          Holds                                          Damage of the ``-bad`` twin                            Result
+=============================== ============================================== ====================================================== =========
+``eco-instances``               added and moved cells, 2% top, 1% partitions   3% of the top's cells one site east                    pass
+``eco-clock``                   clock cells: master, place, orientation; nets  one clock buffer given another drive strength          pass
+``eco-pins``                    outline, partitions, every pin, bus 40 um      ``op_valid`` moved to the north edge                   FAIL
+``eq-tranent_vpu_eco``          routed netlist equal to the frozen RTL         inputs of the buffers of ``res_data[0]`` and ``[1]``   pass
+                                                                               swapped
+``eco-ports``                   slack at 470 ps not negative                   (the readiness trial's own ``eco-trial-bad``)          pass
+=============================== ============================================== ====================================================== =========
+
+Every ``-bad`` twin failed as it must, for example::
+
+   FAIL tranent_vpu: 0 added and 1703 moved of 48195 instances, 3.53% over the limit of 2% (0 resized, 0 removed)
+   FAIL clock cell clkbuf_0__10812_: master BUFx12f_ASAP7_75t_SL became BUFx16f_ASAP7_75t_SL
+   FAIL pin op_valid: moved or reshaped
+   eq-tranent_vpu_eco-bad: failed as expected
+
+The pin check fails on the revision itself, on the 16 nm described above, and passes every other pin, the rows, the die and the partitions' places::
+
+   FAIL pin res_valid: 39.984 um south of its base place, not 40.0
+   FAIL pins and outline: 831 pins compared, 257 of them against 40.0 um south, 257 differences
+
+The equivalence proof took the whole top in one piece, with the four slices and the checker as boxes compared at their pins (2,603 compare points of the reference, 11,634 free variables), and ended EQUIVALENT in 12 s.
+The damaged copy ended NOT-EQUIVALENT with a difference at ``res_data[0]`` in 44 s.
+
+The ECO stage took 6 s for the moves, 13.5 s in the router (1.1 GB) and 55 s for the GDS.
+
+What was not checked
+--------------------
+
+* Sign-off was run in parts, never whole. Not run on the revision: the function group (bench, coverage, mutants, gate-level simulation), ``size``, ``power``, ``ir``, ``drc``, ``rebuilt``, ``goals``, ``faults``, ``record`` and ``levels``. ``levels`` needs the partitions' sign-off runs in the same build folder, which this trial's build did not hold.
+* The partitions are not laid out again, so their count compares each partition's build with itself and is 0 by construction. The top's count shows that no partition instance moved.
+* Hold was not repaired. It is timed by sign-off and did not change, since only longer result wires were added.
+* The plan says that each result net has exactly one buffer at the top. The routed base carries up to five more repeaters and hold buffers between the checker's pin and that buffer (6 nets with none, 76 with one, 16 with two, 41 with three, 77 with four and 41 with five). The ECO moves only the pin's own buffer, and the others stay beside the checker.
+* The moved buffers are counted by the project's check, not by sign-off's ``placement`` kind, because their names follow the base build.
