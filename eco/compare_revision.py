@@ -174,8 +174,10 @@ def check_pins(args):
         failures.append(f"pin {name}: added")
     if moved != args.expect:
         failures.append(f"{moved} pins match {args.moved}, expected {args.expect}")
-    for failure in failures:
+    for failure in failures[:args.show]:
         print(f"FAIL {failure}")
+    if len(failures) > args.show:
+        print(f"FAIL and {len(failures) - args.show} more")
     print(f"{'FAIL' if failures else 'PASS'} pins and outline: {len(base.pins)} pins compared, {moved} of them"
           f" against {args.shift_um} um south, {len(failures)} differences")
     return bool(failures)
@@ -199,6 +201,7 @@ def main():
     pins.add_argument("--shift-um", type=float, required=True)
     pins.add_argument("--dbu", type=int, default=1000)
     pins.add_argument("--block", nargs="*", default=["vpu_slice", "vpu_checker"], help="partition masters")
+    pins.add_argument("--show", type=int, default=20, help="differences listed")
 
     args = parser.parse_args()
     failed = {"instances": check_instances, "clock": check_clock, "pins": check_pins}[args.command](args)
