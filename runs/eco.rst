@@ -37,7 +37,7 @@ The router could not reach any of them and stopped with 257 violations, one at e
 The pins are on M4, whose wires must keep to the track grid (pitch 0.048 um), and 40 um is 833.33 tracks, so a pin moved exactly 40 um lies 16 nm off its track.
 The move is therefore rounded to whole tracks: the pins move 833 tracks, 39.984 um, and the router then leaves no violation.
 The pin check still holds the bus to 40 um and fails by 16 nm on every result pin, which signoff/pending lists.
-Exactly 40 um needs either the neighbour's pins on the top's M4 grid or a pin layer whose track pitch divides 40 um (M6 and M7 at 0.064 um would), which changes the pins' shapes and is a decision for the integration of the two blocks.
+Exactly 40 um needs either the neighbour's pins on the top's M4 grid or a pin layer whose track pitch divides 40 um (M6, at 0.064 um, would), which changes the pins' shapes and is a decision for the integration of the two blocks.
 
 After the move the bus spans 49.39 to 110.57 um on the east edge, and its 32 southernmost pins lie below the middle half of that edge (52.38 um), which the specification asks of the base.
 
@@ -113,6 +113,14 @@ The layout groups, ``structure`` and ``equiv`` passed as well (eco-t3, 4.5 min a
    PASS  routing      6 of 6 items passed, 262 s
    PASS  macros       11 of 11 items passed, 267 s
 
+LVS, the RTL check and the crossings passed too (eco-t4, 17 min at ``-j 4``):
+
+::
+
+   PASS  rtl          6 of 6 items passed, 96 s
+   PASS  crossings    7 of 7 items passed, 100 s
+   PASS  lvs          7 of 7 items passed, 1024 s
+
 Own checks
 ----------
 
@@ -149,7 +157,7 @@ The ECO stage took 6 s for the moves, 13.5 s in the router (1.1 GB) and 55 s for
 What was not checked
 --------------------
 
-* Sign-off was run in parts, never whole. Not run on the revision: the function group (bench, coverage, mutants, gate-level simulation), ``size``, ``power``, ``ir``, ``drc``, ``rebuilt``, ``goals``, ``faults``, ``record`` and ``levels``. ``levels`` needs the partitions' sign-off runs in the same build folder, which this trial's build did not hold.
+* Sign-off was run in parts, never whole. Not run on the revision: the function group (bench, coverage, mutants, gate-level simulation), ``lock``, ``design``, ``size``, ``power``, ``ir``, ``drc``, ``rebuilt``, ``goals``, ``faults``, ``record`` and ``levels``. ``levels`` needs the partitions' sign-off runs in the same build folder, which this trial's build did not hold.
 * The partitions are not laid out again, so their count compares each partition's build with itself and is 0 by construction. The top's count shows that no partition instance moved.
 * Hold was not repaired. It is timed by sign-off and did not change, since only longer result wires were added.
 * The plan says that each result net has exactly one buffer at the top. The routed base carries up to five more repeaters and hold buffers between the checker's pin and that buffer (6 nets with none, 76 with one, 16 with two, 41 with three, 77 with four and 41 with five). The ECO moves only the pin's own buffer, and the others stay beside the checker.
