@@ -89,6 +89,7 @@ eco-t1      2026-12-20 35b7cd2+ tranent_vpu_eco frozen, timing PASS     +89.7 (2
 eco-t2      2026-12-20 35b7cd2+ tranent_vpu_eco frozen with pins PASS   n/a            n/a      0        0         7,289     87.0% (4) eco.rst
 eco-t3      2026-12-20 35b7cd2+ tranent_vpu_eco layout and equiv PASS   n/a            n/a      0        0         7,289     87.0% (4) eco.rst
 eco-t4      2026-12-20 35b7cd2+ tranent_vpu_eco LVS, RTL, CDC PASS      n/a            n/a      0        0         7,289     87.0% (4) eco.rst
+eco-t5      2026-12-20 35b7cd2+ tranent_vpu_eco DRC PASS (sampled)      n/a            n/a      0        0         7,289     87.0% (4) eco.rst
 =========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.

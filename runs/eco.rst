@@ -121,6 +121,14 @@ LVS, the RTL check and the crossings passed too (eco-t4, 17 min at ``-j 4``):
    PASS  crossings    7 of 7 items passed, 100 s
    PASS  lvs          7 of 7 items passed, 1024 s
 
+DRC passed on a sample of the die (eco-t5, 98 min at ``-j 4``). Sign-off draws the windows, so the moved pins' stretch of the east edge may not be among them:
+
+::
+
+   PASS  drc          3 of 3 items passed, 5872 s
+           note: the deck ran on 147 of the die's 735 windows; --seed draws others
+           note: 92670 markers lie in 15 rules that stock blocks break too, and are not judged
+
 Own checks
 ----------
 
@@ -157,7 +165,7 @@ The ECO stage took 6 s for the moves, 13.5 s in the router (1.1 GB) and 55 s for
 What was not checked
 --------------------
 
-* Sign-off was run in parts, never whole. Not run on the revision: the function group (bench, coverage, mutants, gate-level simulation), ``lock``, ``design``, ``size``, ``power``, ``ir``, ``drc``, ``rebuilt``, ``goals``, ``faults``, ``record`` and ``levels``. ``levels`` needs the partitions' sign-off runs in the same build folder, which this trial's build did not hold.
+* Sign-off was run in parts, never whole. Not run on the revision: the function group (bench, coverage, mutants, gate-level simulation), ``lock``, ``design``, ``size``, ``power``, ``ir``, ``rebuilt``, ``goals``, ``faults``, ``record`` and ``levels``. ``levels`` needs the partitions' sign-off runs in the same build folder, which this trial's build did not hold.
 * The partitions are not laid out again, so their count compares each partition's build with itself and is 0 by construction. The top's count shows that no partition instance moved.
 * Hold was not repaired. It is timed by sign-off and did not change, since only longer result wires were added.
 * The plan says that each result net has exactly one buffer at the top. The routed base carries up to five more repeaters and hold buffers between the checker's pin and that buffer (6 nets with none, 76 with one, 16 with two, 41 with three, 77 with four and 41 with five). The ECO moves only the pin's own buffer, and the others stay beside the checker.
