@@ -149,3 +149,22 @@ Run         Date       Commit   Revision   Result                       Time   R
 =========== ========== ======== ========== ============================ ====== ================
 handoff-b1  2026-12-20 5833819  base       34 of 34 files and SDCs pass 39 s   handoff.rst
 =========== ========== ======== ========== ============================ ====== ================
+
+ECO revision
+------------
+
+Runs of the I/O ECO of the top (run record eco.rst), on the base of commit 35b7cd2, the layout of route-t11, before the latency change.
+
+=========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
+Run         Date       Commit   Level           Stage reached           Setup WNS (ps) Hold WNS Overflow Router    Cell area Util.     Record
+                                                                        func / all     FF (ps)           viol.     (um2)
+=========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
+eco-r1      2026-12-20 35b7cd2+ tranent_vpu_eco detailed route fails    +79.0 / -215.0 +4.6     0        257       7,289     87.0% (4) eco.rst
+eco-r2      2026-12-20 35b7cd2+ tranent_vpu_eco GDS, 338 cells resized  not kept       not kept 0        0         not kept  not kept  eco.rst
+eco-r3      2026-12-20 35b7cd2+ tranent_vpu_eco GDS                     +79.0 / -215.0 +4.6     0        0         7,289     87.0% (4) eco.rst
+eco-t1      2026-12-20 35b7cd2+ tranent_vpu_eco frozen, timing PASS     +89.7 (2)      +6.3 (2) 0        0         7,289     87.0% (4) eco.rst
+eco-t2      2026-12-20 35b7cd2+ tranent_vpu_eco frozen with pins PASS   n/a            n/a      0        0         7,289     87.0% (4) eco.rst
+eco-t3      2026-12-20 35b7cd2+ tranent_vpu_eco layout and equiv PASS   n/a            n/a      0        0         7,289     87.0% (4) eco.rst
+eco-t4      2026-12-20 35b7cd2+ tranent_vpu_eco LVS, RTL, CDC PASS      n/a            n/a      0        0         7,289     87.0% (4) eco.rst
+eco-t5      2026-12-20 35b7cd2+ tranent_vpu_eco DRC PASS (sampled)      n/a            n/a      0        0         7,289     87.0% (4) eco.rst
+=========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
