@@ -12,7 +12,7 @@ SRAM_CELLS    := fakeregfile_32x46 fakeram_256x128 fakeram_256x64
 # revision has a top and func constraints of its own and the base partitions.
 # It joins the hand-off once its top's database exists.
 HANDOFF_SRC_eco_tranent_vpu      ?= $(LAYOUT_DIR)/tranent_vpu_eco
-HANDOFF_SDC_eco_tranent_vpu_func ?= eco/tranent_vpu_eco_func.sdc
+HANDOFF_SDC_eco_tranent_vpu_func ?= eco/tranent_vpu_func.sdc
 HANDOFF_REVISIONS ?= base $(if $(wildcard $(HANDOFF_SRC_eco_tranent_vpu)/final.odb),eco)
 
 # Arguments: revision, level, and the mode or corner.
