@@ -18,7 +18,7 @@ lassign [block_size u_checker] checker_width checker_height
 # and the checker, as the data flows. The slices stand two to a column with a
 # channel between the rows, and the checker is exactly as tall as a column and
 # as the core. The die is fixed at RTL freeze, and the strip gave the checker
-# 6.48 um at the latency change, which leaves the main column at 38.448 um.
+# 7.344 um at the latency change, which leaves the main column at 37.584 um.
 # Block origins sit on a 0.432 um grid, where the sites and the partitions'
 # M5 tracks meet the top's.
 set margin 2.16
@@ -27,7 +27,7 @@ set channel [expr {$checker_height - 2 * $slice_height}]
 set core_height $checker_height
 set cell_area [lindex [design_area] 0]
 set die_height [expr {$core_height + 2 * $margin}]
-set main_x 38.448
+set main_x 37.584
 set shadow_x [expr {$main_x + $slice_width + $channel}]
 set checker_x [expr {$shadow_x + $slice_width + $channel}]
 

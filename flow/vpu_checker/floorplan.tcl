@@ -5,12 +5,12 @@ set out_dir $::env(LEVEL_DIR)
 
 # OUTLINE
 # The checker spans both slice rows (97.2 um each) and the 10.8 um channel
-# between them. Its width comes from the area at about the starting
-# utilization of 52%, fixed at RTL freeze: the eight-entry store buffer of the
-# latency change made it 6.48 um wider than at the first freeze, where 49.68 um
-# left 61% and a detailed route that did not converge.
+# between them. Its width comes from the area at the starting utilization of
+# 52%, fixed at RTL freeze: the eight-entry store buffer of the latency change
+# made it 7.344 um wider than at the first freeze, where 49.68 um left 61% and
+# a detailed route that did not converge.
 set die_height 205.2
-set die_width 56.16
+set die_width 57.024
 set margin 2.16
 lassign [design_area] cell_area macro_area
 set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
