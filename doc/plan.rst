@@ -683,17 +683,17 @@ The slice is then 8.2 um narrower and 6.5 um taller than in the first round (118
 The sequencer strip is sized from the top's own cells, which are mostly its 9,811 scan flops (3,576 um2 as SDFH twins).
 The plan's first estimate of 36 um was for 7,300 flops, and the strip was 41.7 um wide at the first freeze, one grid step more since the memory clear went into the sequencer.
 
-The latency change moved 6.48 um from the strip to the checker, inside the same die.
+The latency change moved 7.344 um from the strip to the checker, inside the same die.
 Its eight-entry store buffer took the checker's cells to 2,037 um2, 60.9% of the old core, and the checker then placed at 132% routing demand with 157 crowded places, and its detailed route grew from 1,433 to 1,701 violations instead of converging (run latency-c1).
-At 56.16 um the checker starts at 53.2% and routes clean.
-The top's own cells fell to 9,465 flops, and its hold buffers from 18,607 to 2,588 (run record "Hold buffers"), so the strip of 35.2 um still holds them, with the channels beside it:
+At 57.024 um the checker starts at 52.4%, its starting utilization of 52%, and routes clean (at 56.16 um it started at 53.3% and routed clean as well, run latency-c2).
+The top's own cells fell to 9,465 flops, and its hold buffers from 18,607 to 2,588 (run record "Hold buffers"), so the strip of 34.3 um still holds them, with the channels beside it:
 
 =========== =============== ================ =============== ================= ===========
 Level       Cells (um2)     Macros (um2)     Core (um2)      Outline (um)      Start
 =========== =============== ================ =============== ================= ===========
-vpu_checker 2,037.4         3,511.2 (3)      10,414          56.160 x 205.200  53.3%
-top strip   own cells                        7,224           35.208 x 205.200
-tranent_vpu                 54,522 (blocks)                  343.008 x 209.520 1.64:1
+vpu_checker 2,037.4         3,511.2 (3)      10,587          57.024 x 205.200  52.4%
+top strip   4,296.7 (own)                    7,047           34.344 x 205.200
+tranent_vpu                 54,699 (blocks)                  343.008 x 209.520 1.64:1
 =========== =============== ================ =============== ================= ===========
 
 Lane slice
@@ -895,15 +895,15 @@ Each port that switches has a buffer of its own (339 inputs and 375 outputs, as 
 RTL freeze
 ----------
 
-The RTL is frozen at commit dbc0e2f, after the latency change for review case R2.
-The RTL itself last changed at 265edde, and dbc0e2f fixed the outlines that go with it.
-The die is the one frozen first (343.008 x 209.520 um, the locked goal on ``die_area_um2``), and the checker took 6.48 um of the strip for the eight-entry store buffer (see "Outlines"):
+The RTL is frozen at commit ac9add1, after the latency change for review case R2.
+The RTL itself last changed at 265edde, and ac9add1 fixed the outlines that go with it.
+The die is the one frozen first (343.008 x 209.520 um, the locked goal on ``die_area_um2``), and the checker took 7.344 um of the strip for the eight-entry store buffer (see "Outlines"):
 
 =========== ================= ============ ============
 Level       Die (um)          Area (um2)   Aspect ratio
 =========== ================= ============ ============
 vpu_slice   110.592 x 97.200  10,749.5     1.14:1
-vpu_checker 56.160 x 205.200  11,524.0     0.27:1
+vpu_checker 57.024 x 205.200  11,701.3     0.28:1
 tranent_vpu 343.008 x 209.520 71,867.0     1.64:1
 =========== ================= ============ ============
 

@@ -126,6 +126,13 @@ try-s1      2026-12-20 05cdb3f  vpu_slice   sign-off timing only,   +36.7 (2)   
                                             PASS
 try-c1      2026-12-20 05cdb3f  vpu_checker sign-off timing only,   +35.8 (2)      +8.5 (2) 0        0         2,445     57.2%     latency.rst
                                             PASS
+signoff-s11 2026-12-20 76bbd7c  vpu_slice   SIGNOFF PASS            +36.7 (2)      +8.2 (2) 0        0         4,904     58.0%     signoff_top.rst
+signoff-c8  2026-12-20 76bbd7c  vpu_checker SIGNOFF PASS, outline   +35.8 (2)      +8.5 (2) 0        0         2,445     57.2%     signoff_top.rst
+                                            then changed
+latency-c3  2026-12-20 ac9add1  vpu_checker GDS (57.024 um)         +26.9 / -14.0  +8.6     0        0         2,466     56.5%     latency.rst
+latency-t2  2026-12-20 ac9add1  tranent_vpu GDS                     +59.8 / -282.2 +6.8     0        0         5,759     87.0% (4) latency.rst
+signoff-s12 2026-12-20 ac9add1  vpu_slice   SIGNOFF PASS            +36.7 (2)      +8.2 (2) 0        0         4,904     58.0%     signoff_top.rst
+signoff-c9  2026-12-20 ac9add1  vpu_checker SIGNOFF PASS            +37.6 (2)      +7.9 (2) 0        0         2,466     56.5%     signoff_top.rst
 =========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.
@@ -153,7 +160,7 @@ handoff-b1  2026-12-20 5833819  base       34 of 34 files and SDCs pass 39 s   h
 ECO revision
 ------------
 
-Runs of the I/O ECO of the top (run record eco.rst), on the base of commit 35b7cd2, the layout of route-t11, before the latency change.
+Runs of the I/O ECO of the top (run record eco.rst): eco-r1 to eco-t5 on the base of commit 35b7cd2 (the layout of route-t11, before the latency change), eco-r4 and later on the signed-off base of ac9add1.
 
 =========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
 Run         Date       Commit   Level           Stage reached           Setup WNS (ps) Hold WNS Overflow Router    Cell area Util.     Record
@@ -167,4 +174,5 @@ eco-t2      2026-12-20 35b7cd2+ tranent_vpu_eco frozen with pins PASS   n/a     
 eco-t3      2026-12-20 35b7cd2+ tranent_vpu_eco layout and equiv PASS   n/a            n/a      0        0         7,289     87.0% (4) eco.rst
 eco-t4      2026-12-20 35b7cd2+ tranent_vpu_eco LVS, RTL, CDC PASS      n/a            n/a      0        0         7,289     87.0% (4) eco.rst
 eco-t5      2026-12-20 35b7cd2+ tranent_vpu_eco DRC PASS (sampled)      n/a            n/a      0        0         7,289     87.0% (4) eco.rst
+eco-r4      2026-12-20 ac9add1  tranent_vpu_eco GDS                     +59.8 / -282.2 +6.8     0        0         5,759     87.0% (4) eco.rst
 =========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================

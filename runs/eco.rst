@@ -170,3 +170,28 @@ What was not checked
 * Hold was not repaired. It is timed by sign-off and did not change, since only longer result wires were added.
 * The plan says that each result net has exactly one buffer at the top. The routed base carries up to five more repeaters and hold buffers between the checker's pin and that buffer (6 nets with none, 76 with one, 16 with two, 41 with three, 77 with four and 41 with five). The ECO moves only the pin's own buffer, and the others stay beside the checker.
 * The moved buffers are counted by the project's check, not by sign-off's ``placement`` kind, because their names follow the base build.
+
+On the base after the latency change
+------------------------------------
+
+The base was then rebuilt with the latency change and signed off on commit ac9add1 (runs signoff-s12, signoff-c9 and signoff-t9), and ``make final-tranent_vpu_eco`` made the revision from it with no change to the scripts (run eco-r4):
+
+=================================== =================== ===================
+Figure                              Base (latency-t2)   Revision (eco-r4)
+=================================== =================== ===================
+West slack at 380 ps                +194.6 ps           +194.6 ps
+West slack at 470 ps                +104.6 ps           +104.6 ps
+East slack at 380 ps                +187.9 ps           +171.5 ps
+East slack at 470 ps                +97.9 ps            +81.5 ps
+Result pins, distance south         0                   39.984 um (40 asked)
+Top instances added, moved          0, 0                0, 257 of 32,192 (0.80%, limit 2%)
+Partition instances added, moved    0, 0                0, 0 (limit 1%)
+Cells resized                       0                   0
+Clock cells changed                 0                   0 of 1,050 (1,052 clock nets)
+Router violations                   0                   0
+Equivalence with the frozen RTL     not run             proved
+=================================== =================== ===================
+
+The base has less margin at the west and east ports than before the change (+194.6 and +187.9 ps at 380 ps, against +229.0 and +232.8 ps), and still more than the 120 ps that the specification asks, so the ECO again closes by rerouting alone.
+The own checks gave the same verdicts as on the earlier base: ``eco-instances``, ``eco-clock``, ``eco-ports`` and ``eq-tranent_vpu_eco`` pass, ``eco-pins`` fails on the 16 nm of every result pin, and every ``-bad`` twin fails as it must.
+The hand-off of both revisions was written from these databases and passed its check (34 of 34 items each).

@@ -49,22 +49,25 @@ The change reached the layout in four steps.
 * The floorplans derived each outline from the synthesized area, so the first slice came out 109.7 um wide (run latency-s1). The outlines frozen at the first freeze are now constants in the floorplan scripts.
 * In the slice, the first placement missed by 61.5 ps on the accumulate path and by 49.9 ps on the new distance-1 select, each driven by one flop for 128 to 328 loads. A copy for each lane fixed both. The global routes then left one or two horizontal edges one track over at the north-east corner of a south bank macro (latency-s2, latency-s3), which routed with no reduction on the horizontal layers (latency-s4, +21.6 ps, but +1.1 ps of hold).
 * With the scan chains kept to their clock gates (run record "Hold buffers by cause"), the slice closed at +25.0 ps and +8.0 ps of hold in the flow (latency-s5).
-* The checker did not hold the eight-entry store buffer in its outline of 49.68 um. It started at 60.9%, placed at 132% routing demand with 157 crowded places, and its detailed route grew from 1,433 to 1,701 violations in the third pass (latency-c1), so we stopped it. The strip gave the checker 6.48 um in the same frozen die (specification, "Outlines"). At 56.16 um it started at 53.3% and routed with no violation, +32.1 ps and +8.9 ps of hold (latency-c2).
+* The checker did not hold the eight-entry store buffer in its outline of 49.68 um. It started at 60.9%, placed at 132% routing demand with 157 crowded places, and its detailed route grew from 1,433 to 1,701 violations in the third pass (latency-c1), so we stopped it. The strip gave the checker 6.48 um in the same frozen die (specification, "Outlines"). At 56.16 um it started at 53.3% and routed with no violation, +32.1 ps and +8.9 ps of hold (latency-c2), but the plan-figures check then failed its starting utilization of 52% (plus or minus 0.5). At 57.024 um it starts at 52.4% (latency-c3).
 
 The shadow records now go straight into the compare. At the checker's first placement the worst path ran from ``s0_wr_data`` through the compare into ``fault_mismatch`` at -186.2 ps against the budget of 472 ps outside, and the repair after the tree closed it. In sign-off timing alone the checker has +35.8 ps and the slice +36.7 ps (runs try-c1 and try-s1).
 
 Hold buffers
 ------------
 
-============ ====================== ======================
-Level        35b7cd2 (hold-s1, -c1, dbc0e2f (latency-s5,
-             -t1)                   -c2, -t1)
-============ ====================== ======================
-vpu_slice    3,027                  1,704
-vpu_checker  2,475                  1,945
-tranent_vpu  18,607                 2,834
-whole chip   33,190                 11,595
-============ ====================== ======================
+============ ========== ========== ==========
+Level        35b7cd2    dbc0e2f    ac9add1
+============ ========== ========== ==========
+vpu_slice    3,027      1,704      1,704
+vpu_checker  2,475      1,945      2,219
+tranent_vpu  18,607     2,834      4,287
+whole chip   33,190     11,595     13,322
+============ ========== ========== ==========
+
+The layouts are those of runs hold-s1, hold-c1 and hold-t1 (35b7cd2), latency-s5, latency-c2 and latency-t1 (dbc0e2f), and latency-s5, latency-c3 and latency-t2 (ac9add1).
+
+The layouts of ac9add1 are the ones signed off. The top's count moved from 2,834 to 4,287 with the strip 0.864 um narrower, mostly on ports (1,925) and on the partitions' output paths (1,264), and its setup in the flow from +81.4 to +59.8 ps.
 
 Counted by ``make hold-LEVEL`` on the routed blocks, with the four slice copies in the chip's total.
 
