@@ -874,23 +874,22 @@ Clock trees, routing and sign-off
 ---------------------------------
 
 Every level is built through clock tree, global and detailed routing, fillers, extraction and GDS by ``make final-LEVEL``, and each partition's abstract and one timing view per corner, each written in a session of its own, stand in for it at the top.
-The table gives the routed databases behind the sign-off runs of commit bc6cf3d (signoff-s10, signoff-c7 and signoff-t8), which the run table in runs/ names. The partitions' layout is the same since d73c847, and the top's since 214d7b4.
+The table gives the routed databases behind the sign-off runs of commit ac9add1 (signoff-s12, signoff-c9 and signoff-t10), which the run table in runs/ names.
 
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 Level       Die (um)      Insertion at Port-reg. Setup   Hold    Cells    Router Verdict
                           SS (ps)      skew (ps) SS (ps) FF (ps) (placed) viol.
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
-vpu_slice   110.6 x 97.2  176.0        12.5      +29.4   +5.7    30,884   0      PASS
-vpu_checker 49.7 x 205.2  145.5        8.4       +119.3  +5.8    10,521   0      PASS
-tranent_vpu 343.0 x 209.5 310.2 (1)    11.0      +89.7   +6.3    48,190   0      PASS
+vpu_slice   110.6 x 97.2  188.8        9.3       +36.7   +8.2    30,242   0      PASS
+vpu_checker 57.0 x 205.2  171.9        10.7      +37.6   +7.9    14,158   0      PASS
+tranent_vpu 343.0 x 209.5 306.1 (1)    8.6       +65.3   +6.5    32,187   0      PASS
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 
-(1) The mean clock arrival at the top's own registers. The tree drives the partitions' clock pins early by their own insertion delay (141.5 to 173.3 ps in the top), so in the flat timing their registers arrive at means of 290.9 to 299.9 ps, within 20 ps of the top's (run signoff-t8).
-
+(1) The mean clock arrival at the top's own registers. The tree drives the partitions' clock pins early by their own insertion delay.
 
 Both partitions' insertion delays stay within the 200 ps budget, and the top's tree drives their clock pins early by that amount.
-The top holds about 11,000 hold buffers, most of them on the scan paths between replay ring entries, whose clocks leave different clock gates and differ by up to 40 ps at FF.
-Each port that switches has a buffer of its own (339 inputs and 375 outputs, as sign-off requires), and the east pins' buffers stand in a column of rows beside the pins (see "Top").
+The top holds 4,287 hold buffers, against 18,607 before the scan chains kept to their clock gates (run record "Hold buffers by cause"), most of them now on port paths and on the partitions' output paths.
+Each port that switches has a buffer of its own, as sign-off requires, and the east pins' buffers stand in a column of rows beside the pins (see "Top").
 
 RTL freeze
 ----------

@@ -133,6 +133,9 @@ latency-c3  2026-12-20 ac9add1  vpu_checker GDS (57.024 um)         +26.9 / -14.
 latency-t2  2026-12-20 ac9add1  tranent_vpu GDS                     +59.8 / -282.2 +6.8     0        0         5,759     87.0% (4) latency.rst
 signoff-s12 2026-12-20 ac9add1  vpu_slice   SIGNOFF PASS            +36.7 (2)      +8.2 (2) 0        0         4,904     58.0%     signoff_top.rst
 signoff-c9  2026-12-20 ac9add1  vpu_checker SIGNOFF PASS            +37.6 (2)      +7.9 (2) 0        0         2,466     56.5%     signoff_top.rst
+signoff-t9  2026-12-20 ac9add1  tranent_vpu sign-off FAIL, levels   +65.3 (2)      +6.5 (2) 0        0         5,759     87.0% (4) signoff_top.rst
+                                            only (11)
+signoff-t10 2026-12-20 ac9add1  tranent_vpu SIGNOFF PASS            +65.3 (2)      +6.5 (2) 0        0         5,759     87.0% (4) signoff_top.rst
 =========== ========== ======== =========== ======================= ============== ======== ======== ========= ========= ========= ===================
 
 (1) Electrical (12 ports without a buffer), gate-level simulation, power, IR drop and the record failed.
@@ -145,6 +148,8 @@ signoff-c9  2026-12-20 ac9add1  vpu_checker SIGNOFF PASS            +37.6 (2)   
 (8) ``--only bench,coverage,mutants`` (mutants-t1) and ``--only bench,mutants`` (mutants-t2): the bar for all logic, and for mutants-t2 the control bar too.
 (9) Tracks of overflow left on the global routes (3 tracks on 3 edges), which detailed routing cleared.
 (10) Chains kept to their clock gates: in row bands for each gate (hold-s2), and as a walk from which the chain's end is free, with the slice's earlier layer adjustments (hold-s3) and without them (hold-s4, hold-c2).
+(11) Started before the partitions' runs had written their reports, which ``levels`` reads when a run starts; every other check passed.
+(12) Stopped: eco-s1 because the base was rebuilt under it, eco-s2 because it had started before the partitions' reports were written, so ``levels`` would have failed.
 
 Hand-off
 --------
@@ -174,5 +179,7 @@ eco-t2      2026-12-20 35b7cd2+ tranent_vpu_eco frozen with pins PASS   n/a     
 eco-t3      2026-12-20 35b7cd2+ tranent_vpu_eco layout and equiv PASS   n/a            n/a      0        0         7,289     87.0% (4) eco.rst
 eco-t4      2026-12-20 35b7cd2+ tranent_vpu_eco LVS, RTL, CDC PASS      n/a            n/a      0        0         7,289     87.0% (4) eco.rst
 eco-t5      2026-12-20 35b7cd2+ tranent_vpu_eco DRC PASS (sampled)      n/a            n/a      0        0         7,289     87.0% (4) eco.rst
+eco-s1      2026-12-20 fc10e83  tranent_vpu_eco sign-off stopped (12)   n/a            n/a      0        0         n/a       n/a       eco.rst
 eco-r4      2026-12-20 ac9add1  tranent_vpu_eco GDS                     +59.8 / -282.2 +6.8     0        0         5,759     87.0% (4) eco.rst
+eco-s2      2026-12-20 ac9add1  tranent_vpu_eco sign-off stopped (12)   n/a            n/a      0        0         5,759     87.0% (4) eco.rst
 =========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================

@@ -293,3 +293,66 @@ Verdict                         PASS          PASS          PASS
 =============================== ============= ============= =============
 
 (1) With each partition counted at its own run's power (4 x 64.47 mW and 23.35 mW).
+
+Sign-off of every level after the latency change
+------------------------------------------------
+
+The latency change (run record runs/latency.rst) changed the RTL of all three levels, the bench, the scan stitch and the outlines of the checker and the top's strip, so every level was built again and signed off under the lock copied again (goals ``bench_max_latency_cycles`` and ``die_area_um2``).
+
+The first pass on commit 76bbd7c passed both partitions (signoff-s11 and signoff-c8). The plan-figures check then failed the checker's starting utilization (53.3% at 56.16 um, against 52% plus or minus 0.5), so the checker was widened to 57.024 um in the same die (commit ac9add1) and every level was run again. The slice's layout did not change.
+
+Both partitions passed again, side by side at ``-j 4`` (signoff-s12 in 24 minutes, signoff-c9 in 17):
+
+::
+
+   SIGNOFF PASS vpu_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS vpu_checker: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The first run of the top (signoff-t9) was started before the partitions' runs had written their reports, and failed only ``levels``, which reads them when the run starts:
+
+::
+
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail vpu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+           fail vpu_checker: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL tranent_vpu (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Without the partitions' runs, that run also counted no partition power, so its power (5.8 mW) and drop (0.57%) are the top's own.
+It was run again once both partitions' reports stood (signoff-t10, ``-j 14``):
+
+::
+
+   PASS  power        4 of 4 items passed, 627 s
+           note: each vpu_slice counts with the 64.72 mW of its own run
+           note: each vpu_checker counts with the 22.8 mW of its own run
+   PASS  ir           2 of 2 items passed, 719 s
+   PASS  mutants      2 of 2 items passed, 758 s
+   PASS  lvs          7 of 7 items passed, 1221 s
+   PASS  drc          3 of 3 items passed, 2219 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS tranent_vpu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   setup/func/SS   0.065294 ns (at least 0), scan_in[32] to u_slice_shadow0/scan_in[8]
+   drop/VDD        0.95929 % (at most 2), 6.71 mV at u_checker (307.32, 104.76)
+   drop/VSS        0.85857 % (at most 2), 6.01 mV at u_checker (307.128, 104.759)
+   bench_max_latency_cycles   16 (at most 16)
+   die_area_um2               71867 (at least 71800, at most 71900)
+
+Every level is signed off on commit ac9add1.
+``record`` reads "not applicable" because ``--record`` wrote the figures to runs/signoff.csv, which lands with this record, and ``lock`` because the runs were made from a worktree with no locked limits beside it.
+The top's drop rose from 0.87% to 0.96% with the checker's wider outline and the strip's shift, still under its 2%.
+
+=============================== ============= ============= =============
+Figure                          signoff-s12   signoff-c9    signoff-t10
+=============================== ============= ============= =============
+Setup slack, func, SS           +36.7 ps      +37.6 ps      +65.3 ps
+Hold slack, FF                  +8.2 ps       +7.9 ps       +6.5 ps
+Setup slack, shift, SS          +6.69 ns      +6.57 ns      +0.29 ns
+Static IR drop                  0.74%         0.50%         0.96%
+Power (workload, TT)            64.7 mW       22.8 mW       287.5 mW
+Mutants (all, control)          100.0%, 100%  86.7%, 90%    96.7%, 80%
+Verdict                         PASS          PASS          PASS
+=============================== ============= ============= =============
+
+The top's hold margin is +6.5 ps at FF, and the checker's +7.9 ps. Coverage is 100% of lines and branches in both partitions and 100% of lines and 99.2% of branches at the top.
