@@ -210,3 +210,20 @@ Not checked
 * The figures of the first table come from the snapshot of run signoff-t5. The recording run signoff-t6 built nothing, so its netlists and parasitics are the same files.
 * Crosstalk is not timed, as in sign-off.
 * A path that leaves a partition and comes back into the same level is counted as crossing only if its start and end differ. The partition ports are registered on both sides, so no such path exists in this design.
+
+On the sign-off runs of commit ac9add1
+--------------------------------------
+
+After the latency change and the chains kept to their clock gates, ``make flat-timing`` on the runs signoff-s12, signoff-c9 and signoff-t10 passes:
+
+::
+
+   mode   corner    cells  setup WNS        TNS  failing   hold WNS        TNS  failing  across, failing
+   func   SS       167353      36.35       0.00        0      25.02       0.00        0                0
+   func   FF       167353     268.54       0.00        0       6.42       0.00        0                0
+   shift  SS       167353     289.09       0.00        0      25.02       0.00        0                0
+   shift  FF       167353     590.69       0.00        0       6.42       0.00        0                0
+   flat-timing: PASS (4 sessions of tranent_vpu)
+
+The chip holds 167,353 cells (182,287 before). Flat setup at SS is +36.35 ps, the slice's own figure, and hold at FF +6.42 ps, within 0.1 ps of the top's sign-off figure.
+The paths across each partition boundary, the shadow records into the checker's compare among them, all pass.

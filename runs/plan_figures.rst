@@ -115,3 +115,6 @@ Not checked
 * The top's strip has no starting utilization of its own in this check. Its figure over the whole core, with the partitions as macros, is printed without a bound (83.94%).
 * Final utilization has no bound in the plan and is only printed.
 * The insertion budget is judged as an upper bound. A tree much shorter than 200 ps shows up only in the top's flat port-register skew.
+
+On the sign-off runs of commit ac9add1 (signoff-s12, signoff-c9, signoff-t10) and their flat timing, all 51 figures pass: starting utilization 52.70% (slice) and 52.41% (checker), insertion at SS 188.8 ps and 171.9 ps (at most 200 ps), flat port-register skew of ``clk`` 6.4 ps at SS and 7.8 ps at FF (at most 47.1 ps), every channel 10.80 um, and an SLVT share of 14.3% (23,985 of 167,313 cells, at most 35%).
+On the layouts of dbc0e2f the check had failed the checker's starting utilization (53.28% against 52% plus or minus 0.5), which the outline of ac9add1 corrects.
