@@ -70,6 +70,7 @@ route-t7  port buffers in the column east of the checker          260.0     170.
 route-t8  as route-t7, synchronizer pairs stitched in order         215.0     125.0     233.5     143.5     n/a     pass
 route-t9  as route-t8, M7 straps at 5.4 um                         231.4     141.4     227.0     137.0     301.4   pass
 route-t11 as route-t9, M6 pairs over the partitions' centre lines  229.0     139.0     232.8     142.8     302.2   pass
+latency-t2 after the latency change, checker 57.024 um wide        194.6     104.6     187.9     97.9      n/a     pass
 ========= ======================================================= ========= ========= ========= ========= ======= =======
 
 The trial slack is exactly 90 ps below the base in every group, as it must be for an external delay that adds straight to the path.

@@ -82,3 +82,5 @@ Not checked
 * The simulation has no delays, so shift timing at 100 MHz is left to the shift-mode timing runs.
 * Capture with ``scan_en`` at 0 and the clock gates' test enable in capture are not exercised.
 * The simulator keeps a pool of worker threads. The top's run took about 2.5 cores on average, and ``SIM`` sets no thread limit.
+
+On the routed netlists of commit ac9add1 (the layouts of signoff-s12, signoff-c9 and signoff-t10), with the chains kept to their clock gates, ``make scan-tranent_vpu CHECK_STAGE=final`` passes all 80 chains (35,864 scan flops).

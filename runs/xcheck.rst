@@ -76,3 +76,5 @@ Not checked
 * Internal registers and data outputs are not judged, and no traffic runs, so an unknown that only a transfer exposes goes unseen.
 * Only ``ID`` is read. A read of a core register through the handshake is not part of the check.
 * The cell models' own handling of unknowns (for example at a clock gate) decides how pessimistic the netlist run is, and it was not compared with another set of models.
+
+On the routed netlists of commit ac9add1, ``make xcheck CHECK_STAGE=final`` passes, and ``make xcheck-rtl`` passes on its RTL.
