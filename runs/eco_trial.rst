@@ -58,20 +58,20 @@ Results
 We ran the trial on eight routed tops.
 Runs route-t2 and route-t4 have no port buffers at the top, route-t7 is the build of commit 51eaadc (sign-off run signoff-t4), route-t8 that of d73c847 (signoff-t5 and signoff-t6), route-t9 that of 491762e (signoff-t7) and route-t11 that of 214d7b4 (signoff-t8).
 
-========= ======================================================= ========= ========= ========= ========= ======= =======
-Run       Top                                                     West      West      East      East      Mean    Result
-                                                                  base (ps) 470 (ps)  base (ps) 470 (ps)  (ps)
-========= ======================================================= ========= ========= ========= ========= ======= =======
-route-t2  no port buffers                                         214.3     124.3     273.6     183.6     302.5   pass
-route-t4  no port buffers, memory clear in the sequencer          258.4     168.4     293.8     203.8     292.0   pass
-route-t5  port buffers, but none on the result nets (dont_touch)  258.3     168.3     294.5     204.5     340.9   pass
-route-t6  port buffers, result buffers west of the checker        280.2     190.2     104.7     14.7      337.8   fail
-route-t7  port buffers in the column east of the checker          260.0     170.0     222.5     132.5     303.1   pass
-route-t8  as route-t7, synchronizer pairs stitched in order         215.0     125.0     233.5     143.5     n/a     pass
-route-t9  as route-t8, M7 straps at 5.4 um                         231.4     141.4     227.0     137.0     301.4   pass
-route-t11 as route-t9, M6 pairs over the partitions' centre lines  229.0     139.0     232.8     142.8     302.2   pass
+========== ======================================================= ========= ========= ========= ========= ======= =======
+Run        Top                                                     West      West      East      East      Mean    Result
+                                                                   base (ps) 470 (ps)  base (ps) 470 (ps)  (ps)
+========== ======================================================= ========= ========= ========= ========= ======= =======
+route-t2   no port buffers                                         214.3     124.3     273.6     183.6     302.5   pass
+route-t4   no port buffers, memory clear in the sequencer          258.4     168.4     293.8     203.8     292.0   pass
+route-t5   port buffers, but none on the result nets (dont_touch)  258.3     168.3     294.5     204.5     340.9   pass
+route-t6   port buffers, result buffers west of the checker        280.2     190.2     104.7     14.7      337.8   fail
+route-t7   port buffers in the column east of the checker          260.0     170.0     222.5     132.5     303.1   pass
+route-t8   as route-t7, synchronizer pairs stitched in order         215.0     125.0     233.5     143.5     n/a     pass
+route-t9   as route-t8, M7 straps at 5.4 um                         231.4     141.4     227.0     137.0     301.4   pass
+route-t11  as route-t9, M6 pairs over the partitions' centre lines  229.0     139.0     232.8     142.8     302.2   pass
 latency-t2 after the latency change, checker 57.024 um wide        194.6     104.6     187.9     97.9      n/a     pass
-========= ======================================================= ========= ========= ========= ========= ======= =======
+========== ======================================================= ========= ========= ========= ========= ======= =======
 
 The trial slack is exactly 90 ps below the base in every group, as it must be for an external delay that adds straight to the path.
 Run route-t6 is the reason for the column of rows east of the checker (specification, "Top"): with no free row there, the result buffers were placed in the channel west of the checker, and each result net ran over the checker to its buffer and back.
