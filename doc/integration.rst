@@ -7,7 +7,7 @@ There are two revisions. The base is the signed-off design, and the eco revision
 Both come from the same RTL and the same partitions, so the eco revision differs only in its top.
 
 Figures below name the run that gave them (see the run table).
-The base hand-off of run handoff-b1 was built from the same layout as the sign-off runs signoff-s10, signoff-c7 and signoff-t8, and its GDS, netlists and parasitics are byte for byte those of the signed-off build.
+The hand-off of both revisions (run handoff-b2) was built from the layouts of commit ac9add1, those of the sign-off runs signoff-s12, signoff-c9 and signoff-t10, and the eco revision from them (run eco-r4). Figures that name run handoff-b1 come from the hand-off of the earlier base, before the latency change, and are given where they did not change with it.
 
 Hand-off contents
 -----------------
@@ -35,23 +35,23 @@ Pins and edges
 
 The die is 343.008 x 209.520 um in both revisions.
 Signal pins lie on M4 on the west and east edges and on M5 on the north and south edges, two tracks apart.
-Positions are pin centres along their edge, from run handoff-b1 for the base.
-The eco revision's positions are the specification's ECO move applied to the base, since its database does not exist yet.
+Positions are pin centres along their edge, from the routed databases of the base (latency-t2) and of the eco revision (eco-r4).
+The result pins move 39.984 um and not 40 um, a whole number of M4 tracks (run record "I/O ECO of the top").
 
 ==================================================== ====== ===== ======================= =======================
 Ports                                                Edge   Layer Base (um)               Eco (um)
 ==================================================== ====== ===== ======================= =======================
-``op_valid``, ``op_data``, ``op_credit``             west   M4    y 100.716 to 108.204    unchanged
-``din_valid``, ``din_data``, ``din_credit``          west   M4    y 24.492 to 146.124     unchanged
-``res_valid``, ``res_data``                          east   M4    y 89.388 to 150.540     y 49.388 to 110.540
-APB ports, ``pclk``, ``presetn``                     north  M5    x 4.044 to 43.596       unchanged
-``fault_mismatch``, ``fault_fatal``                  north  M5    x 287.724 to 287.820    unchanged
-``clk``, ``rst_n``                                   south  M5    x 160.908 to 161.868    unchanged
+``op_valid``, ``op_data``, ``op_credit``             west   M4    y 100.332 to 107.436    unchanged
+``din_valid``, ``din_data``, ``din_credit``          west   M4    y 31.788 to 158.412     unchanged
+``res_valid``, ``res_data``                          east   M4    y 89.388 to 154.476     y 49.404 to 114.492
+APB ports, ``pclk``, ``presetn``                     north  M5    x 4.044 to 36.204       unchanged
+``fault_mismatch``, ``fault_fatal``                  north  M5    x 280.428 to 280.524    unchanged
+``clk``, ``rst_n``                                   south  M5    x 153.564 to 154.524    unchanged
 ``scan_en``, ``scan_in``, ``scan_out``               south  M5    x 4.044 to 338.892      unchanged
 ==================================================== ====== ===== ======================= =======================
 
 Each port that switches has a buffer of its own.
-The result nets carry that buffer and nothing else, placed at the pin in a column of rows between the checker and the east edge, so that the eco revision moves them with their pins.
+The result nets carry that buffer at the pin, in a column of rows between the checker and the east edge, and up to five repeaters and hold buffers beside the checker. The eco revision moves the pin buffers with their pins and leaves the others in place.
 Partition outlines and partition pins are the same in both revisions and are listed in the specification ("Pins").
 
 Port budgets
@@ -87,7 +87,7 @@ Clock        Period    Use
 both         10 ns     shift mode, ``scan_en`` at 1, in phase
 ============ ========= ========================================
 
-The mean arrival of ``clk`` at the top's registers is 310.2 ps at SS (signoff-t8) and 193.4 ps at FF (handoff-b1).
+The mean arrival of ``clk`` at the top's registers is 306.1 ps at SS (signoff-t10) and 193.4 ps at FF (handoff-b1).
 The partitions' own trees take 176.0 ps (slice) and 145.5 ps (checker) at SS (signoff-s10 and signoff-c7), and the top's tree drives their clock pins early by about that much, so their registers arrive within 20 ps of the top's mean (signoff-t8).
 The timing models give the insertion delay of each clock as their clock tree arcs.
 

@@ -160,6 +160,7 @@ A hand-off run writes the views of a revision from its routed databases and chec
 Run         Date       Commit   Revision   Result                       Time   Record
 =========== ========== ======== ========== ============================ ====== ================
 handoff-b1  2026-12-20 5833819  base       34 of 34 files and SDCs pass 39 s   handoff.rst
+handoff-b2  2026-12-20 ac9add1  base, eco  34 of 34 each                n/a    handoff.rst
 =========== ========== ======== ========== ============================ ====== ================
 
 ECO revision

@@ -66,3 +66,8 @@ Not checked
 * The eco revision, whose top does not exist yet.
 * The GDS beyond its header record. The layout itself was judged by sign-off's DRC and LVS on the same bytes.
 * The hand-off SDCs and models in a chip-level timing run. The top's SDC was read against its netlist with the partitions as their models, and no timing was compared.
+
+Both revisions after the latency change
+---------------------------------------
+
+Run handoff-b2 wrote both revisions from the layouts of commit ac9add1 (the sign-off runs signoff-s12, signoff-c9 and signoff-t10) and from the eco revision of run eco-r4. The check passed 34 of 34 items for each. The eco revision's functional SDC is ``eco/tranent_vpu_func.sdc``, which the ECO stage names, and its budgets read 470 ps on the west inputs and the result outputs.
