@@ -183,4 +183,5 @@ eco-t5      2026-12-20 35b7cd2+ tranent_vpu_eco DRC PASS (sampled)      n/a     
 eco-s1      2026-12-20 fc10e83  tranent_vpu_eco sign-off stopped (12)   n/a            n/a      0        0         n/a       n/a       eco.rst
 eco-r4      2026-12-20 ac9add1  tranent_vpu_eco GDS                     +59.8 / -282.2 +6.8     0        0         5,759     87.0% (4) eco.rst
 eco-s2      2026-12-20 ac9add1  tranent_vpu_eco sign-off stopped (12)   n/a            n/a      0        0         5,759     87.0% (4) eco.rst
+eco-s3      2026-12-20 f072949  tranent_vpu_eco SIGNOFF PASS            +65.3 (2)      +6.5 (2) 0        0         5,759     87.0% (4) eco.rst
 =========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================

@@ -195,3 +195,23 @@ Equivalence with the frozen RTL     not run             proved
 The base has less margin at the west and east ports than before the change (+194.6 and +187.9 ps at 380 ps, against +229.0 and +232.8 ps), and still more than the 120 ps that the specification asks, so the ECO again closes by rerouting alone.
 The own checks gave the same verdicts as on the earlier base: ``eco-instances``, ``eco-clock``, ``eco-ports`` and ``eq-tranent_vpu_eco`` pass, ``eco-pins`` fails on the 16 nm of every result pin, and every ``-bad`` twin fails as it must.
 The hand-off of both revisions was written from these databases and passed its check (34 of 34 items each).
+
+Sign-off of the revision
+------------------------
+
+The whole sign-off of the revision ran from commit f072949 on the builds of ac9add1 (run eco-s3, ``signoff run signoff/tranent_vpu_eco.toml -j 12 --record``, 44 minutes), once the partitions' runs signoff-s12 and signoff-c9 had written their reports:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 182 s
+   PASS  slack        42 of 42 items passed, 153 s
+   PASS  mutants      2 of 2 items passed, 794 s
+   PASS  lvs          7 of 7 items passed, 1241 s
+   PASS  drc          3 of 3 items passed, 2509 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS tranent_vpu_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Its figures equal the base's (signoff-t10): setup +65.3 ps at SS, hold +6.5 ps at FF, IR drop 0.96%, power 287.5 mW, mutants 96.7% and 80%. The ``frozen`` items report no change of ports, clock tree, logic, pin order or outline, and the result pins are excepted.
+Two earlier whole runs were stopped (eco-s1, whose base was rebuilt under it, and eco-s2, which had started before the partitions' reports were written).
+The revision is signed off, and its own pin check still misses by 16 nm, which signoff/pending lists.

@@ -15,6 +15,22 @@ tranent_vpu,setup_slack_ns,0.065294
 tranent_vpu,synth_cells,17275
 tranent_vpu,timed_endpoints,42840
 tranent_vpu,wire_length_um,405220
+tranent_vpu_eco,bench_latency_cycles,11
+tranent_vpu_eco,bench_macs_per_cycle,16
+tranent_vpu_eco,bench_ops_per_cycle,1
+tranent_vpu_eco,cell_area_um2,5759.23
+tranent_vpu_eco,core_area_um2,69498.8
+tranent_vpu_eco,die_area_um2,71867
+tranent_vpu_eco,excepted_endpoints,372
+tranent_vpu_eco,exceptions,14
+tranent_vpu_eco,hold_slack_ns,0.006475
+tranent_vpu_eco,max_delays_ns,0.943
+tranent_vpu_eco,period_ns,0.943
+tranent_vpu_eco,power_mw,287.505
+tranent_vpu_eco,setup_slack_ns,0.065294
+tranent_vpu_eco,synth_cells,17275
+tranent_vpu_eco,timed_endpoints,42840
+tranent_vpu_eco,wire_length_um,415587
 vpu_checker,bench_latency_cycles,11
 vpu_checker,bench_macs_per_cycle,16
 vpu_checker,bench_ops_per_cycle,1
