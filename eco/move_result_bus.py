@@ -27,8 +27,6 @@ def main():
     parser.add_argument("--shift-um", type=float, default=40.0, help="distance south")
     parser.add_argument("--expect", type=int, default=257, help="number of ports that must match")
     parser.add_argument("--next-to", default="u_checker", help="block whose east side the buffers stand beyond")
-    parser.add_argument("--on-track", action="store_true",
-                        help="round the distance to whole tracks of the pins' layer")
     args = parser.parse_args()
 
     tech = openroad.Tech()
@@ -74,21 +72,6 @@ def main():
         if buffer.getBBox().xMin() < column_west:
             errors.append(f"the buffer of {name} ({buffer.getName()}) stands west of the east side of {args.next_to}")
         moves.append((bterm, box, buffer))
-
-    # PIN TRACKS
-    # Horizontal pins on a layer whose wires must keep to the track grid can
-    # only be reached on a track, so the distance may be rounded to whole
-    # tracks, and the difference is printed.
-    if args.on_track and moves:
-        layer = moves[0][1].getTechLayer()
-        grid = block.findTrackGrid(layer)
-        if grid is None or grid.getNumGridPatternsY() != 1:
-            sys.exit(f"no single track pattern across {layer.getName()}")
-        pitch = grid.getGridPatternY(0)[2]
-        requested = shift
-        shift = round(shift / pitch) * pitch
-        print(f"Warning: {requested / dbu:.3f} um is {requested / pitch:.3f} tracks of {layer.getName()}"
-              f" ({pitch / dbu:.3f} um), so the pins move {shift / dbu:.3f} um")
 
     # BUFFER ROWS
     # The rows alternate in orientation, so a buffer moves by an even number of
