@@ -7,7 +7,7 @@ There are two revisions. The base is the signed-off design, and the eco revision
 Both come from the same RTL and the same partitions, so the eco revision differs only in its top.
 
 Figures below name the run that gave them (see the run table).
-The hand-off of both revisions (run handoff-b2) was built from the layouts of commit ac9add1, those of the sign-off runs signoff-s12, signoff-c9 and signoff-t10, and the eco revision from them (run eco-r4). Figures that name run handoff-b1 come from the hand-off of the earlier base, before the latency change, and are given where they did not change with it.
+The hand-off of both revisions of release 1.0 was written by run release-1, ``make signoff`` from a clean clone of commit e1519a6, whose layouts are byte for byte those of the sign-off runs signoff-s12, signoff-c9 and signoff-t10 on commit ac9add1, and whose eco revision moves the result pins exactly 40 um (run eco-r5). An earlier hand-off of both (run handoff-b2) was built from the same base with the pins 39.984 um south (run eco-r4). Figures that name run handoff-b1 come from the hand-off of the earlier base, before the latency change, and are given where they did not change with it.
 
 Hand-off contents
 -----------------
@@ -35,15 +35,15 @@ Pins and edges
 
 The die is 343.008 x 209.520 um in both revisions.
 Signal pins lie on M4 on the west and east edges and on M5 on the north and south edges, two tracks apart.
-Positions are pin centres along their edge, from the routed databases of the base (latency-t2) and of the eco revision (eco-r4).
-The result pins move 39.984 um and not 40 um, a whole number of M4 tracks (run record "I/O ECO of the top").
+Positions are pin centres along their edge, from the routed databases of the base (latency-t2) and of the eco revision (eco-r5).
+The result pins move exactly 40 um. That is 833.33 tracks of M4 (0.048 um), so each moved pin stands 16 nm off the base's M4 track grid, and the eco revision's DEF carries one extra M4 track through each of the 257 moved pins (run record "I/O ECO of the top").
 
 ==================================================== ====== ===== ======================= =======================
 Ports                                                Edge   Layer Base (um)               Eco (um)
 ==================================================== ====== ===== ======================= =======================
 ``op_valid``, ``op_data``, ``op_credit``             west   M4    y 100.332 to 107.436    unchanged
 ``din_valid``, ``din_data``, ``din_credit``          west   M4    y 31.788 to 158.412     unchanged
-``res_valid``, ``res_data``                          east   M4    y 89.388 to 154.476     y 49.404 to 114.492
+``res_valid``, ``res_data``                          east   M4    y 89.388 to 154.476     y 49.388 to 114.476
 APB ports, ``pclk``, ``presetn``                     north  M5    x 4.044 to 36.204       unchanged
 ``fault_mismatch``, ``fault_fatal``                  north  M5    x 280.428 to 280.524    unchanged
 ``clk``, ``rst_n``                                   south  M5    x 153.564 to 154.524    unchanged

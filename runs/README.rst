@@ -161,6 +161,7 @@ Run         Date       Commit   Revision   Result                       Time   R
 =========== ========== ======== ========== ============================ ====== ================
 handoff-b1  2026-12-20 5833819  base       34 of 34 files and SDCs pass 39 s   handoff.rst
 handoff-b2  2026-12-20 ac9add1  base, eco  34 of 34 each                n/a    handoff.rst
+release-1   2026-12-20 e1519a6  base, eco  34 of 34 each                84 s   release.rst
 =========== ========== ======== ========== ============================ ====== ================
 
 ECO revision
@@ -184,4 +185,18 @@ eco-s1      2026-12-20 fc10e83  tranent_vpu_eco sign-off stopped (12)   n/a     
 eco-r4      2026-12-20 ac9add1  tranent_vpu_eco GDS                     +59.8 / -282.2 +6.8     0        0         5,759     87.0% (4) eco.rst
 eco-s2      2026-12-20 ac9add1  tranent_vpu_eco sign-off stopped (12)   n/a            n/a      0        0         5,759     87.0% (4) eco.rst
 eco-s3      2026-12-20 f072949  tranent_vpu_eco SIGNOFF PASS            +65.3 (2)      +6.5 (2) 0        0         5,759     87.0% (4) eco.rst
+eco-r5      2026-12-20 e1519a6  tranent_vpu_eco GDS, pins exactly 40 um +59.8 / -282.2 +6.8     0        0         5,759     87.0% (4) eco.rst
+eco-s4      2026-12-20 e1519a6  tranent_vpu_eco SIGNOFF PASS            +65.3 (2)      +6.5 (2) 0        0         5,759     87.0% (4) eco.rst
 =========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
+
+Release
+-------
+
+A release run is ``make signoff`` from a clean clone, in an empty build folder: every level to GDS, sign-off of all four configurations, the own checks and the hand-off.
+
+=========== ========== ======== ================================================== ========== ================
+Run         Date       Commit   Result                                             Time       Record
+=========== ========== ======== ================================================== ========== ================
+release-1   2026-12-20 e1519a6  SIGNOFF PASS at every level and for the revision;  2 h 3 min  release.rst
+                                0 of 18 steps failed
+=========== ========== ======== ================================================== ========== ================

@@ -36,8 +36,7 @@ The router could not reach any of them and stopped with 257 violations, one at e
 
 The pins are on M4, whose wires must keep to the track grid (pitch 0.048 um), and 40 um is 833.33 tracks, so a pin moved exactly 40 um lies 16 nm off its track.
 The move is therefore rounded to whole tracks: the pins move 833 tracks, 39.984 um, and the router then leaves no violation.
-The pin check still holds the bus to 40 um and fails by 16 nm on every result pin, which signoff/pending lists.
-Exactly 40 um needs either the neighbour's pins on the top's M4 grid or a pin layer whose track pitch divides 40 um (M6, at 0.064 um, would), which changes the pins' shapes and is a decision for the integration of the two blocks.
+The pin check still held the bus to 40 um and failed by 16 nm on every result pin, which signoff/pending listed until run eco-r5, when the pins moved exactly 40 um on M4 tracks of their own (see "Pins exactly 40 um south" below).
 
 After the move the bus spans 49.39 to 110.57 um on the east edge, and its 32 southernmost pins lie below the middle half of that edge (52.38 um), which the specification asks of the base.
 
@@ -214,4 +213,55 @@ The whole sign-off of the revision ran from commit f072949 on the builds of ac9a
 
 Its figures equal the base's (signoff-t10): setup +65.3 ps at SS, hold +6.5 ps at FF, IR drop 0.96%, power 287.5 mW, mutants 96.7% and 80%. The ``frozen`` items report no change of ports, clock tree, logic, pin order or outline, and the result pins are excepted.
 Two earlier whole runs were stopped (eco-s1, whose base was rebuilt under it, and eco-s2, which had started before the partitions' reports were written).
-The revision is signed off, and its own pin check still misses by 16 nm, which signoff/pending lists.
+The revision was signed off, and its own pin check still missed by 16 nm, which signoff/pending listed until run eco-r5.
+
+Pins exactly 40 um south
+------------------------
+
+The ECO script of commit e1519a6 moves the result pins exactly 40 um (run eco-r5, on the base of ac9add1).
+The router reaches an M4 pin only on an M4 track, and 40 um is 833.33 tracks, so ``eco/eco.tcl`` now adds one M4 track through the centre of each moved pin that lies off the grid, a pattern of one line each, before the incremental route.
+All other nets keep to the base grid, and the base database is not changed.
+The eco log reads::
+
+   M4 tracks added at moved pins: 257
+   Moved buffers: 257, nets to route again: 514
+   Functional setup slack on the global routes: 20.4 ps
+   Router violations: 0
+
+The revision's DEF carries 258 M4 track patterns in y (the base's and the 257 single tracks).
+Against eco-r4, nothing else changed: the flow's summary of the revision is the same line for line, 257 buffers moved, none resized, no router violation, and two builds from the same base gave the same DEF byte for byte.
+
+=================================== =================== =================== ===================
+Figure                              Base (latency-t2)   eco-r4 (39.984 um)  eco-r5 (40 um)
+=================================== =================== =================== ===================
+West slack at 470 ps                +104.6 ps           +104.6 ps           +104.6 ps
+East slack at 470 ps                +97.9 ps            +81.5 ps            +82.3 ps
+Result pins, distance south         0                   39.984 um           40.000 um
+Top instances added, moved          0, 0                0, 257 (0.80%)      0, 257 (0.80%)
+Clock cells changed                 0                   0 of 1,050          0 of 1,050
+Router violations                   0                   0                   0
+=================================== =================== =================== ===================
+
+The own pin check now passes, and its damaged twin still fails::
+
+   PASS pins and outline: 831 pins compared, 257 of them against 40.0 um south, 0 differences
+   FAIL pin op_valid: moved or reshaped
+   eco-pins-bad: failed as expected
+
+``eco-instances``, ``eco-clock`` and ``eco-ports`` gave the verdicts above on eco-r5 (0 added and 257 moved of 32,192, 0 clock cell differences, west +104.6 ps and east +82.3 ps at 470 ps), and signoff/pending is empty.
+
+The whole sign-off of the revision then ran from a worktree of commit e1519a6 on the builds of ac9add1 and the eco-r5 revision, once signoff-s12, signoff-c9 and signoff-t10 had written their reports (run eco-s4, ``signoff run signoff/tranent_vpu_eco.toml -j 4``, 105 minutes beside the release run):
+
+::
+
+   PASS  frozen       7 of 7 items passed, 170 s
+           note: pins: frozen.except allows 257 changes
+   PASS  slack        42 of 42 items passed, 506 s
+   PASS  mutants      2 of 2 items passed, 4974 s
+   PASS  drc          3 of 3 items passed, 6300 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS tranent_vpu_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Its figures are the base's: setup +65.3 ps at SS, hold +6.5 ps at FF, power 287.5 mW; wire length 415,587 um against the base's 405,220 um.
+``lock`` was not applicable because that worktree had no copy of the lock beside it; the release run (runs/release.rst) compared it.

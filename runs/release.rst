@@ -1,0 +1,96 @@
+Release 1.0
+===========
+
+Run release-1 is ``make signoff`` from a clean clone of commit e1519a6, in a new build folder, with ``SIGNOFF_JOBS=10`` on 15 cores.
+It built every level from the frozen RTL to GDS, made the ECO revision from the new base, ran ``signoff run`` on all four configurations one after the other, then the project's own checks and the hand-off of both revisions.
+It started at 20:24 and ended at 22:27 UTC on 2026-12-20 (2 hours 3 minutes); for its last 105 minutes run eco-s4 shared the machine at ``-j 4``.
+The clone stood beside the lock, so ``lock`` was compared at every level.
+
+Summary
+-------
+
+The target's own summary::
+
+   layout-vpu_slice       pass  vpu_slice: views_FF
+   layout-vpu_checker     pass  vpu_checker: views_FF
+   layout-tranent_vpu     pass  tranent_vpu: GDS
+   signoff-vpu_slice      pass  SIGNOFF PASS vpu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff-vpu_checker    pass  SIGNOFF PASS vpu_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff-tranent_vpu    pass  SIGNOFF PASS tranent_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   layout-tranent_vpu_eco pass  tranent_vpu_eco: GDS
+   signoff-tranent_vpu_eco pass  SIGNOFF PASS tranent_vpu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   flat-timing            pass  flat-timing: PASS (4 sessions of tranent_vpu)
+   plan-figures           pass  plan-figures: PASS (51 figures, 0 failed)
+   scan-vpu_slice         pass  vpu_slice: 12 of 12 chains pass, 5656 scan flops: PASS
+   scan-vpu_checker       pass  vpu_checker: 8 of 8 chains pass, 3779 scan flops: PASS
+   scan-tranent_vpu       pass  tranent_vpu: 80 of 80 chains pass, 35864 scan flops: PASS
+   xcheck                 pass  PASS, see build/checks/xcheck/sim.log
+   eco-trial              pass  ECO east base_ps 187.9 trial_ps 97.9 margin_ps 120 PASS
+   eco-checks             pass  eq-tranent_vpu_eco-bad: failed as expected
+   latency-bound          pass  PASS latency_bound (1 s)
+   handoff                pass  handoff check build/handoff/eco: 34 passed, 0 failed
+   make signoff: 0 of 18 steps failed
+
+Step times, from the ends of the step logs: the three layouts with synthesis 5.4 minutes; sign-off of ``vpu_slice`` 14 minutes, ``vpu_checker`` 8, ``tranent_vpu`` 46 and the ECO revision 45 (with its layout 0.4); all own checks 2.8 minutes and the hand-off 1.4.
+
+Sign-off figures
+----------------
+
+=================== ======== ======== ======== ========= ======== ================== =========================
+Level               Setup    Hold     IR drop  Power     Cells    Mutants (all,      Not applicable
+                    SS (ps)  FF (ps)                     (synth.) control)
+=================== ======== ======== ======== ========= ======== ================== =========================
+``vpu_slice``       +36.7    +8.2     0.74%    64.7 mW   24,748   100%, 100%         frozen, antenna, rebuilt,
+                                                                                     levels, goals, faults
+``vpu_checker``     +37.6    +7.9     0.50%    22.8 mW   9,599    86.7%, 90%         same
+``tranent_vpu``     +65.3    +6.5     0.96%    287.5 mW  17,275   96.7%, 80%         frozen, antenna, rebuilt,
+                                                                                     faults
+ECO revision        +65.3    +6.5     0.96%    287.5 mW  17,275   96.7%, 80%         antenna, rebuilt, faults
+=================== ======== ======== ======== ========= ======== ================== =========================
+
+The figures are those of signoff-s12, signoff-c9, signoff-t10 and eco-s4 to the last digit printed, and the ``record`` check held them against runs/signoff.csv.
+The rebuilt DEF and GDS of every level, and the revision's DEF, are byte for byte those of the build that those runs judged.
+Not applicable means: no ``[frozen]`` table at the base levels, no antenna rules in the kit, no committed views to compare (``[[rebuilt]]``), no partition below the partitions (``levels``), no goals in the partitions' limits, and no project-specific faults (``[[fault]]``).
+
+DRC ran, as sign-off always does on this kit, on a sample of each die's 10 um windows, and the rest of each die was not checked:
+
+::
+
+   vpu_slice        the deck ran on 36 of the die's 120 windows
+   vpu_checker      the deck ran on 36 of the die's 126 windows
+   tranent_vpu      the deck ran on 147 of the die's 735 windows
+   tranent_vpu_eco  the deck ran on 147 of the die's 735 windows
+
+The revision's ``frozen`` check held ports, clock tree, logic, pin order and outline to the base and excepted the 257 result pins.
+
+Own checks
+----------
+
+* Flat timing of the whole chip (167,353 cells): setup +36.35 ps at SS and hold +6.42 ps at FF in ``func``, +289.09 ps and +6.42 ps in ``shift``.
+* Plan figures: 51 of 51.
+* Scan shift through every chain of the routed netlists: 12 of 12 (slice), 8 of 8 (checker), 80 of 80 (top, 35,864 scan flops).
+* Four-state reset check of the routed top: all seven control outputs known after reset, the last (``pready``, ``pslverr``) at cycle 9.
+* ECO readiness on the base: west +194.6 ps and east +187.9 ps at 380 ps, against the 120 ps margin.
+* ECO checks on the revision, each with its damaged twin failing:
+
+  ::
+
+     ECO west base_ps 194.6 trial_ps 104.6 margin_ps 0 PASS
+     ECO east base_ps 172.3 trial_ps 82.3 margin_ps 0 PASS
+     PASS tranent_vpu: 0 added and 257 moved of 32192 instances, 0.80% within the limit of 2% (0 resized, 0 removed)
+     PASS vpu_slice: 0 added and 0 moved of 30250 instances, 0.00% within the limit of 1% (0 resized, 0 removed)
+     PASS vpu_checker: 0 added and 0 moved of 14161 instances, 0.00% within the limit of 1% (0 resized, 0 removed)
+     PASS clock tree: 1050 clock cells and 1052 clock nets compared, 0 differences
+     PASS pins and outline: 831 pins compared, 257 of them against 40.0 um south, 0 differences
+     Verdict: EQUIVALENT (exit 0)
+
+* Latency bound: the review's latency cases pass, with every operation timed against 16 cycles.
+* Hand-off: 34 of 34 items for each revision, written under ``build/handoff/base`` and ``build/handoff/eco`` (1.1 GB).
+
+The partitions' counts compare each partition's build with itself, since the ECO does not lay them out again, and are 0 by construction.
+
+Not run in release-1
+--------------------
+
+* ``make ci`` and ``make model`` are not part of ``make signoff``. CI was rehearsed separately on the same commit (README, "Sign-off and checks").
+* ``signoff run --release``, which applies the sign-off command's release bars, is not part of ``make signoff``; its runs on this build are recorded below once they end.
