@@ -199,4 +199,6 @@ Run         Date       Commit   Result                                          
 =========== ========== ======== ================================================== ========== ================
 release-1   2026-12-20 e1519a6  SIGNOFF PASS at every level and for the revision;  2 h 3 min  release.rst
                                 0 of 18 steps failed
+release-1r  2026-12-21 e1519a6  ``signoff run --release`` on release-1's build:    2 h 26 min release.rst
+                                SIGNOFF PASS at every level and for the revision
 =========== ========== ======== ================================================== ========== ================

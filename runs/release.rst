@@ -93,4 +93,19 @@ Not run in release-1
 --------------------
 
 * ``make ci`` and ``make model`` are not part of ``make signoff``. CI was rehearsed separately on the same commit (README, "Sign-off and checks").
-* ``signoff run --release``, which applies the sign-off command's release bars, is not part of ``make signoff``; its runs on this build are recorded below once they end.
+* ``signoff run --release``, which applies the sign-off command's release bars, is not part of ``make signoff``. It was run afterwards on the same build (run release-1r, below).
+
+Release bars (release-1r)
+-------------------------
+
+After release-1, ``signoff run signoff/LEVEL.toml --release -j 3`` ran on the same clone and build for all four configurations side by side, each into a folder of its own, with the partitions' reports of release-1 in place for ``levels``.
+All four gave SIGNOFF PASS with the release bars, in which nothing may be open:
+
+::
+
+   SIGNOFF PASS vpu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults          (30 min)
+   SIGNOFF PASS vpu_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults        (22 min)
+   SIGNOFF PASS tranent_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults                      (2 h 26 min)
+   SIGNOFF PASS tranent_vpu_eco: 31 passed; not applicable: antenna, rebuilt, faults                          (2 h 24 min)
+
+The figures are those of release-1. DRC was again sampled: 36 of 120 windows (slice), 36 of 126 (checker) and 147 of 735 (top and revision).
