@@ -26,7 +26,7 @@ File                               Content
 ``README.rst``                     commit, source folders, file sizes and the estimates list
 ================================== ================================================================
 
-The SRAMs are the kit's fakeram and fakeregfile models, which ship no layout, so their cells in the GDS are empty and the chip's own DRC and LVS must take them as black boxes by their LEF pins, as our sign-off does.
+The SRAMs are the kit's fakeram and fakeregfile models, which ship no layout, so their cells in the GDS are empty and the chip's own DRC and LVS must take them as black boxes by their LEF pins, as the project's sign-off does.
 The netlists keep the filler and tap cells, which have no timing view, so a timer reads them as empty boxes.
 SDC times are in ps and capacitances in fF. Each Liberty file states its own units, which are the same.
 
@@ -113,7 +113,7 @@ Power hookup
 ------------
 
 The top's supply pins are its M7 straps, 63 each of ``VDD`` and ``VSS``, 0.544 um wide at a 5.4 um pitch, running south to north over the whole die.
-The chip's grid should feed every strap over its length, which is what our drop analysis assumes.
+The chip's grid should feed every strap over its length, which is what the project's drop analysis assumes.
 The partitions' M5 straps join the top's grid through M6, and the partitions have no pins of their own at the chip level.
 
 The static IR drop limit of 3% per rail is shared between the levels, since their drops add.

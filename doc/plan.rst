@@ -8,7 +8,7 @@ Each copy is two lane slices of eight int16 lanes, so a copy is 16 lanes (256 bi
 The checker compares every write of the two copies, commits it, or flushes and replays from the sequencer.
 It also owns the 8 KB scratchpad and drives the checked 256-bit result stream at the east edge.
 
-From the reference documents we take the 16-bit lane and the 32-entry register file of the wide SIMD pipeline
+From the reference documents the plan takes the 16-bit lane and the 32-entry register file of the wide SIMD pipeline
 ("Process Variation in Near-Threshold Wide SIMD Architectures", Appendix B), the banked local memory beside the
 lanes (the same appendix, and "Synctium: a Near-Threshold Stream Processor", Section 2), and the observation that
 a wide SIMD datapath repeats each critical path once per lane (the former paper, Section 1).
@@ -125,7 +125,7 @@ A mismatch is the one exception.
 The failing operation and every operation flushed and replayed behind it are bounded by ``fault_mismatch`` rising within 16 cycles of the failing operation's arrival.
 It rises in cycle 11 of a failing operation that did not wait.
 The replay also delays the operations that arrive while it runs, which were never issued and so are not replayed: an operation that arrives in the cycle of the failing compare issues after the replay and takes 21 cycles.
-We bound those too by ``fault_mismatch``, which is high from the failing operation's cycle 11 (it is sticky, so a second mismatch before a clear shows no new rise).
+Those are bounded too by ``fault_mismatch``, which is high from the failing operation's cycle 11 (it is sticky, so a second mismatch before a clear shows no new rise).
 This widens the exception to every operation issued between a flush and the end of its replay, a departure from the requirement's bound that the customer must accept.
 The bound also rests on the interface's rule that a VIN's data-in word reaches the west port no later than the VIN itself.
 A sender that breaks the rule gets no bound, because a late word holds the VIN in issue and every operation queued behind it.
@@ -384,7 +384,7 @@ The sequencer keeps the input FIFO, the replay ring and the epoch, returns a cre
 The checker compares the oldest record of its own epoch from each copy, commits or flushes, and counts mismatches since the last commit up to the retry limit.
 A core reset clears everything but the count of committed operations, and the sender and the sequencer leave it separately.
 
-We used the smallest sizes at which requests collide: the ring fills before the sender is done, a credit can be in flight at a reset, and two faults can hit one operation or two.
+The model uses the smallest sizes at which requests collide: the ring fills before the sender is done, a credit can be in flight at a reset, and two faults can hit one operation or two.
 
 =============================== ====== ======
 Parameter                       Model  Design
@@ -677,7 +677,7 @@ For a slice of height h and a channel c of 10.8 um, with margin m and a block ha
 * the top is m + strip + 1.08 + 2 slices + 2c + checker + 1.08 + 2.376 + m wide, where the last 3.456 um east of the checker is its halo and a column of rows for the buffers of the east pins.
 
 A slice of 97.2 um (45 steps of 2.16 um) gives 343.01 x 209.52 um, or 1.64:1.
-The next step, 99.36 um, gives a narrower slice (108.3 um) and 1.55:1, so we take 97.2 um.
+The next step, 99.36 um, gives a narrower slice (108.3 um) and 1.55:1, so the slice takes 97.2 um.
 The slice is then 8.2 um narrower and 6.5 um taller than in the first round (118.8 x 90.7 um).
 
 The sequencer strip is sized from the top's own cells, which are mostly its 9,811 scan flops (3,576 um2 as SDFH twins).
@@ -826,7 +826,7 @@ Each partition's insertion delay is budgeted at about 200 ps at SS, and the top 
 The budget is an estimate from the slice, the larger partition.
 Its 5,700 flops, 8 macros and 71 clock gates lie within 110 x 97 um, so a tree of strong buffers with a fan-out of about 20 needs four levels below the clock pin (20 to the fourth power is 160,000 sinks at most, 8,000 at three levels, so three full levels and a partial fourth).
 At SS a level takes about 35 to 45 ps with its wire on M5, the run from the pin at the south edge to the centre of the block about 20 ps, and a clock gate on a gated branch about 30 ps.
-That gives 160 to 230 ps, so we budget 200 ps for both partitions, and the tree builder's own figure after the clock tree replaces it.
+That gives 160 to 230 ps, so the budget is 200 ps for both partitions, and the tree builder's own figure after the clock tree replaces it.
 The SRAM clock pins hang on the register tree.
 
 Every register bank and pipeline stage with an enable uses an ICG (``vpu_clock_gate``), whose test enable is ``scan_en``.
@@ -906,7 +906,7 @@ vpu_checker 57.024 x 205.200  11,701.3     0.28:1
 tranent_vpu 343.008 x 209.520 71,867.0     1.64:1
 =========== ================= ============ ============
 
-Coverage is 100% of lines and branches in both partitions, and 100% of lines and 99.2% of branches at the top, where the two branches left are a flush that meets a replay still reading the ring. No test reaches them, and we believe none can, because a replay is never slower than the first issue, but that is not proved.
+Coverage is 100% of lines and branches in both partitions, and 100% of lines and 99.2% of branches at the top, where the two branches left are a flush that meets a replay still reading the ring. No test reaches them, and none is believed to, because a replay is never slower than the first issue, but that is not proved.
 Mutants meet their bars at every level: slice 100% and 100%, checker 86.7% and 90%, top 96.7% and 80%.
 The survivors are listed in the run record of the latency change.
 

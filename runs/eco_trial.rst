@@ -4,7 +4,7 @@ ECO readiness trial
 The top (``tranent_vpu``) takes operations and data-in words at its west edge and drives the result stream at its east edge, with 380 ps of external delay on both.
 The ECO tightens these two budgets to 470 ps and leaves the clock tree as it is.
 The specification ("ECO readiness") asks the base layout to close the west input and east output paths with at least 120 ps of setup slack at SS, counted from the mean clock arrival.
-We measured that slack on the routed top, and the slack with 470 ps applied as a trial.
+That slack was measured on the routed top, and the slack with 470 ps applied as a trial.
 
 Ports
 -----
@@ -55,7 +55,7 @@ Against an ideal clock edge at the mean, the figures below are therefore conserv
 Results
 -------
 
-We ran the trial on eight routed tops.
+The trial ran on eight routed tops.
 Runs route-t2 and route-t4 have no port buffers at the top, route-t7 is the build of commit 51eaadc (sign-off run signoff-t4), route-t8 that of d73c847 (signoff-t5 and signoff-t6), route-t9 that of 491762e (signoff-t7) and route-t11 that of 214d7b4 (signoff-t8).
 
 ========== ======================================================= ========= ========= ========= ========= ======= =======

@@ -24,7 +24,7 @@ Timer
 -----
 
 The sessions run in the place-and-route tool's timer (``FLAT_TIMER``, by default the tool of ``tools/tools.mk``).
-We compared it with OpenSTA (``sta``) on the slice alone, and on the placed top with the routed partitions below it and no parasitics of its own.
+It was compared with OpenSTA (``sta``) on the slice alone, and on the placed top with the routed partitions below it and no parasitics of its own.
 
 =============================== ================= ================== ========================
 Case                            Sign-off          Place-and-route    OpenSTA
@@ -88,7 +88,7 @@ shift FF     661.11     2.33      0                 0
 
 The worst setup path lies inside every slice copy, from the commit buffer's retire pointer to a bank macro's write data, at 29.5 ps.
 That is 8.8 ps less than the slice timed alone in the same timer.
-In the flat run the slice's tree is driven by the top's tree and not by an ideal edge at its pin, and both its launch and capture branches change; we have not split the difference further.
+In the flat run the slice's tree is driven by the top's tree and not by an ideal edge at its pin, and both its launch and capture branches change; the difference has not been split further.
 The worst hold path lies in the top's sequencer and ends at the scan input of a replay ring entry.
 
 =============== =========================== ============================ ==============================

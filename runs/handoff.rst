@@ -38,7 +38,7 @@ That library exists only at SS, so a reader that loads the FF libraries would no
 The check passed them, because it reads every SDC with the SS libraries.
 The hand-off now drops ``-library`` from those lines, and the check fails on any SDC that names a library.
 Run with the new check on the old files, it failed on 2,896 lines, and on the new files it passes.
-We also read every hand-off SDC against the FF cell libraries and in OpenSTA (46 s), and both passed.
+Every hand-off SDC was also read against the FF cell libraries and in OpenSTA (46 s), and both passed.
 
 ================================== =============== ===============
 Check                              Before          After
@@ -51,7 +51,7 @@ Check on the files, new rule       2,896 failures  34 passed
 What the models hold
 --------------------
 
-We wrote the slice's SS model once more from its flow SDC without the derates.
+The slice's SS model was written once more from its flow SDC without the derates.
 Its input setup checks moved by 8.6 to 17.3 ps and its hold checks by 11.3 to 17.7 ps, while its 312 clock-to-output arcs and both clock tree arcs stayed the same to the last digit.
 The derates therefore reach the input checks only, which the integration notes state.
 

@@ -42,7 +42,7 @@ A shift path has no logic, so the skew between two gated branches goes straight 
 The stitch (``scripts/scan_stitch.py``) now keeps each gate's flops together.
 Strips are cut from west to east in the order of the gates' centres, so that a gate is split only where a strip is full, and each strip's flops are ordered by a nearest-neighbour walk improved by 2-opt, from its south-west to its south-east corner, in which a step between two gates costs 20 um of wire on top of its length.
 Both ends of every chain still lie near the scan ports on the south edge, but a chain no longer runs up the west half and down the east half of its strip as the specification's section "Scan" describes.
-Our first run of this walk in the checker lost a flop in each of two strips whose south-west and south-east flop were the same, and placement stopped on their two unconstrained scan inputs.
+The first run of this walk in the checker lost a flop in each of two strips whose south-west and south-east flop were the same, and placement stopped on their two unconstrained scan inputs.
 The walk now takes the end from the other flops, and the script stops if a walk does not hold all of them.
 
 =========== ===================== =================== ========================
@@ -55,12 +55,12 @@ tranent_vpu 148 (7,686)           30.2 (14.9)         230 (14,105)
 
 The wire is the sum of the distances between neighbours at the first placement.
 On the same strips a walk with no price on a gate change takes 9.1 mm in the slice and changes gate 2,099 times, so about 4 mm of the 5.8 mm more than before pay for keeping to the gates, whose flops overlap, and the rest for strips cut by gate rather than by x.
-Ordering each gate in row bands instead, as in our first try (run hold-s2), took far more wire and left 11 gcell edges over on the global routes.
+Ordering each gate in row bands instead, as in the first try (run hold-s2), took far more wire and left 11 gcell edges over on the global routes.
 With the walk, the light layer adjustments of the slice (0.05 to 0.1) still left two edges over by one track at the east pin edges of the bank macros (hold-s3), so the slice no longer reduces any layer, and detailed routing then ends with no violations.
 
 The chains also changed the clock tree.
 Flops of one gate now stand closer together, and on the routed top the mean arrivals at FF of the 40 largest gated groups lie within 8.5 ps of each other (188.9 to 197.4 ps), where they spread over 15.9 ps before (184.5 to 200.4 ps).
-We left the tree builder's settings alone: a skew bound of 12 ps instead of 25 ps made the checker's tree about 50 ps longer (219 to 228 ps at SS, over the 200 ps budget) and added 146 hold buffers after the tree (run hold-c3), and no useful skew left those buffers at 2,436 (hold-c4).
+The tree builder's settings were left alone: a skew bound of 12 ps instead of 25 ps made the checker's tree about 50 ps longer (219 to 228 ps at SS, over the 200 ps budget) and added 146 hold buffers after the tree (run hold-c3), and no useful skew left those buffers at 2,436 (hold-c4).
 
 The hold margin of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,7 +142,7 @@ Not fixed
 
 * The checker gained 170 hold buffers rather than losing some. Its scan shift class went from 216 to 24, but its port class grew from 1,256 to 1,636: its tree is 10 ps longer at FF (mean arrival 106.2 against 95.7 ps), and its input registers lie 15 to 18 ps after the reference register. The paths from the slices' write streams now end with 16 to 19 ps of hold slack after three buffers each, so the repair on placement estimates pads them by about one buffer more than the routed layout needs.
 * Ports are the largest class at every level. A partition input may change at the mean clock arrival (``-min 0``), and the derates on the tree to the reference register are never removed, so each input needs 15 to 25 ps at FF. The partitions' outputs hold for 29 ps (slice) and 33 ps (checker) past the mean with no buffer, so a hold budget shared between the two sides of each partition port would remove most of these buffers, but the sign-off configuration holds every partition input to a minimum delay of at most 0, as the specification's port budgets do. The top's west inputs (``din_data``, 1,269 buffers) are the customer's link with a minimum of 0.
-* Macro inputs keep their padding. The SRAM and bank macro views ask for 50 ps of hold. We asked the tree builder for the checker's three SRAM clocks 30 ps early, as a pin latency that it builds as skew: the SRAMs came 15 ps earlier against the registers, but the whole tree grew by about 40 ps (to 220 ps at SS, over the 200 ps budget). In the slice an earlier bank clock would cost setup on the write data, which is the slice's worst path.
+* Macro inputs keep their padding. The SRAM and bank macro views ask for 50 ps of hold. A trial asked the tree builder for the checker's three SRAM clocks 30 ps early, as a pin latency that it builds as skew: the SRAMs came 15 ps earlier against the registers, but the whole tree grew by about 40 ps (to 220 ps at SS, over the 200 ps budget). In the slice an earlier bank clock would cost setup on the write data, which is the slice's worst path.
 * Repairing hold only on the global routes and not after the clock tree (runs hold-s6, hold-c6 and hold-t6) gave the fewest buffers in the slice (1,176) and the checker (2,407), but the slice then missed setup by 3.0 ps after detailed routing, because the hold buffers went onto the bank write paths after the last setup repair. Repairing after the tree only where hold fails (a margin of 0, run hold-c7) left the checker at 2,656.
 * The specification's section "Scan" still describes the chains as running north along the west half of a strip and back south along its east half.
 * Setup is lower than before in the slice (11 ps in sign-off) and the checker (4 ps), and the slice's hold is 2 ps thinner, although both pass. The slice's loss sits on one bank write path that carries hold buffers for the macro's 50 ps hold, so it belongs with the macro inputs above.

@@ -49,7 +49,7 @@ The change reached the layout in four steps.
 * The floorplans derived each outline from the synthesized area, so the first slice came out 109.7 um wide (run latency-s1). The outlines frozen at the first freeze are now constants in the floorplan scripts.
 * In the slice, the first placement missed by 61.5 ps on the accumulate path and by 49.9 ps on the new distance-1 select, each driven by one flop for 128 to 328 loads. A copy for each lane fixed both. The global routes then left one or two horizontal edges one track over at the north-east corner of a south bank macro (latency-s2, latency-s3), which routed with no reduction on the horizontal layers (latency-s4, +21.6 ps, but +1.1 ps of hold).
 * With the scan chains kept to their clock gates (run record "Hold buffers by cause"), the slice closed at +25.0 ps and +8.0 ps of hold in the flow (latency-s5).
-* The checker did not hold the eight-entry store buffer in its outline of 49.68 um. It started at 60.9%, placed at 132% routing demand with 157 crowded places, and its detailed route grew from 1,433 to 1,701 violations in the third pass (latency-c1), so we stopped it. The strip gave the checker 6.48 um in the same frozen die (specification, "Outlines"). At 56.16 um it started at 53.3% and routed with no violation, +32.1 ps and +8.9 ps of hold (latency-c2), but the plan-figures check then failed its starting utilization of 52% (plus or minus 0.5). At 57.024 um it starts at 52.4% (latency-c3).
+* The checker did not hold the eight-entry store buffer in its outline of 49.68 um. It started at 60.9%, placed at 132% routing demand with 157 crowded places, and its detailed route grew from 1,433 to 1,701 violations in the third pass (latency-c1), so it was stopped. The strip gave the checker 6.48 um in the same frozen die (specification, "Outlines"). At 56.16 um it started at 53.3% and routed with no violation, +32.1 ps and +8.9 ps of hold (latency-c2), but the plan-figures check then failed its starting utilization of 52% (plus or minus 0.5). At 57.024 um it starts at 52.4% (latency-c3).
 
 The shadow records now go straight into the compare. At the checker's first placement the worst path ran from ``s0_wr_data`` through the compare into ``fault_mismatch`` at -186.2 ps against the budget of 472 ps outside, and the repair after the tree closed it. In sign-off timing alone the checker has +35.8 ps and the slice +36.7 ps (runs try-c1 and try-s1).
 
@@ -106,7 +106,7 @@ What the bench does not show:
 Mutants surviving on the new RTL, each within its level's bar:
 
 * top, all logic: the carry into bit 24 of ``COMMITS``, as before;
-* top, control: two terms of the APB copy condition in ``u_regs`` (as before), a shadow commit-buffer clock-gate enable (power only), and the slice's ``opcode == VLD`` held at 1, which we take to be unreachable because the sequencer sends a store distance of 0 for every other operation;
+* top, control: two terms of the APB copy condition in ``u_regs`` (as before), a shadow commit-buffer clock-gate enable (power only), and the slice's ``opcode == VLD`` held at 1, which is taken to be unreachable because the sequencer sends a store distance of 0 for every other operation;
 * checker, all logic: a store-buffer entry's clock inverted, shadow slice 0's parity flag left out of the compare (no port gives the shadow copy alone a parity error), ``read_valid`` set out of reset, and ``main_delay_injected`` held in reset;
 * checker, control: two further survivors (mutants 98 and 101 of the draw).
 

@@ -23,7 +23,7 @@ The macros were then clocked 100 to 290 ps after the registers, and hold repair 
 
 A second tree left the macros on the clock net.
 The tree builder then gave each macro clock pin a leaf buffer of its own at the registers' latency (224 to 273 ps at SS against a mean of 249 ps), which puts the macros on the register tree without the detour.
-We keep that, and the detach and attach steps are not in the flow.
+That stays, and the detach and attach steps are not in the flow.
 
 SLVT buffers brought the mean arrival at SS from 249 ps (LVT) to 185 ps with 443 instead of 644 buffers, close to the budget of 200 ps.
 The kit's HB delay cells, freed for hold repair alone, saved 737 of 3,041 hold buffers but cost 18 ps of setup, so hold repair keeps to plain buffers.
@@ -83,7 +83,7 @@ Away from the bank macros the drop stayed under 4 mV.
 Sign-off draws each macro's 0.8 mW at the middle of its supply pins, which are M4 bars 0.096 um wide, and the only M5 straps over a macro crossed it 0.7 to 2.0 um from its middle.
 The drop grew with that distance, from 8.0 mV at the macro with the nearest strap (0.66 um) to 13.7 mV (1.95 um).
 Extra M5 straps of a macro grid over each macro were cut off from the core grid, and the grid check failed.
-We then chose the offset of the core straps so that a strap pair passes within 0.65 um of the middle of every bank macro, and let the straps end at the core, as in the checker.
+The offset of the core straps was then chosen so that a strap pair passes within 0.65 um of the middle of every bank macro, and the straps end at the core, as in the checker.
 That run (signoff-s4) passed everything else and still missed on drop:
 
 ::

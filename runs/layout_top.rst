@@ -43,7 +43,7 @@ The worst functional path runs inside the sequencer, from a ring slot register t
 The worst hold path runs from an APB write-data input to the ``SCRATCH`` register.
 
 Hold repair added about 13,300 buffers in all in route-t2 (8,925 after the tree and 4,398 on global routes), and the top's own cell area grew 29% over placement.
-We have not yet looked at which paths take them.
+Which paths take them has not yet been read.
 In route-t2 the clock tree stage took 31 s and 0.89 GB, routing 64 s and 1.6 GB, and the GDS merge 73 s.
 
 Unchecked

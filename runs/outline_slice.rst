@@ -7,7 +7,7 @@ Cause and fix
 -------------
 
 The first outline fixed the slice at 90.72 um tall and let the width follow from the area, which made the slice 118.8 um wide and the top 1.81:1.
-We now fix the slice height at 97.2 um (45 times 2.16 um, the common pitch of rows and M4 tracks).
+The slice height is now fixed at 97.2 um (45 times 2.16 um, the common pitch of rows and M4 tracks).
 Two slices and a channel of 10.8 um then give the checker and the top's core a height of 205.2 um.
 The widths follow from the areas at the starting utilizations, and the top lands at 1.62:1 (outline_top.rst).
 The next step of 2.16 um, a slice of 99.36 um, would give 1.55:1.

@@ -15,7 +15,7 @@ vpu_checker 52.7 x 192.2     +15.1          +15.1          6,726   2,403 132% at
 tranent_vpu 364.6 x 200.9    -18.2          -128.0         24,174  9,823 131% at worst, 1% over 100%
 =========== ================ ============== ============== ======= ===== =============================
 
-What we found
+Findings
 -------------
 
 * Every failing path of the slice started at ``rst_n``. The 566 ps of the port budget left 377 ps to reach the synchronously reset flops of all eight lanes (working and committed accumulators, commit buffer). Without the paths from ``rst_n`` and ``scan_en`` the slice met timing with 34.6 ps to spare.

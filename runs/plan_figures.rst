@@ -59,7 +59,7 @@ Top, run route-t1
 ~~~~~~~~~~~~~~~~~
 
 The top has no sign-off run yet.
-We ran the check on the routed DEFs of run route-t1 and on the flat timing of that build (``LAYOUT_DIR``, ``--def`` and ``--flat``), so the figures that come from sign-off reports could not be read and failed, as they must.
+The check ran on the routed DEFs of run route-t1 and on the flat timing of that build (``LAYOUT_DIR``, ``--def`` and ``--flat``), so the figures that come from sign-off reports could not be read and failed, as they must.
 The rest pass.
 
 =============================================== ====================================== ==================

@@ -18,7 +18,7 @@ The script also compares the netlist's ends of every chain with the chain list.
 Results
 -------
 
-Other layout runs were rewriting ``build/`` at the time, so we copied the placed netlists (``place.v``) and chain lists of all three levels into ``build/checks/snapshot`` at one moment and ran ``make scan-LEVEL LAYOUT_DIR=build/checks/snapshot``.
+Other layout runs were rewriting ``build/`` at the time, so the placed netlists (``place.v``) and chain lists of all three levels were copied into ``build/checks/snapshot`` at one moment, and ``make scan-LEVEL LAYOUT_DIR=build/checks/snapshot`` ran on the copy.
 
 =========== ====== ========== ============= ============ ====== ================
 Level       Chains Scan flops Lengths       Shift cycles Result Time
@@ -52,7 +52,7 @@ tranent_vpu 60    ``u_sequencer.u_din_fifo.g_entry[1].stored[13]``   140 of 254 
 =========== ===== ================================================== ================================
 
 About half the bits are wrong, as expected for a random stream against a constant.
-In a separate trial we lengthened one chain of the checker's chain list by a flop and shortened another.
+A separate trial lengthened one chain of the checker's chain list by a flop and shortened another.
 Both failed from their first compared cycle, so an error of one in the length does not pass.
 
 Routed netlists

@@ -34,7 +34,7 @@ Time at ``-j 4``               29 min         36 min         29 min
 Top
 ---
 
-The first runs on the top each stopped at the first failing group, which we fixed and built again before the rest had run.
+The first runs on the top each stopped at the first failing group, which was fixed and built again before the rest had run.
 
 * signoff-t1 (route-t4) failed two groups. The two byte-offset bits of ``paddr`` are unread, and 315 ports met logic or a partition's pin with no buffer between:
 
@@ -104,7 +104,7 @@ Run signoff-t6 repeated it with ``--record``. It found the partitions' runs, add
 The supply is fed over the full length of every M7 strap, which are the top's pins, so the drop lies between them and the partitions.
 The current file ``ir/VDD.current.csv`` shows each partition's whole current leaving the M7 straps through the V6 cuts of the single M6 strap over the partition's centre, 5.5 mA per cut over a slice, rather than over the partition's 40 M5 supply pins.
 The checker is the narrowest partition, so only four or five M7 straps cross that M6 strap over it, and it shows the largest drop although it draws the least current.
-We stopped the run there. A denser M7 grid, more V6 cuts over the checker or a partition current spread over its pins would lower the figure; none is built, and the item stands in signoff/pending with the record and levels items that the stopped run left.
+The run was stopped there. A denser M7 grid, more V6 cuts over the checker or a partition current spread over its pins would lower the figure; none is built, and the item stands in signoff/pending with the record and levels items that the stopped run left.
 
 =============================== ============= ============= =============
 Figure                          signoff-s8    signoff-c5    signoff-t5

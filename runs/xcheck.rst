@@ -23,7 +23,7 @@ Judged cycle
 The synchronizers assert at once, so while ``rst_n`` is low a core output needs at most three ``clk`` edges: the partitions' reset register in the top, their own port register, and the output register.
 An APB output needs one ``pclk`` edge, and the first comes at 8.2 ns (cycle 9).
 At the release, the reset passes two synchronizer stages and the partitions' two registers, and the outputs must stay known throughout.
-We judge from cycle 64 (60 ns, six ``pclk`` periods), which leaves ample margin on both clocks.
+The check judges from cycle 64 (60 ns, six ``pclk`` periods), which leaves ample margin on both clocks.
 
 Results
 -------
@@ -49,7 +49,7 @@ Routed netlists
 ---------------
 
 With the memory clear in the sequencer, the macro models start with random words in the testbench runs, and the check passes ``+macro_x`` so that they still start unknown here.
-We ran ``make xcheck CHECK_STAGE=final`` on the routed netlists of all three levels (route-t8, commit d73c847, the build behind sign-off runs signoff-s8, signoff-c5 and signoff-t5) and ``make xcheck-rtl`` on commit 3d78a1f.
+``make xcheck CHECK_STAGE=final`` ran on the routed netlists of all three levels (route-t8, commit d73c847, the build behind sign-off runs signoff-s8, signoff-c5 and signoff-t5) and ``make xcheck-rtl`` ran on commit 3d78a1f.
 Both pass with the first-known cycles of the table above, and the judged window (cycles 64 to 618) covers the whole clear, whose credits follow 296 cycles after the release.
 The ``ID`` read returns ``0x54500100`` at cycle 548 with no wait state.
 ``make xcheck CHECK_STAGE=final`` passes again on the routed netlists of commit 214d7b4 (route-t11, the build behind sign-off run signoff-t8), with the cell-fault plusargs absent, as in every run of this check.
@@ -66,7 +66,7 @@ The register holds itself once set, so it stays unknown, and the target requires
    xcheck-bad: failed as expected
 
 The other six outputs pass in that run.
-In a separate trial we ran the netlist with ``rst_n`` held high throughout.
+A separate trial ran the netlist with ``rst_n`` held high throughout.
 The five core outputs then stayed unknown in all 555 judged cycles, and ``pready`` and ``pslverr`` passed on their own reset, so the netlist run does carry unknowns through the cells.
 
 Not checked
