@@ -26,6 +26,10 @@ class Layout:
             sys.exit(f"no DIEAREA in {path}")
         self.die = die.group(1)
         self.rows = re.findall(r"^ROW .*;$", text, re.M)
+        self.tracks = {}
+        for axis, origin, count, step, layer in re.findall(
+                r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;$", text, re.M):
+            self.tracks.setdefault((layer, axis), set()).add((int(origin), int(count), int(step)))
 
         self.components = {}
         for statement in section(text, "COMPONENTS", path):
@@ -148,7 +152,15 @@ def check_pins(args):
         if master in args.block:
             if revision.components.get(name) != (master, *place):
                 failures.append(f"outline: partition {name} ({master}) moved or changed")
-    shift = round(args.shift_um * args.dbu)
+    grids = sorted(base.tracks.get((args.layer, "Y"), ()))
+    if len(grids) != 1:
+        failures.append(f"base: {len(grids)} horizontal track patterns on {args.layer}, expected one")
+        grids = [(0, 1, 1)]
+    origin, count, step = grids[0]
+    if revision.tracks != base.tracks:
+        failures.append("tracks: the revision's track grid differs from the base's")
+    shift = args.tracks * step
+    distance = f"{args.tracks} tracks of {args.layer} ({shift / args.dbu:.3f} um)"
     moved = 0
     for name, shapes in sorted(base.pins.items()):
         if name not in revision.pins:
@@ -166,9 +178,13 @@ def check_pins(args):
                                                      for before, shape in zip(shapes, after))
             if kept and len(deltas) == 1:
                 failures.append(f"pin {name}: {deltas.pop() / args.dbu:.3f} um south of its base place,"
-                                f" not {args.shift_um}")
+                                f" not {distance}")
             else:
-                failures.append(f"pin {name}: not {args.shift_um} um south of its base place, or reshaped")
+                failures.append(f"pin {name}: not {distance} south of its base place, or reshaped")
+        for shape in after:
+            centre = (shape[2] + shape[4]) // 2 + shape[6]
+            if shape[0] != args.layer or (centre - origin) % step or not 0 <= (centre - origin) // step < count:
+                failures.append(f"pin {name}: centre {centre} off the {args.layer} track grid")
         moved += 1
     for name in sorted(set(revision.pins) - set(base.pins)):
         failures.append(f"pin {name}: added")
@@ -179,7 +195,7 @@ def check_pins(args):
     if len(failures) > args.show:
         print(f"FAIL and {len(failures) - args.show} more")
     print(f"{'FAIL' if failures else 'PASS'} pins and outline: {len(base.pins)} pins compared, {moved} of them"
-          f" against {args.shift_um} um south, {len(failures)} differences")
+          f" against {distance} south on its track grid, {len(failures)} differences")
     return bool(failures)
 
 
@@ -198,7 +214,8 @@ def main():
         command.add_argument("--revision", required=True)
     pins.add_argument("--moved", default=r"res_(valid|data\[\d+\])", help="regular expression of the moved pins")
     pins.add_argument("--expect", type=int, default=257)
-    pins.add_argument("--shift-um", type=float, required=True)
+    pins.add_argument("--tracks", type=int, required=True, help="distance south in tracks of --layer")
+    pins.add_argument("--layer", default="M4", help="layer of the moved pins")
     pins.add_argument("--dbu", type=int, default=1000)
     pins.add_argument("--block", nargs="*", default=["vpu_slice", "vpu_checker"], help="partition masters")
     pins.add_argument("--show", type=int, default=20, help="differences listed")

@@ -64,12 +64,25 @@ def swap_results(text):
     return text
 
 
+def shift_pin(text, pin, nanometres):
+    """Moves one port of a DEF south by the given distance, off its track."""
+    pattern = re.compile(r"(- " + re.escape(pin) + r" \+ NET [^;]*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)( \))", re.S)
+    text, count = pattern.subn(lambda match: f"{match.group(1)}{int(match.group(2)) - nanometres}{match.group(3)}",
+                               text, count=1)
+    if count != 1:
+        sys.exit(f"pin {pin} not found")
+    print(f"moved {pin} {nanometres} nm south")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("damage", choices=("move-cells", "resize-clock-cell", "swap-results"))
+    parser.add_argument("damage", choices=("move-cells", "resize-clock-cell", "swap-results", "shift-pin"))
     parser.add_argument("--def-in", "--netlist-in", dest="path_in", required=True)
     parser.add_argument("--def-out", "--netlist-out", dest="path_out", required=True)
     parser.add_argument("--percent", type=float, default=3.0)
+    parser.add_argument("--pin", default="res_valid")
+    parser.add_argument("--nanometres", type=int, default=16, help="DEF units of 1 nm")
     args = parser.parse_args()
 
     text = open(args.path_in).read()
@@ -77,6 +90,8 @@ def main():
         text = move_cells(text, args.percent)
     elif args.damage == "resize-clock-cell":
         text = resize_clock_cell(text)
+    elif args.damage == "shift-pin":
+        text = shift_pin(text, args.pin, args.nanometres)
     else:
         text = swap_results(text)
     open(args.path_out, "w").write(text)

@@ -2,7 +2,7 @@
 REVISION_DIR      ?= $(LAYOUT_DIR)/tranent_vpu_eco
 REVISION_BASE_DIR ?= $(LAYOUT_DIR)/tranent_vpu
 REVISION_SDC      := eco/tranent_vpu.sdc
-REVISION_SHIFT_UM := 40
+REVISION_SHIFT_TRACKS := 833
 REVISION_CHECK_DIR = $(REVISION_DIR)/checks
 
 # The partitions are not laid out again, so the revision uses the base
@@ -20,15 +20,16 @@ revision_env = $(call layout_env,tranent_vpu) $(call timing_env,tranent_vpu) \
 .PHONY: final-tranent_vpu_eco
 final-tranent_vpu_eco: $(REVISION_DIR)/final.odb $(REVISION_DIR)/final.gds
 
-# The pins move exactly 40 um, which is not a whole number of M4 tracks
-# (0.048 um); the ECO script gives each moved pin an M4 track of its own.
+# The pins stay on the base M4 grid, which the chip's router continues, so
+# they move a whole number of tracks: 833 tracks of 0.048 um are 39.984 um,
+# the nearest to the 40 um asked for.
 $(REVISION_DIR)/moves.def: $(REVISION_BASE_DIR)/final.odb eco/move_result_bus.py
 	@mkdir -p $(@D)
 	@echo "tranent_vpu_eco: moves"
 	@$(OPENROAD) -python eco/move_result_bus.py $(call lef_args,tranent_vpu) \
-	  --def-in $(REVISION_BASE_DIR)/final.def --def-out $@ --shift-um $(REVISION_SHIFT_UM) \
+	  --def-in $(REVISION_BASE_DIR)/final.def --def-out $@ --tracks $(REVISION_SHIFT_TRACKS) \
 	  > $(REVISION_DIR)/moves.log 2>&1 || { tail -n 30 $(REVISION_DIR)/moves.log; exit 1; }
-	@grep -E '^[0-9]+ pins' $(REVISION_DIR)/moves.log
+	@grep -E '^[0-9]+ (pins|tracks)' $(REVISION_DIR)/moves.log
 
 $(REVISION_DIR)/final.odb: $(REVISION_DIR)/moves.def eco/eco.tcl $(REVISION_SDC) flow/final.tcl \
   $(call common_inputs,tranent_vpu) | $(KIT_LIBS)
@@ -60,7 +61,7 @@ eco-ports:
 
 compare_revision = python3 eco/compare_revision.py
 
-.PHONY: eco-instances eco-instances-bad eco-clock eco-clock-bad eco-pins eco-pins-bad
+.PHONY: eco-instances eco-instances-bad eco-clock eco-clock-bad eco-pins eco-pins-bad eco-pins-grid-bad
 eco-instances:
 	$(compare_revision) instances $(foreach level,$(revision_levels),--level $(level))
 
@@ -97,14 +98,14 @@ eco-clock-bad:
 
 eco-pins:
 	$(compare_revision) pins --base $(REVISION_BASE_DIR)/final.def --revision $(REVISION_DIR)/final.def \
-	  --shift-um $(REVISION_SHIFT_UM)
+	  --tracks $(REVISION_SHIFT_TRACKS)
 
 eco-pins-bad:
 	@mkdir -p $(REVISION_CHECK_DIR)
 	python3 scripts/move_pin.py --def-in $(REVISION_DIR)/final.def \
 	  --def-out $(REVISION_CHECK_DIR)/moved_pin.def --pin op_valid --edge north
 	@if $(compare_revision) pins --base $(REVISION_BASE_DIR)/final.def --revision $(REVISION_CHECK_DIR)/moved_pin.def \
-	  --shift-um $(REVISION_SHIFT_UM) > $(REVISION_CHECK_DIR)/pins_bad.log 2>&1; then \
+	  --tracks $(REVISION_SHIFT_TRACKS) > $(REVISION_CHECK_DIR)/pins_bad.log 2>&1; then \
 	  cat $(REVISION_CHECK_DIR)/pins_bad.log; echo "eco-pins-bad: the damaged revision passed"; exit 1; \
 	elif ! grep -F "FAIL pin op_valid: moved" $(REVISION_CHECK_DIR)/pins_bad.log; then \
 	  cat $(REVISION_CHECK_DIR)/pins_bad.log; echo "eco-pins-bad: the moved pin went unseen"; exit 1; \
@@ -112,8 +113,23 @@ eco-pins-bad:
 	  echo "eco-pins-bad: failed as expected"; \
 	fi
 
+# A result pin moved 16 nm further, exactly 40 um from its base place, lies
+# off the M4 grid and must fail.
+eco-pins-grid-bad:
+	@mkdir -p $(REVISION_CHECK_DIR)
+	python3 eco/damage_revision.py shift-pin --pin res_valid --nanometres 16 --def-in $(REVISION_DIR)/final.def \
+	  --def-out $(REVISION_CHECK_DIR)/off_grid_pin.def
+	@if $(compare_revision) pins --base $(REVISION_BASE_DIR)/final.def --revision $(REVISION_CHECK_DIR)/off_grid_pin.def \
+	  --tracks $(REVISION_SHIFT_TRACKS) > $(REVISION_CHECK_DIR)/pins_grid_bad.log 2>&1; then \
+	  cat $(REVISION_CHECK_DIR)/pins_grid_bad.log; echo "eco-pins-grid-bad: the damaged revision passed"; exit 1; \
+	elif ! grep -F "FAIL pin res_valid: centre" $(REVISION_CHECK_DIR)/pins_grid_bad.log; then \
+	  cat $(REVISION_CHECK_DIR)/pins_grid_bad.log; echo "eco-pins-grid-bad: the pin off the grid went unseen"; exit 1; \
+	else \
+	  echo "eco-pins-grid-bad: failed as expected"; \
+	fi
+
 .PHONY: eco-checks
-eco-checks: eco-ports eco-instances eco-instances-bad eco-clock eco-clock-bad eco-pins eco-pins-bad \
+eco-checks: eco-ports eco-instances eco-instances-bad eco-clock eco-clock-bad eco-pins eco-pins-bad eco-pins-grid-bad \
   eq-tranent_vpu_eco eq-tranent_vpu_eco-bad
 
 # EQUIVALENCE

@@ -65,32 +65,6 @@ remove_fillers
 global_route -start_incremental
 read_def -incremental $::env(ECO_MOVES)
 
-# PIN TRACKS
-# 40 um is 833.33 tracks of M4 (0.048 um), so a pin moved exactly 40 um lies
-# 16 nm off the M4 track grid, and the router reaches an M4 pin only on a
-# track. Each moved pin that lies off the grid gets one M4 track of its own
-# through its centre; the wires of all other nets keep to the base grid.
-set added_tracks 0
-foreach bterm [$block getBTerms] {
-  if {![regexp $moved_ports [$bterm getName]]} continue
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      set grid [$block findTrackGrid $layer]
-      if {$grid eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
-        error "[$bterm getName] is on [$layer getName], which has no horizontal track grid"
-      }
-      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-      lassign [$grid getGridPatternY 0] origin count step
-      if {[lsearch -exact -integer [$grid getGridY] $centre] < 0} {
-        $grid addGridPatternY $centre 1 $step
-        incr added_tracks
-      }
-    }
-  }
-}
-puts "M4 tracks added at moved pins: $added_tracks"
-
 set moved {}
 set moved_nets {}
 foreach bterm [$block getBTerms] {

@@ -24,7 +24,7 @@ def main():
     parser.add_argument("--def-in", required=True)
     parser.add_argument("--def-out", required=True)
     parser.add_argument("--ports", default=r"res_(valid|data\[\d+\])", help="regular expression of the moved ports")
-    parser.add_argument("--shift-um", type=float, default=40.0, help="distance south")
+    parser.add_argument("--tracks", type=int, required=True, help="distance south in tracks of the pins' layer")
     parser.add_argument("--expect", type=int, default=257, help="number of ports that must match")
     parser.add_argument("--next-to", default="u_checker", help="block whose east side the buffers stand beyond")
     args = parser.parse_args()
@@ -37,7 +37,6 @@ def main():
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    shift = round(args.shift_um * dbu)
     pattern = re.compile(args.ports)
     errors = []
 
@@ -72,6 +71,24 @@ def main():
         if buffer.getBBox().xMin() < column_west:
             errors.append(f"the buffer of {name} ({buffer.getName()}) stands west of the east side of {args.next_to}")
         moves.append((bterm, box, buffer))
+
+    # PIN TRACKS
+    # The pins keep to the M4 track grid of the base, which the chip's grid
+    # continues, so the distance is a whole number of tracks.
+    if not moves:
+        sys.exit(f"{len(errors)} errors, nothing written: " + "; ".join(errors))
+    layer = moves[0][1].getTechLayer()
+    grid = block.findTrackGrid(layer)
+    if grid is None or grid.getNumGridPatternsY() != 1:
+        sys.exit(f"no single track pattern across {layer.getName()}")
+    origin, _, pitch = grid.getGridPatternY(0)
+    shift = args.tracks * pitch
+    for bterm, box, _ in moves:
+        if box.getTechLayer().getName() != layer.getName():
+            errors.append(f"{bterm.getName()} is on {box.getTechLayer().getName()}, not {layer.getName()}")
+        elif ((box.yMin() + box.yMax()) // 2 - origin) % pitch:
+            errors.append(f"{bterm.getName()} is off the {layer.getName()} track grid in the base")
+    print(f"{args.tracks} tracks of {layer.getName()} ({pitch / dbu:.3f} um) south: {shift / dbu:.3f} um")
 
     # BUFFER ROWS
     # The rows alternate in orientation, so a buffer moves by an even number of

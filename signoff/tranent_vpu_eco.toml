@@ -17,6 +17,20 @@ keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 except = ["res_valid", "res_data*"]
 reason = "the I/O ECO moves the result pins south with their buffers and routes their nets again, and may size cells; the clock tree, the logic, every other pin, the order of the pins on each edge and the outline stay as in the base"
 
+# ECO PORT BUDGETS
+# The revision's west inputs and east outputs are budgeted 470 ps outside the
+# block in functional mode, which tightens the locked 380 ps. The credit
+# outputs keep 380 ps.
+[[timing.port]]
+name = ["op_valid", "op_data*", "din_valid", "din_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["res_valid", "res_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
 # MODES
 [[mode]]
 name = "func"
