@@ -323,11 +323,12 @@ Each kind of safety mechanism can therefore be exercised from the ports, but not
 The record injection reaches only slice 0's compare, the bank injection only ``u_slice_main0``, and the scratchpad injection only data word 0 and its check bits, so slice 1's compare, a correction in the shadow copy alone and corrections in scratchpad words 1 to 7 can't be exercised from the ports of the block.
 
 The testbench reaches some of them through the macro models instead, which take permanent faults in bit cells as plusargs (``+upset_a`` to ``+upset_f``: the instances, the first address, the inverted bits and a count of addresses).
-The run ``spad_errors`` has five such faults, which the case generator models and lists:
+The run ``spad_errors`` has six such faults, which the case generator models and lists:
 
 * data bit 0 of register 30 in both read copies of ``u_slice_shadow0``, and ``c[6]`` of register 31 in read copy B of ``u_slice_shadow1``: corrections in the shadow copy alone, counted in ``CORRECTED``;
 * data bits 0, 1 and 3 of register 29 in ``u_slice_main1``, which the code reads as an error in ``c[0]``: slice 1's main data differ from the shadow's with no error flag, so slice 1's compare must end in ``fault_fatal``;
-* every bit of scratchpad data word 1's stored word, on lines 200 to 238: a single error at each, corrected.
+* every bit of scratchpad data word 1's stored word, on lines 200 to 238: a single error at each, corrected;
+* data bit 9 and ``c[2]`` and ``c[3]`` of register 25 in lane pair 1 of ``u_slice_main0``, which the code reads as an error in ``c[1]``: bit 41 of slice 0's main record differs from the shadow's with only the correction flag set, so a record injection at bit 41 restores it and the VOUT commits.
 
 Scratchpad words 2 to 7 and the other shadow read paths have no such fault yet.
 
@@ -597,6 +598,10 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
      - ``rst_n`` asserted with operations in the FIFO and a credit in flight, then released.
      - No credit in reset, exactly five after release, full rate again
      - ``core_reset`` (the senders leave reset six cycles after the core; the variant in which a sender leaves reset early is not a test yet)
+   * - Record injection at the selected bit
+     - The cell fault of register 25 in ``u_slice_main0``, then ``INJECT`` REC with ``COUNT`` 1 at bit 41 and a VOUT of r25.
+     - The VOUT commits the true data with one correction and no mismatch. An injection at any other bit leaves two bits different and ends in ``fault_fatal``.
+     - ``spad_errors``
    * - Shared double error
      - ``INJECT`` SPAD with DOUBLE, then VLD of that line and a VOUT.
      - ``fault_mismatch``, no commit of the load, ``fault_fatal`` after the retry limit

@@ -1079,6 +1079,15 @@ def spad_errors(generator):
         words.add(NOP)
         words.vout(loaded)
 
+    # Cell fault: r25 reads with bit 9 of lane pair 1 inverted in slice 0's main copy alone,
+    # and a record injection at that bit inverts it back, so the VOUT commits the true data.
+    # Any other injected bit leaves two bits different and ends in fault_fatal. The segment
+    # draws from its own generator so that the segments after it keep their programs.
+    restore = Segment("spad_errors_restore", random.Random(25), timed=False)
+    restore.vin(25, gap=10)
+    restore.arm(INJECT_REC | 1 << 4 | RESTORE_BIT << 8)
+    restore.vout(25, gap=30)
+
     double = Segment("spad_errors_double", generator, timed=False)
     double.inject = INJECT_SPAD | INJECT_DOUBLE | 20 << 8
     double.add(VST, ra=3, line=11, gap=10)
@@ -1098,7 +1107,7 @@ def spad_errors(generator):
     miscorrect.vin(29, gap=10)
     miscorrect.vout(4, gap=30)
     miscorrect.vout(29, fault=True)
-    return [setup, data, check, sweep, shadow, words, double, miscorrect]
+    return [setup, data, check, sweep, shadow, words, restore, double, miscorrect]
 
 
 # CELL FAULTS
@@ -1151,6 +1160,30 @@ class CellFault:
         return result
 
 
+# Data bit 9 and check bits c[2] and c[3] of one lane pair's macro in slice 0's main copy. The
+# decoder takes the syndrome for a fault in c[1], so bit 9 of the pair's word stays inverted
+# with only the correction flag set, and record bit 32 + 9 differs from the shadow record.
+RESTORE_MASK = 1 << 9 | 0b1100 << 32
+RESTORE_PAIR = 1
+RESTORE_BIT = 32 * RESTORE_PAIR + 9
+
+
+def restore_bits(run):
+    """Registers of a run whose cell fault inverts one bit of slice 0's main record, with the bit."""
+    bits = {}
+    for fault in CELL_FAULTS.get(run, []):
+        if fault.memory != "bank" or not fault.parts.startswith("u_slice_main0:g_pair["):
+            continue
+        pair = int(fault.parts[len("u_slice_main0:g_pair["):].rstrip("]"))
+        for step in range(fault.count):
+            address = fault.address + step
+            mask = fault.mask << step
+            data, outcome = BANK_CODE.decode(BANK_CODE.encode(0, address) ^ (mask & (1 << 39) - 1), address)
+            if outcome == "corrected" and data and data & (data - 1) == 0:
+                bits[address] = 32 * pair + data.bit_length() - 1
+    return bits
+
+
 CELL_FAULTS = {
     "spad_errors": [
         CellFault("u_slice_shadow0", "bank", 30, 0x1),                    # data bit 0, both read copies
@@ -1158,6 +1191,7 @@ CELL_FAULTS = {
         CellFault("u_slice_main1", "bank", 29, 0xB),                      # data bits 0, 1, 3: read as c[0]
         CellFault("u_checker:u_data_low", "spad_low", 200, 1 << 32, 32),  # word 1, data bit 0 to 31
         CellFault("u_checker:u_check", "spad_check", 232, 1 << 7, 7),     # word 1, c[0] to c[6]
+        CellFault("u_slice_main0:g_pair[1]", "bank", 25, RESTORE_MASK),   # data bit 9, read as c[1]
     ],
 }
 
@@ -1172,6 +1206,7 @@ def apply_cell_faults(unit, run):
     for fault in CELL_FAULTS.get(run, []):
         (bank if fault.memory == "bank" else spad).update(fault.outcomes())
     unit.set_cell_faults(bank, spad)
+    unit.set_restore_bits(restore_bits(run))
 
 
 def check_design_plusargs(directory):

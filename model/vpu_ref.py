@@ -240,6 +240,7 @@ class VectorUnit:
         self.retry_limit = 3
         self.bank_cells = {}
         self.spad_cells = {}
+        self.bank_restore = {}
         self.reset_core()
 
     def reset_core(self):
@@ -270,6 +271,21 @@ class VectorUnit:
         self.spad_cells = dict(scratchpad or {})
         self.bank_fault.update(self.bank_cells)
         self.spad_fault.update(self.spad_cells)
+
+    def set_restore_bits(self, bits):
+        """Registers whose faulty word leaves exactly one bit of slice 0's main record inverted,
+        with that bit. A record injection at the same bit inverts it back."""
+        self.bank_restore = dict(bits)
+
+    def _restored(self, op, flagged):
+        if op.opcode != VOUT or flagged != {"differs"} or op.ra not in self.bank_restore:
+            return False
+        if not self.record_inject or self.record_inject[1] != self.bank_restore[op.ra]:
+            return False
+        if self.record_inject[0] != 1:
+            raise ModelError("a restoring injection must invert one record")
+        self.record_inject = None
+        return True
 
     # APB REGISTERS
     def set_retry_limit(self, value):
@@ -316,7 +332,9 @@ class VectorUnit:
             flagged.add(self.spad_fault[op.line])
 
         failures = 0
-        if "double" in flagged or "differs" in flagged:
+        if self._restored(op, flagged):
+            flagged = {"corrected"}
+        elif "double" in flagged or "differs" in flagged:
             failures = limit
         elif self.record_inject and op.kind() != KIND_NONE:
             count, _ = self.record_inject
