@@ -27,7 +27,7 @@ ci-function:
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$$level.function || exit 1; \
 	done
 	$(MAKE) --no-print-directory latency-bound latency-bound-bad
-	$(MAKE) --no-print-directory proofs proofs-bad
+	$(MAKE) --no-print-directory proofs proofs-bad store-buffer-search store-buffer-search-bad
 
 ci-layout: place-vpu_slice check-vpu_slice check-vpu_slice-bad eq-vpu_slice scan-vpu_slice scan-vpu_slice-bad xcheck-rtl
 

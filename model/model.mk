@@ -76,3 +76,20 @@ model-pipeline_nohold: $(MODEL_BUILD)/pipeline_nohold
 	@if $< > $<.log 2>&1; then echo "no held-back credit passed"; exit 1; fi
 	@grep -q 'invariant "every operation has its result within 16 cycles" failed' $<.log || { sed -n '/error trace/,+3p' $<.log; exit 1; }
 	@grep -E 'within 16 cycles" failed|states, .* rules fired' $<.log
+
+# STORE BUFFER SEARCH
+# No push may meet a full store buffer. With a store-to-load distance of 8 instead of 7 the
+# search must find one.
+.PHONY: store-buffer-search store-buffer-search-bad
+store-buffer-search:
+	@$(PYTHON) model/store_buffer_search.py
+
+store-buffer-search-bad:
+	@mkdir -p $(MODEL_BUILD)
+	@if $(PYTHON) model/store_buffer_search.py --distance 8 > $(MODEL_BUILD)/store_buffer_bad.log 2>&1; then \
+	  echo "store-buffer-search-bad: the search passed"; exit 1; \
+	elif ! grep 'a push meets' $(MODEL_BUILD)/store_buffer_bad.log; then \
+	  cat $(MODEL_BUILD)/store_buffer_bad.log; echo "store-buffer-search-bad: the search failed, but not on a full buffer"; exit 1; \
+	else \
+	  echo "store-buffer-search-bad: failed as expected"; \
+	fi
