@@ -265,7 +265,7 @@ A VST is encoded at commit and waits in an eight-entry store buffer, which write
 A load whose line is in the store buffer takes the newest buffered data for that line instead of the macro's.
 A store enters the buffer 9 cycles after its issue and a load reads 2 cycles after its issue, so a store and a load share a cycle only when the store was issued 7 cycles before the load.
 At most seven cycles in a row can therefore each bring a store and take the port for a load, and an entry drains no earlier than the cycle after it was written, so the buffer holds at most eight stores.
-A search over every sequence of VST, VLD and other operations at one a cycle gives the same eight.
+A search over every sequence of VST, VLD and other operations at one a cycle gives the same eight, and no push ever meets eight held entries, with or without a drain in its cycle (``make store-buffer-search``).
 The buffer never fills, so no load waits for it.
 
 Commit, flush and replay
@@ -336,7 +336,7 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-stage synchronizer in the top.
-The partitions get a registered synchronous copy of the core reset.
+The partitions get a registered synchronous copy of the core reset, which stays low for at least two cycles however short the pulse on ``rst_n`` (``make proof-reset_pulse``).
 
 * A core reset alone clears the pipeline, the FIFOs, the ring, the store buffer, the working and committed accumulators, the credits and both fault outputs.
   The APB registers keep their values, and the core takes them again when its reset ends.
