@@ -555,11 +555,11 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
      - ``hazards``
    * - Held credit after a wait in the bypass
      - A VMUL, then five VMULs each reading the one before and a VADD of the last, sent as the credits allow with a turnaround of one and of two cycles (review case R5), and chains of up to eight dependent VMULs from a sender with all five credits, the pipeline model's case in which the operation in the west input register did not count. Shorter copies of each chain end in a VOUT, which times each place in it.
-     - The VADD and every VOUT within 16 cycles, each VMUL within the model's bound
+     - The VADD and every VOUT within 16 cycles, each VMUL within the model's bound and, in a copy of the chain cut after it with a VOUT of another register behind it, exactly the model's latency
      - ``hazards``
    * - Queue kept full without the held credit
      - An ALU operation, dependent VMULs in the next three cycles and, after one idle cycle, five more, the pipeline model's case that misses the bound when every credit goes back at once.
-     - The VOUT behind the chain within 16 cycles, each VMUL within the model's bound
+     - The VOUT behind the chain within 16 cycles, each VMUL within the model's bound and exactly the model's latency in a copy cut after it
      - ``hazards``
    * - Two credits due in one cycle
      - VMUL r1, VADD r2 of r1 and a VOUT of r2 in consecutive cycles, eight times, then 40 independent operations (review case R6).

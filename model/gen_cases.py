@@ -82,6 +82,7 @@ class Segment:
         self.stated = {}
         self.loose = False
         self.loose_allowed = set()
+        self.probes = set()
         self.previous_rd = None
         self.open = False
         self.inject = 0
@@ -156,6 +157,10 @@ class Segment:
         self.previous_rd = rd if opcode in REG_WRITERS else None
         self.open = opcode != VOUT
         return word
+
+    def probe(self):
+        """Mark the last operation as timed exactly by a VOUT that must issue right behind it."""
+        self.probes.add(len(self.ops) - 1)
 
     def vin(self, rd, lanes=None, **options):
         self.din.append(pack(lanes if lanes is not None else self.lanes()))
@@ -393,7 +398,38 @@ def apply_timing(segment, timing, first_failure):
             segment.ctl[index] |= LOOSE | min(bound, 255) << LATENCY_SHIFT
             continue
         worst = max(worst, bound)
+    check_probes(segment, timing)
     return worst
+
+
+def pattern(segment, index):
+    """The registers, operations and gaps from the idle time that starts index's arrival pattern
+    up to index, which are all that its timing depends on."""
+    start = index
+    while start > 0 and segment.ctl[start] & GAP_MASK < 20:
+        start -= 1
+    fields = []
+    for word, control in zip(segment.ops[start:index + 1], segment.ctl[start:index + 1]):
+        op = Operation(word)
+        fields.append((op.opcode, op.rd, op.ra, op.rb, control & GAP_MASK))
+    return tuple(fields)
+
+
+def check_probes(segment, timing):
+    """A probe's VOUT issues in the next cycle, so its result comes exactly a cycle after the
+    probe's own. Every loosely bounded operation must have a probe with the same arrival pattern."""
+    for index in segment.probes:
+        if timing.bound[index] != timing.latency(index):
+            raise ValueError("%s: probe %d is timed at %d cycles, its latency is %d"
+                             % (segment.name, index, timing.bound[index], timing.latency(index)))
+        segment.ctl[index] |= EXACT | timing.latency(index) << LATENCY_SHIFT
+    copies = {pattern(segment, index): index for index in segment.probes}
+    for index, control in enumerate(segment.ctl):
+        if not control & LOOSE:
+            continue
+        copy = copies.get(pattern(segment, index))
+        if copy is None or timing.latency(copy) != timing.latency(index):
+            raise ValueError("%s: loosely timed operation %d has no probe of its pattern" % (segment.name, index))
 
 
 def write_hex(path, words, digits):
@@ -1472,10 +1508,42 @@ def hazards(generator):
     hazard_probes(segment)
     arrival_patterns(segment)
 
+    chain_probes(segment)
+
     slow = Segment("hazards_turnaround", generator, turnaround=2)
     load_registers(slow, range(16))
     arrival_patterns(slow)
+    chain_probes(slow)
     return [segment, slow]
+
+
+def chain_probes(segment):
+    """Copies of the two chains of waits that the next VOUT bounds only loosely, cut after each
+    place. The VOUT of an unrelated register behind the cut issues in the next cycle and so
+    times the operation at the cut exactly. The copies arrive as the chains do, since nothing
+    behind an operation changes its arrival or issue."""
+    chain = [1, 2, 3, 4, 5, 6, 7]
+    segment.close()
+    segment.loose = True
+
+    # Review case R5
+    for length in range(1, 9):
+        segment.alu(VMUL, 16, 1, 2, shamt=3, gap=20)
+        for step in range(length - 1):
+            segment.alu(VMUL, 17 + step, 16 + step, chain[step], shamt=3)
+        segment.probe()
+        segment.vout(0)
+
+    # Queue kept full without the held credit
+    for length in range(1, 10):
+        segment.alu(VADD, 16, 1, 2, gap=20)
+        for step in range(length - 1):
+            segment.alu(VMUL, 17 + step, 16 + step, chain[step % 7], shamt=3, gap=1 if step == 3 else 0)
+        segment.probe()
+        segment.vout(0)
+    segment.loose = False
+
+
 
 
 def latency_bound(generator):
