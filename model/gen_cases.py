@@ -68,11 +68,14 @@ class Segment:
     waits, may be timed only loosely and are held to the model's bound instead.
     """
 
-    def __init__(self, name, generator, strict=False, timed=True, turnaround=1, din_interval=1):
+    def __init__(self, name, generator, strict=False, timed=True, turnaround=1, din_interval=1, close_register=0):
         self.name = name
         self.rng = generator
         self.strict = strict
         self.timed = timed
+        # A segment with injections closes with a VOUT of this register instead, one that no
+        # fault reaches, and its operations that the fault does not delay are timed as well.
+        self.close_register = None if timed else close_register
         self.turnaround = turnaround
         self.din_interval = din_interval
         self.late_word = None
@@ -122,13 +125,18 @@ class Segment:
             index = len(self.ops)
             self.writes = [(position + (position == index), address, data)
                            for position, address, data in self.writes]
-            self.add(VOUT, ra=self.spare_register(16))
+            register = self.spare_register(16) if self.close_register is None else self.close_register
+            self.add(VOUT, ra=register)
+
+    def checked(self):
+        """Every operation is timed, apart from those that a fault delays."""
+        return self.timed or self.close_register is not None
 
     def add(self, opcode, rd=None, ra=None, rb=None, shamt=None, line=None,
             gap=0, latency=0, rate=False, fault=False, distance=0):
         if self.writes and self.writes[-1][0] == len(self.ops):
             gap = max(gap, QUIET)
-        if gap and self.timed and not self.loose:
+        if gap and self.checked() and not self.loose:
             self.close()
         if self.strict and self.previous_rd is not None:
             op_sources = (ra, rb) if opcode in TWO_SOURCE else (ra,) if opcode in ONE_SOURCE else ()
@@ -180,7 +188,7 @@ class Segment:
                         self.rng.choice(sources), **options)
 
     def segment_flags(self):
-        flags = self.flags | (TIMED if self.timed else 0) | (TURNAROUND_TWO if self.turnaround == 2 else 0)
+        flags = self.flags | (TIMED if self.checked() else 0) | (TURNAROUND_TWO if self.turnaround == 2 else 0)
         return flags | self.din_interval << DIN_INTERVAL_SHIFT
 
 
@@ -211,7 +219,8 @@ class Timing:
         late_vin = None
         clean = True
         cycle = 0
-        while None in self.issue and not sequencer.stopped:
+        # A flush that falls due after the last issue still replays, so run until it has.
+        while (None in self.issue or sequencer.flushes or sequencer.replay) and not sequencer.stopped:
             cycle += 1
             if cycle > 100 * (total + 20):
                 raise ModelError("%s: the model's sender stops at operation %d" % (segment.name, op_next))
@@ -267,9 +276,7 @@ class Timing:
                     self.first_issue[issued] = cycle
 
         self.replay_end = sequencer.replay_end
-        if sequencer.stopped:
-            return
-        self.result = [cycle + ISSUE_TO_RESULT for cycle in self.issue]
+        self.result = [None if cycle is None else cycle + ISSUE_TO_RESULT for cycle in self.issue]
 
         # Each operation is timed by the next VOUT's result, or by fault_mismatch for a failing
         # operation: commits are in issue order, at most one a cycle.
@@ -279,9 +286,11 @@ class Timing:
             if index in (failures or {}):
                 following = (index, self.first_issue[index] + ISSUE_TO_RESULT)
             elif ops[index].opcode == VOUT:
-                following = (index, self.result[index])
-            if following is not None:
+                following = None if self.result[index] is None else (index, self.result[index])
+            if following is not None and self.arrival[index] is not None:
                 self.bound[index] = following[1] - (following[0] - index) - self.arrival[index]
+        if sequencer.stopped:
+            return
 
         # Store distance of each VLD, and the distance of each source to its producer
         self.store_distance = [0] * total
@@ -309,7 +318,7 @@ def play(unit, segment):
     """Execute a segment on the model and return what the testbench needs."""
     if unit.fatal:
         raise ValueError("%s: played after fault_fatal" % segment.name)
-    if segment.timed:
+    if segment.checked():
         segment.close()
     timing = Timing(segment)
     for word in segment.din:
@@ -356,14 +365,15 @@ def play(unit, segment):
 def apply_timing(segment, timing, first_failure):
     """Put the model's VOUT latencies into the control words and hold a timed segment's
     operations to the limit. Returns the segment's worst timed latency, or None."""
+    for failing, end in timing.replay_end.items():
+        for index in range(failing, len(segment.ops)):
+            if timing.arrival[index] is not None and timing.arrival[index] <= end:
+                segment.ctl[index] |= REPLAYED
     if segment.flags & ENDS_FATAL:
         if segment.timed:
             raise ValueError("%s: a timed segment ends in fault_fatal" % segment.name)
-        return None
-    for failing, end in timing.replay_end.items():
-        for index in range(failing, len(segment.ops)):
-            if timing.arrival[index] <= end:
-                segment.ctl[index] |= REPLAYED
+        return bound_operations(segment, timing, max(index for index, control in enumerate(segment.ctl)
+                                                     if control & FAULT) + 1)
     unbounded = False
     vins = 0
     for index, word in enumerate(segment.ops):
@@ -383,10 +393,15 @@ def apply_timing(segment, timing, first_failure):
         if index in segment.stated and segment.stated[index] != timing.latency(index):
             raise ValueError("%s: operation %d takes %d cycles in the model, the case states %d"
                              % (segment.name, index, timing.latency(index), segment.stated[index]))
-    if not segment.timed:
+    if not segment.checked():
         return None
+    return bound_operations(segment, timing, len(segment.ops))
+
+
+def bound_operations(segment, timing, end):
+    """Hold the operations ahead of end to the limit, and return the worst latency."""
     worst = 0
-    for index, bound in enumerate(timing.bound):
+    for index, bound in enumerate(timing.bound[:end]):
         if segment.ctl[index] & (UNBOUNDED | REPLAYED):
             continue
         if bound is None:
@@ -1542,8 +1557,6 @@ def chain_probes(segment):
         segment.probe()
         segment.vout(0)
     segment.loose = False
-
-
 
 
 def latency_bound(generator):
