@@ -61,7 +61,7 @@
       "+test=mismatch_one",
       "+test=mismatch_fatal",
       "+test=bank_errors",
-      "+test=spad_errors +upset_a=u_slice_shadow0,30,1,1 +upset_b=u_slice_shadow1:u_copy_b,31,4000000000,1 +upset_c=u_slice_main1,29,b,1 +upset_d=u_checker:u_data_low,200,100000000,32 +upset_e=u_checker:u_check,232,80,7",
+      "+test=spad_errors +upset_a=u_slice_shadow0,30,1,1 +upset_b=u_slice_shadow1:u_copy_b,31,4000000000,1 +upset_c=u_slice_main1,29,b,1 +upset_d=u_checker:u_data_low,200,100000000,32 +upset_e=u_checker:u_check,232,80,7 +upset_f=1.:u_copy_a,25,b,1",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb_regs",

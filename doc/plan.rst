@@ -582,9 +582,9 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
      - The forwarded loads count no correction and raise no mismatch, the later ones do
      - ``spad_errors``
    * - Flush behind a commit
-     - A, B and C one a cycle (C outputs A's result), with a mismatch on B's compare alone, so that B's ``cm_flush`` arrives at the edge at which the macro takes A's bank write.
-     - B and C replayed and committed once each, C outputs A's value
-     - not a test yet: the record injection cannot be aimed at B alone from APB
+     - A, B and C one a cycle (C outputs A's result), with a mismatch on B's compare alone, so that B's ``cm_flush`` arrives at the edge at which the macro takes A's bank write. The record injection cannot be aimed at B alone, so B reads r25 at distance 8 under a bit-cell fault in read copy A of both copies of slice 1. The main copy forwards and the shadow copy reads the miscorrected word, and the replay reads it in both.
+     - One mismatch, B and C replayed and committed once each, C outputs A's value
+     - ``spad_errors`` (cell faults)
    * - Old bundles after a flush
      - Operations in every cycle with a record injection on one of them. The operations still in the shadow delay line when the flush leaves the checker reach the shadow slice input registers after ``cm_flush``.
      - Each result exactly once, in issue order

@@ -1130,6 +1130,20 @@ def spad_errors(generator):
         words.add(NOP)
         words.vout(loaded)
 
+    # Flush behind a commit: A, B and C one a cycle, C a VOUT of A's result. B reads r25 at
+    # distance 8, where slice 1's main copy forwards and its shadow copy reads the bank, so the
+    # miscorrected word of the cell fault fails B's compare alone. B's flush comes at the edge
+    # at which the macro takes A's bank write, and the replay reads the bank in both copies.
+    flush = Segment("spad_errors_flush", generator, timed=False)
+    flush.vin(25, gap=10)
+    for _ in range(6):
+        flush.add(NOP)
+    flush.alu(VADD, 9, 1, 2)
+    flush.alu(VXOR, 8, 25, 3, fault=True)
+    flush.vout(9)
+    flush.vout(8, gap=20)
+    flush.vout(9)
+
     double = Segment("spad_errors_double", generator, timed=False)
     double.inject = INJECT_SPAD | INJECT_DOUBLE | 20 << 8
     double.add(VST, ra=3, line=11, gap=10)
@@ -1149,7 +1163,7 @@ def spad_errors(generator):
     miscorrect.vin(29, gap=10)
     miscorrect.vout(4, gap=30)
     miscorrect.vout(29, fault=True)
-    return [setup, data, check, sweep, shadow, words, double, miscorrect]
+    return [setup, data, check, sweep, shadow, words, flush, double, miscorrect]
 
 
 # CELL FAULTS
@@ -1158,12 +1172,15 @@ def spad_errors(generator):
 # address stores its word with the mask's bits inverted, and so on for the next addresses,
 # the mask shifted left one bit an address. A run with cell faults reaches the copies of the
 # safety logic that the INJECT register does not: the shadow slices' corrections, a
-# miscorrection in one copy of slice 1, and the scratchpad's data word 1.
+# miscorrection in one copy of slice 1, the scratchpad's data word 1, and a mismatch on one
+# operation alone that its replay clears. The part "1." matches slice 1's main and shadow
+# instances and no instance of slice 0.
 
 class CellFault:
-    def __init__(self, parts, memory, address, mask, count=1):
+    def __init__(self, parts, memory, address, mask, count=1, lanes=None):
         self.parts = parts
-        self.memory = memory          # "bank", "spad_low", "spad_high" or "spad_check"
+        self.memory = memory          # "bank", "bank_a", "spad_low", "spad_high" or "spad_check"
+        self.lanes = lanes            # for "bank_a", the slice's lanes
         self.address = address
         self.mask = mask
         self.count = count
@@ -1182,6 +1199,16 @@ class CellFault:
                 # other copy's, which has no fault.
                 data, outcome = BANK_CODE.decode(BANK_CODE.encode(0, address) ^ (mask & (1 << 39) - 1), address)
                 result[address] = "differs" if outcome == "corrected" and data != 0 else outcome
+            elif self.memory == "bank_a":
+                # Read copy A of a slice's main and shadow copies alike: each lane pair's word
+                # is miscorrected in the same way, which the model takes as inverted lane bits.
+                data, outcome = BANK_CODE.decode(BANK_CODE.encode(0, address) ^ (mask & (1 << 39) - 1), address)
+                if outcome != "corrected" or data == 0:
+                    raise ModelError("register %d: the cell fault in read copy A must miscorrect" % address)
+                flip = [0] * LANES
+                for lane in self.lanes[::2]:
+                    flip[lane], flip[lane + 1] = data & 0xFFFF, data >> 16
+                result[address] = ("miscorrected", tuple(flip))
             else:
                 flips = {}
                 for bit in range(128 if self.memory != "spad_check" else 64):
@@ -1209,6 +1236,7 @@ CELL_FAULTS = {
         CellFault("u_slice_main1", "bank", 29, 0xB),                      # data bits 0, 1, 3: read as c[0]
         CellFault("u_checker:u_data_low", "spad_low", 200, 1 << 32, 32),  # word 1, data bit 0 to 31
         CellFault("u_checker:u_check", "spad_check", 232, 1 << 7, 7),     # word 1, c[0] to c[6]
+        CellFault("1.:u_copy_a", "bank_a", 25, 0xB, lanes=range(8, 16)),  # slice 1, main and shadow
     ],
 }
 
@@ -1221,7 +1249,7 @@ def apply_cell_faults(unit, run):
     bank = {}
     spad = {}
     for fault in CELL_FAULTS.get(run, []):
-        (bank if fault.memory == "bank" else spad).update(fault.outcomes())
+        (bank if fault.memory.startswith("bank") else spad).update(fault.outcomes())
     unit.set_cell_faults(bank, spad)
 
 

@@ -58,6 +58,7 @@ ISSUE_TO_RESULT = 10       # issue in cycle 1, checked result in cycle 11
 LATENCY_LIMIT = 16
 STORE_WINDOW = 7           # a VLD this many cycles or fewer behind a VST of its line is forwarded
 BANK_DISTANCE = 10         # both copies read the bank from here on, the shadow copy from 8
+SHADOW_BANK_DISTANCE = 8
 LATE_RESULTS = {VMUL, VACCR}
 RING_ENTRIES = 16
 
@@ -305,7 +306,20 @@ class VectorUnit:
         limit = self.retry_limit or 1
 
         flagged = set()
+        flip = None
         for source in op.sources():
+            if source in self.bank_fault and isinstance(self.bank_fault[source], tuple):
+                # Read copy A of one slice, main and shadow alike, returns the same miscorrected
+                # word. The copies differ only where the main copy forwards and the shadow copy
+                # reads the bank, and the replay then reads the bank in both.
+                distance = (source_distance or {}).get(source)
+                if source != op.ra or (distance is not None and distance < SHADOW_BANK_DISTANCE):
+                    continue
+                if distance is not None and distance < BANK_DISTANCE:
+                    flagged.add("forwarded")
+                flagged.add("corrected")
+                flip = self.bank_fault[source][1]
+                continue
             if source in self.bank_fault:
                 distance = (source_distance or {}).get(source)
                 if distance is not None and distance < BANK_DISTANCE:
@@ -318,6 +332,8 @@ class VectorUnit:
         failures = 0
         if "double" in flagged or "differs" in flagged:
             failures = limit
+        elif "forwarded" in flagged:
+            failures = 1
         elif self.record_inject and op.kind() != KIND_NONE:
             count, _ = self.record_inject
             self.record_inject = None
@@ -327,7 +343,7 @@ class VectorUnit:
             self.fatal = True
             return None
 
-        result = self._apply(op)
+        result = self._apply(op, flip)
         self.commits = (self.commits + 1) & 0xFFFFFFFF
         if "corrected" in flagged:
             self.corrected = min(0xFFFF, self.corrected + 1)
@@ -335,15 +351,17 @@ class VectorUnit:
             self.results.append(result)
         return result
 
-    def _apply(self, op):
+    def _apply(self, op, flip=None):
         code = op.opcode
-        if code in ALU:
+        if flip is not None:
+            a = tuple(signed16(lane ^ bits) for lane, bits in zip(self.read_register(op.ra), flip))
+        else:
             a = self.read_register(op.ra)
+        if code in ALU:
             b = self.read_register(op.rb) if code in TWO_SOURCE else a
             lanes = tuple(ALU[code](x, y, op.shamt) for x, y in zip(a, b))
             self._write_register(op.rd, lanes)
         elif code in (VMAC, VMACZ):
-            a = self.read_register(op.ra)
             b = self.read_register(op.rb)
             base = self.accumulators if code == VMAC else [0] * LANES
             self.accumulators = [(acc + x * y) & ACC_MASK
@@ -358,7 +376,7 @@ class VectorUnit:
         elif code == VLD:
             self._write_register(op.rd, list(self.scratchpad[op.line]))
         elif code == VST:
-            self.scratchpad[op.line] = self.read_register(op.ra)
+            self.scratchpad[op.line] = list(a)
             self.spad_fault.pop(op.line, None)
             if op.line in self.spad_cells:
                 self.spad_fault[op.line] = self.spad_cells[op.line]
@@ -367,7 +385,7 @@ class VectorUnit:
                 self.spad_inject = None
                 self.spad_fault[op.line] = self._outcome(SCRATCHPAD_CODE, pack(self.scratchpad[op.line]) & 0xFFFFFFFF, op.line, bit, double)
         elif code == VOUT:
-            return pack(self.read_register(op.ra))
+            return pack(a)
         return None
 
     def _write_register(self, index, lanes):
