@@ -265,8 +265,10 @@ class VectorUnit:
     def set_cell_faults(self, bank=None, scratchpad=None):
         """Permanent faults in bit cells of the macros, present from power-up: every write of a
         listed register or line stores a faulty word, and every read of it has the given outcome
-        ('corrected', 'double', or 'differs' where one copy reads other data than the other).
-        The memory clear after power-up and after every core reset writes them too."""
+        ('corrected', 'double', or 'differs' where one copy reads other data than the other). A
+        register may instead give ('miscorrected', lane bits), the same wrong word from read copy A
+        in both copies of a slice. The memory clear after power-up and after every core reset
+        writes them too."""
         self.bank_cells = dict(bank or {})
         self.spad_cells = dict(scratchpad or {})
         self.bank_fault.update(self.bank_cells)
