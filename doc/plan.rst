@@ -556,11 +556,11 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
      - ``hazards``
    * - Held credit after a wait in the bypass
      - A VMUL, then five VMULs each reading the one before and a VADD of the last, sent as the credits allow with a turnaround of one and of two cycles (review case R5), and chains of up to eight dependent VMULs from a sender with all five credits, the pipeline model's case in which the operation in the west input register did not count. Shorter copies of each chain end in a VOUT, which times each place in it.
-     - The VADD and every VOUT within 16 cycles, each VMUL within the model's bound
+     - The VADD and every VOUT within 16 cycles, each VMUL within the model's bound and, in a copy of the chain cut after it with a VOUT of another register behind it, exactly the model's latency
      - ``hazards``
    * - Queue kept full without the held credit
      - An ALU operation, dependent VMULs in the next three cycles and, after one idle cycle, five more, the pipeline model's case that misses the bound when every credit goes back at once.
-     - The VOUT behind the chain within 16 cycles, each VMUL within the model's bound
+     - The VOUT behind the chain within 16 cycles, each VMUL within the model's bound and exactly the model's latency in a copy cut after it
      - ``hazards``
    * - Two credits due in one cycle
      - VMUL r1, VADD r2 of r1 and a VOUT of r2 in consecutive cycles, eight times, then 40 independent operations (review case R6).
@@ -583,9 +583,9 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
      - The forwarded loads count no correction and raise no mismatch, the later ones do
      - ``spad_errors``
    * - Flush behind a commit
-     - A, B and C one a cycle (C outputs A's result), with a mismatch on B's compare alone, so that B's ``cm_flush`` arrives at the edge at which the macro takes A's bank write.
-     - B and C replayed and committed once each, C outputs A's value
-     - not a test yet: the record injection cannot be aimed at B alone from APB
+     - A, B and C one a cycle (C outputs A's result), with a mismatch on B's compare alone, so that B's ``cm_flush`` arrives at the edge at which the macro takes A's bank write. The record injection cannot be aimed at B alone, so B reads r25 at distance 8 under a bit-cell fault in read copy A of both copies of slice 1. The main copy forwards and the shadow copy reads the miscorrected word, and the replay reads it in both.
+     - One mismatch, B and C replayed and committed once each, C outputs A's value
+     - ``spad_errors`` (cell faults)
    * - Old bundles after a flush
      - Operations in every cycle with a record injection on one of them. The operations still in the shadow delay line when the flush leaves the checker reach the shadow slice input registers after ``cm_flush``.
      - Each result exactly once, in issue order

@@ -68,11 +68,14 @@ class Segment:
     waits, may be timed only loosely and are held to the model's bound instead.
     """
 
-    def __init__(self, name, generator, strict=False, timed=True, turnaround=1, din_interval=1):
+    def __init__(self, name, generator, strict=False, timed=True, turnaround=1, din_interval=1, close_register=0):
         self.name = name
         self.rng = generator
         self.strict = strict
         self.timed = timed
+        # A segment with injections closes with a VOUT of this register instead, one that no
+        # fault reaches, and its operations that the fault does not delay are timed as well.
+        self.close_register = None if timed else close_register
         self.turnaround = turnaround
         self.din_interval = din_interval
         self.late_word = None
@@ -82,6 +85,7 @@ class Segment:
         self.stated = {}
         self.loose = False
         self.loose_allowed = set()
+        self.probes = set()
         self.previous_rd = None
         self.open = False
         self.inject = 0
@@ -121,13 +125,18 @@ class Segment:
             index = len(self.ops)
             self.writes = [(position + (position == index), address, data)
                            for position, address, data in self.writes]
-            self.add(VOUT, ra=self.spare_register(16))
+            register = self.spare_register(16) if self.close_register is None else self.close_register
+            self.add(VOUT, ra=register)
+
+    def checked(self):
+        """Every operation is timed, apart from those that a fault delays."""
+        return self.timed or self.close_register is not None
 
     def add(self, opcode, rd=None, ra=None, rb=None, shamt=None, line=None,
             gap=0, latency=0, rate=False, fault=False, distance=0):
         if self.writes and self.writes[-1][0] == len(self.ops):
             gap = max(gap, QUIET)
-        if gap and self.timed and not self.loose:
+        if gap and self.checked() and not self.loose:
             self.close()
         if self.strict and self.previous_rd is not None:
             op_sources = (ra, rb) if opcode in TWO_SOURCE else (ra,) if opcode in ONE_SOURCE else ()
@@ -157,6 +166,10 @@ class Segment:
         self.open = opcode != VOUT
         return word
 
+    def probe(self):
+        """Mark the last operation as timed exactly by a VOUT that must issue right behind it."""
+        self.probes.add(len(self.ops) - 1)
+
     def vin(self, rd, lanes=None, **options):
         self.din.append(pack(lanes if lanes is not None else self.lanes()))
         return self.add(VIN, rd=rd, **options)
@@ -175,7 +188,7 @@ class Segment:
                         self.rng.choice(sources), **options)
 
     def segment_flags(self):
-        flags = self.flags | (TIMED if self.timed else 0) | (TURNAROUND_TWO if self.turnaround == 2 else 0)
+        flags = self.flags | (TIMED if self.checked() else 0) | (TURNAROUND_TWO if self.turnaround == 2 else 0)
         return flags | self.din_interval << DIN_INTERVAL_SHIFT
 
 
@@ -206,7 +219,8 @@ class Timing:
         late_vin = None
         clean = True
         cycle = 0
-        while None in self.issue and not sequencer.stopped:
+        # A flush that falls due after the last issue still replays, so run until it has.
+        while (None in self.issue or sequencer.flushes or sequencer.replay) and not sequencer.stopped:
             cycle += 1
             if cycle > 100 * (total + 20):
                 raise ModelError("%s: the model's sender stops at operation %d" % (segment.name, op_next))
@@ -262,9 +276,7 @@ class Timing:
                     self.first_issue[issued] = cycle
 
         self.replay_end = sequencer.replay_end
-        if sequencer.stopped:
-            return
-        self.result = [cycle + ISSUE_TO_RESULT for cycle in self.issue]
+        self.result = [None if cycle is None else cycle + ISSUE_TO_RESULT for cycle in self.issue]
 
         # Each operation is timed by the next VOUT's result, or by fault_mismatch for a failing
         # operation: commits are in issue order, at most one a cycle.
@@ -274,9 +286,11 @@ class Timing:
             if index in (failures or {}):
                 following = (index, self.first_issue[index] + ISSUE_TO_RESULT)
             elif ops[index].opcode == VOUT:
-                following = (index, self.result[index])
-            if following is not None:
+                following = None if self.result[index] is None else (index, self.result[index])
+            if following is not None and self.arrival[index] is not None:
                 self.bound[index] = following[1] - (following[0] - index) - self.arrival[index]
+        if sequencer.stopped:
+            return
 
         # Store distance of each VLD, and the distance of each source to its producer
         self.store_distance = [0] * total
@@ -304,7 +318,7 @@ def play(unit, segment):
     """Execute a segment on the model and return what the testbench needs."""
     if unit.fatal:
         raise ValueError("%s: played after fault_fatal" % segment.name)
-    if segment.timed:
+    if segment.checked():
         segment.close()
     timing = Timing(segment)
     for word in segment.din:
@@ -351,14 +365,15 @@ def play(unit, segment):
 def apply_timing(segment, timing, first_failure):
     """Put the model's VOUT latencies into the control words and hold a timed segment's
     operations to the limit. Returns the segment's worst timed latency, or None."""
+    for failing, end in timing.replay_end.items():
+        for index in range(failing, len(segment.ops)):
+            if timing.arrival[index] is not None and timing.arrival[index] <= end:
+                segment.ctl[index] |= REPLAYED
     if segment.flags & ENDS_FATAL:
         if segment.timed:
             raise ValueError("%s: a timed segment ends in fault_fatal" % segment.name)
-        return None
-    for failing, end in timing.replay_end.items():
-        for index in range(failing, len(segment.ops)):
-            if timing.arrival[index] <= end:
-                segment.ctl[index] |= REPLAYED
+        return bound_operations(segment, timing, max(index for index, control in enumerate(segment.ctl)
+                                                     if control & FAULT) + 1)
     unbounded = False
     vins = 0
     for index, word in enumerate(segment.ops):
@@ -378,10 +393,15 @@ def apply_timing(segment, timing, first_failure):
         if index in segment.stated and segment.stated[index] != timing.latency(index):
             raise ValueError("%s: operation %d takes %d cycles in the model, the case states %d"
                              % (segment.name, index, timing.latency(index), segment.stated[index]))
-    if not segment.timed:
+    if not segment.checked():
         return None
+    return bound_operations(segment, timing, len(segment.ops))
+
+
+def bound_operations(segment, timing, end):
+    """Hold the operations ahead of end to the limit, and return the worst latency."""
     worst = 0
-    for index, bound in enumerate(timing.bound):
+    for index, bound in enumerate(timing.bound[:end]):
         if segment.ctl[index] & (UNBOUNDED | REPLAYED):
             continue
         if bound is None:
@@ -393,7 +413,38 @@ def apply_timing(segment, timing, first_failure):
             segment.ctl[index] |= LOOSE | min(bound, 255) << LATENCY_SHIFT
             continue
         worst = max(worst, bound)
+    check_probes(segment, timing)
     return worst
+
+
+def pattern(segment, index):
+    """The registers, operations and gaps from the idle time that starts index's arrival pattern
+    up to index, which are all that its timing depends on."""
+    start = index
+    while start > 0 and segment.ctl[start] & GAP_MASK < 20:
+        start -= 1
+    fields = []
+    for word, control in zip(segment.ops[start:index + 1], segment.ctl[start:index + 1]):
+        op = Operation(word)
+        fields.append((op.opcode, op.rd, op.ra, op.rb, control & GAP_MASK))
+    return tuple(fields)
+
+
+def check_probes(segment, timing):
+    """A probe's VOUT issues in the next cycle, so its result comes exactly a cycle after the
+    probe's own. Every loosely bounded operation must have a probe with the same arrival pattern."""
+    for index in segment.probes:
+        if timing.bound[index] != timing.latency(index):
+            raise ValueError("%s: probe %d is timed at %d cycles, its latency is %d"
+                             % (segment.name, index, timing.bound[index], timing.latency(index)))
+        segment.ctl[index] |= EXACT | timing.latency(index) << LATENCY_SHIFT
+    copies = {pattern(segment, index): index for index in segment.probes}
+    for index, control in enumerate(segment.ctl):
+        if not control & LOOSE:
+            continue
+        copy = copies.get(pattern(segment, index))
+        if copy is None or timing.latency(copy) != timing.latency(index):
+            raise ValueError("%s: loosely timed operation %d has no probe of its pattern" % (segment.name, index))
 
 
 def write_hex(path, words, digits):
@@ -1088,6 +1139,20 @@ def spad_errors(generator):
     restore.arm(INJECT_REC | 1 << 4 | RESTORE_BIT << 8)
     restore.vout(25, gap=30)
 
+    # Flush behind a commit: A, B and C one a cycle, C a VOUT of A's result. B reads r24 at
+    # distance 8, where slice 1's main copy forwards and its shadow copy reads the bank, so the
+    # miscorrected word of the cell fault fails B's compare alone. B's flush comes at the edge
+    # at which the macro takes A's bank write, and the replay reads the bank in both copies.
+    flush = Segment("spad_errors_flush", generator, timed=False)
+    flush.vin(24, gap=10)
+    for _ in range(6):
+        flush.add(NOP)
+    flush.alu(VADD, 9, 1, 2)
+    flush.alu(VXOR, 8, 24, 3, fault=True)
+    flush.vout(9)
+    flush.vout(8, gap=20)
+    flush.vout(9)
+
     double = Segment("spad_errors_double", generator, timed=False)
     double.inject = INJECT_SPAD | INJECT_DOUBLE | 20 << 8
     double.add(VST, ra=3, line=11, gap=10)
@@ -1107,27 +1172,30 @@ def spad_errors(generator):
     miscorrect.vin(29, gap=10)
     miscorrect.vout(4, gap=30)
     miscorrect.vout(29, fault=True)
-    return [setup, data, check, sweep, shadow, words, restore, double, miscorrect]
+    return [setup, data, check, sweep, shadow, words, restore, flush, double, miscorrect]
 
 
 # CELL FAULTS
-# The macro models take permanent faults in bit cells from plusargs (+upset_a to +upset_f):
+# The macro models take permanent faults in bit cells from plusargs (+upset_a to +upset_g):
 # in each instance whose name holds every colon-separated part, every write to the first
 # address stores its word with the mask's bits inverted, and so on for the next addresses,
 # the mask shifted left one bit an address. A run with cell faults reaches the copies of the
 # safety logic that the INJECT register does not: the shadow slices' corrections, a
-# miscorrection in one copy of slice 1, and the scratchpad's data word 1.
+# miscorrection in one copy of slice 1, the scratchpad's data word 1, and a mismatch on one
+# operation alone that its replay clears. The part "1." matches slice 1's main and shadow
+# instances and no instance of slice 0.
 
 class CellFault:
-    def __init__(self, parts, memory, address, mask, count=1):
+    def __init__(self, parts, memory, address, mask, count=1, lanes=None):
         self.parts = parts
-        self.memory = memory          # "bank", "spad_low", "spad_high" or "spad_check"
+        self.memory = memory          # "bank", "bank_a", "spad_low", "spad_high" or "spad_check"
+        self.lanes = lanes            # for "bank_a", the slice's lanes
         self.address = address
         self.mask = mask
         self.count = count
 
     def plusarg(self, slot):
-        return "+upset_%s=%s,%d,%x,%d" % ("abcdef"[slot], self.parts, self.address, self.mask, self.count)
+        return "+upset_%s=%s,%d,%x,%d" % ("abcdefg"[slot], self.parts, self.address, self.mask, self.count)
 
     def outcomes(self):
         """The model's outcome of a read of each faulty address."""
@@ -1140,6 +1208,16 @@ class CellFault:
                 # other copy's, which has no fault.
                 data, outcome = BANK_CODE.decode(BANK_CODE.encode(0, address) ^ (mask & (1 << 39) - 1), address)
                 result[address] = "differs" if outcome == "corrected" and data != 0 else outcome
+            elif self.memory == "bank_a":
+                # Read copy A of a slice's main and shadow copies alike: each lane pair's word
+                # is miscorrected in the same way, which the model takes as inverted lane bits.
+                data, outcome = BANK_CODE.decode(BANK_CODE.encode(0, address) ^ (mask & (1 << 39) - 1), address)
+                if outcome != "corrected" or data == 0:
+                    raise ModelError("register %d: the cell fault in read copy A must miscorrect" % address)
+                flip = [0] * LANES
+                for lane in self.lanes[::2]:
+                    flip[lane], flip[lane + 1] = data & 0xFFFF, data >> 16
+                result[address] = ("miscorrected", tuple(flip))
             else:
                 flips = {}
                 for bit in range(128 if self.memory != "spad_check" else 64):
@@ -1192,6 +1270,7 @@ CELL_FAULTS = {
         CellFault("u_checker:u_data_low", "spad_low", 200, 1 << 32, 32),  # word 1, data bit 0 to 31
         CellFault("u_checker:u_check", "spad_check", 232, 1 << 7, 7),     # word 1, c[0] to c[6]
         CellFault("u_slice_main0:g_pair[1]", "bank", 25, RESTORE_MASK),   # data bit 9, read as c[1]
+        CellFault("1.:u_copy_a", "bank_a", 24, 0xB, lanes=range(8, 16)),  # slice 1, main and shadow
     ],
 }
 
@@ -1204,7 +1283,7 @@ def apply_cell_faults(unit, run):
     bank = {}
     spad = {}
     for fault in CELL_FAULTS.get(run, []):
-        (bank if fault.memory == "bank" else spad).update(fault.outcomes())
+        (bank if fault.memory.startswith("bank") else spad).update(fault.outcomes())
     unit.set_cell_faults(bank, spad)
     unit.set_restore_bits(restore_bits(run))
 
@@ -1507,10 +1586,40 @@ def hazards(generator):
     hazard_probes(segment)
     arrival_patterns(segment)
 
+    chain_probes(segment)
+
     slow = Segment("hazards_turnaround", generator, turnaround=2)
     load_registers(slow, range(16))
     arrival_patterns(slow)
+    chain_probes(slow)
     return [segment, slow]
+
+
+def chain_probes(segment):
+    """Copies of the two chains of waits that the next VOUT bounds only loosely, cut after each
+    place. The VOUT of an unrelated register behind the cut issues in the next cycle and so
+    times the operation at the cut exactly. The copies arrive as the chains do, since nothing
+    behind an operation changes its arrival or issue."""
+    chain = [1, 2, 3, 4, 5, 6, 7]
+    segment.close()
+    segment.loose = True
+
+    # Review case R5
+    for length in range(1, 9):
+        segment.alu(VMUL, 16, 1, 2, shamt=3, gap=20)
+        for step in range(length - 1):
+            segment.alu(VMUL, 17 + step, 16 + step, chain[step], shamt=3)
+        segment.probe()
+        segment.vout(0)
+
+    # Queue kept full without the held credit
+    for length in range(1, 10):
+        segment.alu(VADD, 16, 1, 2, gap=20)
+        for step in range(length - 1):
+            segment.alu(VMUL, 17 + step, 16 + step, chain[step % 7], shamt=3, gap=1 if step == 3 else 0)
+        segment.probe()
+        segment.vout(0)
+    segment.loose = False
 
 
 def latency_bound(generator):
