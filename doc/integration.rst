@@ -35,15 +35,17 @@ Pins and edges
 
 The die is 343.008 x 209.520 um in both revisions.
 Signal pins lie on M4 on the west and east edges and on M5 on the north and south edges, two tracks apart.
-Positions are pin centres along their edge, from the routed databases of the base (latency-t2) and of the eco revision (eco-r5).
-The result pins move exactly 40 um. That is 833.33 tracks of M4 (0.048 um), so each moved pin stands 16 nm off the base's M4 track grid, and the eco revision's DEF carries one extra M4 track through each of the 257 moved pins (run record "I/O ECO of the top").
+Positions are pin centres along their edge, from the routed databases of the base (latency-t2) and of the eco revision (eco-r6).
+The result pins move 833 tracks of M4 (39.984 um) and stay on the base's M4 grid, whose tracks lie at 12 + 48k nm from the die's south edge.
+The radar detection block's pins must lie on that shared grid, 833 tracks south of their base places, to meet them.
+The requirement's 40 um is 833.33 tracks, and the specification ("ECO readiness") gives why no pin layer can take exactly 40 um from a base M4 pin. That item stays open.
 
 ==================================================== ====== ===== ======================= =======================
 Ports                                                Edge   Layer Base (um)               Eco (um)
 ==================================================== ====== ===== ======================= =======================
 ``op_valid``, ``op_data``, ``op_credit``             west   M4    y 100.332 to 107.436    unchanged
 ``din_valid``, ``din_data``, ``din_credit``          west   M4    y 31.788 to 158.412     unchanged
-``res_valid``, ``res_data``                          east   M4    y 89.388 to 154.476     y 49.388 to 114.476
+``res_valid``, ``res_data``                          east   M4    y 89.388 to 154.476     y 49.404 to 114.492
 APB ports, ``pclk``, ``presetn``                     north  M5    x 4.044 to 36.204       unchanged
 ``fault_mismatch``, ``fault_fatal``                  north  M5    x 280.428 to 280.524    unchanged
 ``clk``, ``rst_n``                                   south  M5    x 153.564 to 154.524    unchanged

@@ -40,7 +40,7 @@ Port                Dir   Width  Edge  Meaning
 
 Input delays are 380 ps on the west ports and output delays 380 ps on the east and fault ports, both after the ``clk`` edge.
 APB inputs and outputs have 4.5 ns.
-In the ECO revision of the top, the west inputs and the result outputs have 470 ps, the credit outputs keep 380 ps, and the result pins stand 40 um further south on the east edge (see the run record "I/O ECO of the top"). The function is the same in both revisions.
+In the ECO revision of the top, the west inputs and the result outputs have 470 ps, the credit outputs keep 380 ps, and the result pins stand 833 M4 tracks (39.984 um) further south on the east edge, on the same track grid (see the run record "I/O ECO of the top"). The function is the same in both revisions.
 In the RTL, ``scan_out`` is driven low and ``scan_in`` is unused. The chains exist only in the netlist after layout.
 
 Credit links

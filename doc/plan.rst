@@ -870,6 +870,13 @@ Sign-off requires a buffer at every port that switches, so each result net has e
 The tightened budgets of 470 ps and the move of the result pins 40 um south can then close by rerouting, sizing and moving those 257 buffers with their pins, within the 2% and 1% instance limits and with the clock tree untouched.
 ``make eco-trial`` times the west inputs and east outputs of the routed top at SS, at the base budget and with 470 ps applied as a trial (see the run record "ECO readiness trial").
 
+The result pins are on M4, whose tracks lie at 12 + 48k nm in the die, and the chip's router continues that grid into the block.
+M4 is drawn right way on its tracks only, so a pin between two tracks cannot be reached.
+40 um is 833.33 tracks, so the revision moves each result pin 833 tracks (39.984 um), 16 nm short of the 40 um asked for.
+M6, the other horizontal pin layer, has its tracks at 16 + 64m nm, and 40 um is 625 of them.
+A pin 40 um south of a base pin would lie on an M6 track only if the base pin did, but 12 + 48k never equals 16 + 64m, because 48k and 64m are multiples of 16 and 4 is not.
+Exactly 40 um therefore needs the neighbour's pins at 833 tracks on the shared M4 grid, or a decision on the distance, and it is listed as open until then.
+
 Clock trees, routing and sign-off
 ---------------------------------
 

@@ -265,3 +265,48 @@ The whole sign-off of the revision then ran from a worktree of commit e1519a6 on
 
 Its figures are the base's: setup +65.3 ps at SS, hold +6.5 ps at FF, power 287.5 mW; wire length 415,587 um against the base's 405,220 um.
 ``lock`` was not applicable because that worktree had no copy of the lock beside it; the release run (runs/release.rst) compared it.
+
+Back on the base grid
+---------------------
+
+The M4 tracks added in eco-r5 do not hold at chip level.
+M4 is drawn right way on its tracks only, the tracks are what the patterning draws, and the block's grid is the chip's grid continued, so the chip's router cannot reach a pin between two of its tracks.
+From commit 683b72d the revision moves each result pin 833 M4 tracks (39.984 um) and adds no track (run eco-r6, on the base of ac9add1).
+``eco/move_result_bus.py`` takes the distance in tracks and refuses a pin that is off the grid in the base, and the pin check holds every moved pin to exactly 833 tracks, to the base's M4 grid, and the revision's track patterns to the base's:
+
+::
+
+   833 tracks of M4 (0.048 um) south: 39.984 um
+   257 pins moved 39.984 um south, their buffers 39.960 um (148 rows), into build/tranent_vpu_eco/moves.def
+   PASS pins and outline: 831 pins compared, 257 of them against 833 tracks of M4 (39.984 um) south on its track grid, 0 differences
+
+A new damaged twin, ``eco-pins-grid-bad``, moves ``res_valid`` 16 nm further, to exactly 40 um, and the check must fail on it.
+It does, and the eco-r5 revision (the release-1 build) fails the check on all 257 pins and on its track patterns as well::
+
+   FAIL pin res_valid: centre 64844 off the M4 track grid
+   eco-pins-grid-bad: failed as expected
+
+The flow's summary of eco-r6 is the same as that of eco-r4 and eco-r5 line for line (257 buffers moved, none resized, functional setup +20.4 ps on the global routes, no router violation).
+``make eco-checks`` passed whole: 0 added and 257 moved of 32,192 top instances, no partition instance moved, 0 of 1,050 clock cells changed, west +104.6 ps and east +81.5 ps at 470 ps, and EQUIVALENT against the frozen RTL, with every damaged twin failing.
+The result pins now lie at y 49.404 to 114.492 um, and the 40 um of the requirement stays open in signoff/pending, with the arithmetic in the specification ("ECO readiness").
+
+The revision's sign-off configuration now also holds the tightened budgets: ``[[timing.port]]`` entries give 0.470 ns on ``op_valid``, ``op_data``, ``din_valid`` and ``din_data`` as inputs and on ``res_valid`` and ``res_data`` as outputs in functional mode, which tightens the locked 380 ps.
+By the sign-off command's rule for port entries, the SDC's -max delay on each of those ports must then be at least 470 ps, so a revision SDC that went back to 380 ps would fail sign-off. That case was not run.
+
+The whole sign-off of the revision ran from the checkout of commit 683b72d, with the lock beside it, on the builds of ac9add1 and the eco-r6 revision (run eco-s5, ``signoff run signoff/tranent_vpu_eco.toml -j 5``, 95 minutes):
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 166 s
+           note: pins: frozen.except allows 257 changes
+   PASS  slack        42 of 42 items passed, 568 s
+   PASS  sdc          23 of 23 items passed, 1076 s
+   PASS  mutants      2 of 2 items passed, 3972 s
+   PASS  drc          3 of 3 items passed, 5549 s
+           note: the deck ran on 147 of the die's 735 windows; --seed draws others
+   SIGNOFF PASS tranent_vpu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``sdc`` items ``input_delay/func`` and ``output_delay/func`` hold at all three corners with the 470 ps entries, and its ``unmatched`` item finds that every tighter entry binds a port.
+The figures are the base's again: setup +65.3 ps at SS, hold +6.5 ps at FF, power 287.5 mW, wire length 415,590 um.
+DRC was sampled as in every sign-off run on this kit, so most of the moved pins' stretch of the east edge may not have been checked.
