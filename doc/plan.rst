@@ -125,6 +125,7 @@ A mismatch is the one exception.
 The failing operation and every operation flushed and replayed behind it are bounded by ``fault_mismatch`` rising within 16 cycles of the failing operation's arrival.
 It rises in cycle 11 of a failing operation that did not wait.
 The replay also delays the operations that arrive while it runs, which were never issued and so are not replayed: an operation that arrives in the cycle of the failing compare issues after the replay and takes 21 cycles.
+Where the replay fails again (a record injection with ``COUNT`` 2), the operations behind it are replayed twice, and the bench measures up to 33 cycles for them (run ``mismatch_one``).
 Those are bounded too by ``fault_mismatch``, which is high from the failing operation's cycle 11 (it is sticky, so a second mismatch before a clear shows no new rise).
 This widens the exception to every operation issued between a flush and the end of its replay, a departure from the requirement's bound that the customer must accept.
 The bound also rests on the interface's rule that a VIN's data-in word reaches the west port no later than the VIN itself.
@@ -322,13 +323,14 @@ APB can arm three injections (register ``INJECT``): an inverted bit in the main 
 Each kind of safety mechanism can therefore be exercised from the ports, but not every copy of it.
 The record injection reaches only slice 0's compare, the bank injection only ``u_slice_main0``, and the scratchpad injection only data word 0 and its check bits, so slice 1's compare, a correction in the shadow copy alone and corrections in scratchpad words 1 to 7 can't be exercised from the ports of the block.
 
-The testbench reaches some of them through the macro models instead, which take permanent faults in bit cells as plusargs (``+upset_a`` to ``+upset_f``: the instances, the first address, the inverted bits and a count of addresses).
-The run ``spad_errors`` has six such faults, which the case generator models and lists:
+The testbench reaches some of them through the macro models instead, which take permanent faults in bit cells as plusargs (``+upset_a`` to ``+upset_g``: the instances, the first address, the inverted bits and a count of addresses).
+The run ``spad_errors`` has seven such faults, which the case generator models and lists:
 
 * data bit 0 of register 30 in both read copies of ``u_slice_shadow0``, and ``c[6]`` of register 31 in read copy B of ``u_slice_shadow1``: corrections in the shadow copy alone, counted in ``CORRECTED``;
 * data bits 0, 1 and 3 of register 29 in ``u_slice_main1``, which the code reads as an error in ``c[0]``: slice 1's main data differ from the shadow's with no error flag, so slice 1's compare must end in ``fault_fatal``;
 * every bit of scratchpad data word 1's stored word, on lines 200 to 238: a single error at each, corrected;
-* data bit 9 and ``c[2]`` and ``c[3]`` of register 25 in lane pair 1 of ``u_slice_main0``, which the code reads as an error in ``c[1]``: bit 41 of slice 0's main record differs from the shadow's with only the correction flag set, so a record injection at bit 41 restores it and the VOUT commits.
+* data bit 9 and ``c[2]`` and ``c[3]`` of register 25 in lane pair 1 of ``u_slice_main0``, which the code reads as an error in ``c[1]``: bit 41 of slice 0's main record differs from the shadow's with only the correction flag set, so a record injection at bit 41 restores it and the VOUT commits;
+* data bits 0, 1 and 3 of register 24 in read copy A of both copies of slice 1, which the code reads as an error in ``c[0]`` in both: slice 1's two copies differ only where the main copy forwards the register and the shadow copy reads the bank, as in the flush behind a commit.
 
 Scratchpad words 2 to 7 and the other shadow read paths have no such fault yet.
 
@@ -583,7 +585,7 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
      - The forwarded loads count no correction and raise no mismatch, the later ones do
      - ``spad_errors``
    * - Flush behind a commit
-     - A, B and C one a cycle (C outputs A's result), with a mismatch on B's compare alone, so that B's ``cm_flush`` arrives at the edge at which the macro takes A's bank write. The record injection cannot be aimed at B alone, so B reads r25 at distance 8 under a bit-cell fault in read copy A of both copies of slice 1. The main copy forwards and the shadow copy reads the miscorrected word, and the replay reads it in both.
+     - A, B and C one a cycle (C outputs A's result), with a mismatch on B's compare alone, so that B's ``cm_flush`` arrives at the edge at which the macro takes A's bank write. The record injection cannot be aimed at B alone, so B reads r24 at distance 8 under a bit-cell fault in read copy A of both copies of slice 1. The main copy forwards and the shadow copy reads the miscorrected word, and the replay reads it in both.
      - One mismatch, B and C replayed and committed once each, C outputs A's value
      - ``spad_errors`` (cell faults)
    * - Old bundles after a flush

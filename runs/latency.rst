@@ -94,20 +94,44 @@ hazards         16                 the three arrival patterns, L1, R5, R6
 latency_bound   11 and 12          the review's two cases (own check)
 =============== ================== ==========================================
 
-``fault_mismatch`` rose 11 cycles after every failing operation's arrival. In ``mismatch_one`` only the 15 operations replayed or queued while the replay ran go past 16 (up to 21), as the exception of review case R8 allows.
+``fault_mismatch`` rose 11 cycles after every failing operation's arrival.
 
-What the bench does not show:
+Every operation that the next VOUT bounds only loosely is now timed exactly in a copy (from commit 92e9c95).
+At the end of each ``hazards`` segment, copies of the chains of review case R5 and of the queue kept full repeat each operation's chain from its idle time and stop after it, with a VOUT of r0 behind it.
+That VOUT issues in the next cycle, so it times the operation exactly, and the bench requires the time to equal the model's latency.
+The case generator refuses a case in which a loose operation has no copy with the same operations, registers and gaps since its idle time.
+``make hazards-probe-bad`` sends the probes late and must fail ("probe timed at 19 cycles, expected 11").
 
-* 69 operations of ``hazards`` sit in long chains of dependent multiplies and are held to the case generator's bound, not timed exactly. The VOUT at each position of shorter copies of the chain is timed exactly.
+Fault segments now close with VOUTs of r0, which no fault reaches, so every operation that no replay delays is held to 16 cycles as well.
+Operations that are replayed, or queued while a replay runs, stay bounded by ``fault_mismatch`` under review case R8.
+The timing model now runs on until a flush that falls due after the last issue has replayed, which it did not before, so those operations of ``apb_reset_fault`` were not marked replayed.
+
+The case "flush behind a commit" runs in ``spad_errors`` (segment ``spad_errors_flush``).
+A bit-cell fault in read copy A of both copies of slice 1 (``+upset_g``, register 24) fails B alone at distance 8, where the main copy forwards and the shadow copy reads the bank, and the replay reads the bank in both.
+``make flush-commit-bad`` sends B two cycles late, so that both copies read the bank, and must fail ("0 rises of fault_mismatch").
+
+============================================ ===================================== ========================================
+Figure                                       release-1                             gaps-2
+============================================ ===================================== ========================================
+``hazards`` operations timed exactly         547, and 69 held to the model's bound 695 with 34 probes, covering all 69
+Fault segments timed against 16 cycles       1 segment, 41 operations              25 segments, 967 operations, worst 12
+Replayed or queued behind a replay, worst    21 cycles (``mismatch_one_fault``)    33 cycles (``mismatch_one_accumulate``)
+Flush behind a commit                        not a test                            one mismatch, 11 cycles, B and C once
+``bench_max_latency_cycles``                 16                                    16
+Branch coverage of the top                   256 of 258                            256 of 258
+============================================ ===================================== ========================================
+
+The 33 cycles come from blocks of ``mismatch_one_accumulate`` whose injection has ``COUNT`` 2, so the replay fails once more and its operations are replayed twice.
+The earlier record gave 21 cycles because only ``mismatch_one_fault`` was timed. These operations are inside the exception of review case R8, which the customer must still accept.
+Every operation of the fault segments is timed, marked replayed, or never committed because it comes after ``fault_fatal`` (15 operations).
+
+What the bench still does not show:
+
+* The two branches of ``rtl/vpu_sequencer.sv`` at lines 373 and 374 (the ``else`` arms of the flush select, a flush that meets a replay still reading the ring) are not reached, so the top's branch coverage stays at 99.2%.
+  The reasoning that they are unreachable is that every flush comes exactly 10 cycles after its operation issues, the replay walk is never slower than the first issue, so it ends within 9 cycles of the flush, and the next flush can only come from an operation issued at or after it.
+  A proof over the whole top with the open formal tools was stopped undecided after about 26 minutes, and nothing of it is committed.
+* That B's flush in ``spad_errors_flush`` lands on the exact edge of A's bank write follows from A and B issuing in consecutive cycles. The ports cannot show the edge itself.
 * The chain that the credits keep going has a VOUT after every second multiply, so it peaks at 15 cycles, not the 16 that multiplies alone would reach. The 16 cycles are reached behind the burst and in case L1.
-* Fault segments other than ``mismatch_one_fault`` are not timed. Only their ``fault_mismatch`` rise is checked.
-* The case "flush behind a commit" is still not a test.
-
-Mutants surviving on the new RTL, each within its level's bar:
-
-* top, all logic: the carry into bit 24 of ``COMMITS``, as before;
-* top, control: two terms of the APB copy condition in ``u_regs`` (as before), a shadow commit-buffer clock-gate enable (power only), and the slice's ``opcode == VLD`` held at 1, which is taken to be unreachable because the sequencer sends a store distance of 0 for every other operation;
-* checker, all logic: a store-buffer entry's clock inverted, shadow slice 0's parity flag left out of the compare (no port gives the shadow copy alone a parity error), ``read_valid`` set out of reset, and ``main_delay_injected`` held in reset;
-* checker, control: two further survivors (mutants 98 and 101 of the draw).
 
 The new ``loadstore`` and replay cases killed the store buffer's drain order, one entry's newest-store flag and the replay's store distance, which first survived.
+The surviving mutants and what answers each are in the run record "Mutant survivors".
