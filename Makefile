@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include model/model.mk
 -include tb/bench.mk
+-include formal/formal.mk
 
 .PHONY: all
 all: $(addprefix place-,$(LEVELS))
