@@ -1098,7 +1098,14 @@ def spad_errors(generator):
     miscorrect.vin(29, gap=10)
     miscorrect.vout(4, gap=30)
     miscorrect.vout(29, fault=True)
-    return [setup, data, check, sweep, shadow, words, double, miscorrect]
+
+    # After a core reset too short for the APB side to see, with RETRY_LIMIT at 1: the same
+    # miscorrected word, with no APB write in between, must raise fault_fatal at the first
+    # mismatch.
+    limit = Segment("spad_errors_limit", generator, timed=False)
+    limit.vin(29, gap=10)
+    limit.vout(29, gap=30, fault=True)
+    return [setup, data, check, sweep, shadow, words, double, miscorrect, limit]
 
 
 # CELL FAULTS
@@ -1521,8 +1528,8 @@ RUNS = {
 # Core resets and retry limits between segments, as the testbench applies them.
 CORE_RESET_BEFORE = {"mismatch_fatal_after", "mismatch_fatal_zero", "core_reset_after", "apb_regs_after",
                      "apb_regs_store", "spad_errors_miscorrect"}
-IDLE_RESET_BEFORE = {"apb_regs_stale"}
-RETRY_LIMIT_BEFORE = {"apb_regs_after": 1, "apb_reset_fault": 3}
+IDLE_RESET_BEFORE = {"apb_regs_stale", "spad_errors_limit"}
+RETRY_LIMIT_BEFORE = {"apb_regs_after": 1, "apb_reset_fault": 3, "spad_errors_limit": 1}
 
 
 def main():
