@@ -53,6 +53,7 @@ LATE_WORD_CYCLES = 37      # a held data-in word leaves this long after its VIN
 
 # SIZES
 BUFFER_ENTRIES = 8         # commit buffer of a slice
+STREAM_MACS = 32           # VMACs in a row under an injection armed while they run
 
 ALU_OPS = [VADD, VSUB, VADDS, VSUBS, VAND, VOR, VXOR, VMIN, VMAX, VSLL, VSRL, VSRA, VMUL]
 UNUSED_OPCODES = [0x0D, 0x0E, 0x0F, 0x14, 0x17, 0x1C, 0x2A, 0x3F]
@@ -782,7 +783,27 @@ def mismatch_one(generator):
     accumulate = accumulator_restore(generator)
     replay = vin_replay(generator, len(setup.ops) + len(fault.ops) + len(accumulate.ops))
     walk = replay_walk(generator)
-    return [setup, fault, accumulate, replay, walk]
+    return [setup, fault, accumulate, replay, walk] + accumulator_stream(generator)
+
+
+def accumulator_stream(generator):
+    """VMACs back to back, each changing the high accumulator bits, for an injection that the
+    testbench arms while they run. The commit of one VMAC then meets the flush of the next.
+    The stream reads only registers that the load segment has committed, so it runs at full
+    rate from its first operation."""
+    load = Segment("mismatch_one_stream_load", generator, timed=False)
+    for index in range(4):
+        load.vin(16 + index, [generator.choice((-1, 1)) * generator.randint(20000, 32767) for _ in range(LANES)])
+    load.vout(16, gap=10)
+
+    stream = Segment("mismatch_one_stream", generator, timed=False)
+    stream.add(VMACZ, ra=16, rb=17)
+    for index in range(STREAM_MACS - 1):
+        stream.add(VMAC, ra=16 + index % 4, rb=16 + (index + 1) % 4)
+    stream.add(VACCR, rd=20, shamt=24)
+    stream.add(NOP)
+    stream.vout(20)
+    return [load, stream]
 
 
 def replay_walk(generator):
@@ -1526,7 +1547,7 @@ RUNS = {
 }
 
 # Core resets and retry limits between segments, as the testbench applies them.
-CORE_RESET_BEFORE = {"mismatch_fatal_after", "mismatch_fatal_zero", "core_reset_after", "apb_regs_after",
+CORE_RESET_BEFORE = {"mismatch_one_stream_load", "mismatch_fatal_after", "mismatch_fatal_zero", "core_reset_after", "apb_regs_after",
                      "apb_regs_store", "spad_errors_miscorrect"}
 IDLE_RESET_BEFORE = {"apb_regs_stale", "spad_errors_limit"}
 RETRY_LIMIT_BEFORE = {"apb_regs_after": 1, "apb_reset_fault": 3, "spad_errors_limit": 1}
