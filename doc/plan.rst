@@ -601,6 +601,18 @@ Cycles count from the first operation's arrival at the west port, as in the cycl
      - ``INJECT`` SPAD with DOUBLE, then VLD of that line and a VOUT.
      - ``fault_mismatch``, no commit of the load, ``fault_fatal`` after the retry limit
      - ``spad_errors``
+   * - Commit ahead of a flush in every buffer entry
+     - VMACs back to back after a core reset, with an ``INJECT`` REC write launched while they run, so that the VMAC ahead of the failing one commits in the cycle before the flush. Eight tries, each starting the stream one cycle earlier against the write, put that commit in each commit-buffer entry once.
+     - One mismatch a try, no ``fault_fatal``, the right accumulator after the replay
+     - ``mismatch_one``
+   * - RETRY_LIMIT after a short core reset
+     - ``RETRY_LIMIT`` at 1, a core reset too short for the APB side to see under a STATUS read, then a miscorrected register (bit-cell fault) read with no APB write in between.
+     - ``pslverr`` on the read, then ``fault_fatal`` at the first mismatch (MISMATCHES 1)
+     - ``spad_errors``
+   * - One RETRY_LIMIT copy after a core reset
+     - A core reset long enough for the APB side, then a STATUS read set up after the sixth ``pclk`` edge from the synchronized release.
+     - The wait states of an idle handshake
+     - ``apb_regs``
 
 Floorplan
 ---------
