@@ -18,6 +18,7 @@ all: $(addprefix place-,$(LEVELS))
 # CONTINUOUS INTEGRATION
 SIGNOFF_CORES := 8
 CI_CHECKS := lock,design,bench,coverage,mutants
+OWN_PROOFS := proofs proofs-bad mutant-proofs mutant-proofs-bad store-buffer-search store-buffer-search-bad
 
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
@@ -26,8 +27,8 @@ ci-function:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$$level.function || exit 1; \
 	done
-	$(MAKE) --no-print-directory latency-bound latency-bound-bad
-	$(MAKE) --no-print-directory proofs proofs-bad store-buffer-search store-buffer-search-bad
+	$(MAKE) --no-print-directory latency-bound latency-bound-bad hazards-probe-bad flush-commit-bad
+	$(MAKE) --no-print-directory $(OWN_PROOFS)
 
 ci-layout: place-vpu_slice check-vpu_slice check-vpu_slice-bad eq-vpu_slice scan-vpu_slice scan-vpu_slice-bad xcheck-rtl
 

@@ -155,6 +155,8 @@ signoff: | $(call flat_libs,SS) $(call flat_libs,FF)
 	$(call signoff_step,eco-trial,$(MAKE) --no-print-directory eco-trial)
 	$(call signoff_step,eco-checks,$(MAKE) --no-print-directory -k eco-checks)
 	$(call signoff_step,latency-bound,$(MAKE) --no-print-directory latency-bound)
+	$(call signoff_step,bench-twins,$(MAKE) --no-print-directory latency-bound-bad hazards-probe-bad flush-commit-bad)
+	$(call signoff_step,proofs,$(MAKE) --no-print-directory $(OWN_PROOFS))
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 
 	@echo; echo "SIGN-OFF SUMMARY"; cat $(SIGNOFF_LOG_DIR)/summary.txt

@@ -150,6 +150,7 @@ signoff-t10 2026-12-20 ac9add1  tranent_vpu SIGNOFF PASS            +65.3 (2)   
 (10) Chains kept to their clock gates: in row bands for each gate (hold-s2), and as a walk from which the chain's end is free, with the slice's earlier layer adjustments (hold-s3) and without them (hold-s4, hold-c2).
 (11) Started before the partitions' runs had written their reports, which ``levels`` reads when a run starts; every other check passed.
 (12) Stopped: eco-s1 because the base was rebuilt under it, eco-s2 because it had started before the partitions' reports were written, so ``levels`` would have failed.
+(13) With the 470 ps port entries in the revision's configuration and the lock compared.
 
 Hand-off
 --------
@@ -187,7 +188,31 @@ eco-s2      2026-12-20 ac9add1  tranent_vpu_eco sign-off stopped (12)   n/a     
 eco-s3      2026-12-20 f072949  tranent_vpu_eco SIGNOFF PASS            +65.3 (2)      +6.5 (2) 0        0         5,759     87.0% (4) eco.rst
 eco-r5      2026-12-20 e1519a6  tranent_vpu_eco GDS, pins exactly 40 um +59.8 / -282.2 +6.8     0        0         5,759     87.0% (4) eco.rst
 eco-s4      2026-12-20 e1519a6  tranent_vpu_eco SIGNOFF PASS            +65.3 (2)      +6.5 (2) 0        0         5,759     87.0% (4) eco.rst
+eco-r6      2026-12-21 683b72d  tranent_vpu_eco GDS, pins 833 tracks    +59.8 / -282.2 +6.8     0        0         5,759     87.0% (4) eco.rst
+eco-s5      2026-12-21 683b72d  tranent_vpu_eco SIGNOFF PASS (13)       +65.3 (2)      +6.5 (2) 0        0         5,759     87.0% (4) eco.rst
 =========== ========== ======== =============== ======================= ============== ======== ======== ========= ========= ========= ===================
+
+Bench, mutants and proofs
+-------------------------
+
+Runs of the function checks alone (``signoff run --only``), made on a branch over commit ecfca1b whose changes landed by merge. Their records are runs/latency.rst and runs/mutants.rst.
+
+=========== ========== ======== =========== =============================== ================================================ ==============
+Run         Date       Commit   Level       Checks                          Result                                           Record
+=========== ========== ======== =========== =============================== ================================================ ==============
+mut-c1      2026-12-21 ecfca1b+ vpu_checker bench, coverage, mutants        PASS; mutants 86.7%, 95% (was 86.7%, 90%)        mutants.rst
+mut-c2      2026-12-21 ecfca1b+ tranent_vpu bench, mutants                  PASS; 96.7%, 80% (checker tests only)            mutants.rst
+mut-c3      2026-12-21 ecfca1b+ vpu_slice   bench, mutants                  PASS; 100%, 100%                                 mutants.rst
+mut-t1      2026-12-21 ecfca1b+ tranent_vpu bench, coverage, mutants        PASS; 96.7%, 95% (was 96.7%, 80%)                mutants.rst
+mut-t2      2026-12-21 ecfca1b+ vpu_slice   bench, coverage, mutants        PASS; 100%, 100%                                 mutants.rst
+mut-t3      2026-12-21 ecfca1b+ tranent_vpu bench, coverage, mutants        PASS; 96.7%, 95%, final top tests                mutants.rst
+mut-t4      2026-12-21 ecfca1b+ vpu_checker bench, coverage, mutants        PASS; 86.7%, 90% (top tests only)                mutants.rst
+gaps-1      2026-12-21 ecfca1b+ tranent_vpu bench, coverage                 PASS; branches 256 of 258                        latency.rst
+gaps-2      2026-12-21 ecfca1b+ tranent_vpu bench, coverage                 PASS; with the flush behind a commit             latency.rst
+gaps-3      2026-12-21 ecfca1b+ vpu_checker bench                           PASS                                             latency.rst
+gaps-4      2026-12-21 ecfca1b+ vpu_slice   bench                           PASS                                             latency.rst
+int-c1      2026-12-21 ecfca1b+ vpu_checker bench, coverage, mutants        PASS; 86.7%, 95% after merging two branches      mutants.rst
+=========== ========== ======== =========== =============================== ================================================ ==============
 
 Release
 -------
