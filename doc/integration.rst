@@ -7,7 +7,7 @@ There are two revisions. The base is the signed-off design, and the eco revision
 Both come from the same RTL and the same partitions, so the eco revision differs only in its top.
 
 Figures below name the run that gave them (see the run table).
-The hand-off of both revisions of release 1.0 was written by run release-1, ``make signoff`` from a clean clone of commit e1519a6, whose layouts are byte for byte those of the sign-off runs signoff-s12, signoff-c9 and signoff-t10 on commit ac9add1, and whose eco revision moves the result pins exactly 40 um (run eco-r5). An earlier hand-off of both (run handoff-b2) was built from the same base with the pins 39.984 um south (run eco-r4). Figures that name run handoff-b1 come from the hand-off of the earlier base, before the latency change, and are given where they did not change with it.
+The hand-off of both revisions of release 1.0.1 was written by run release-2, ``make signoff`` from a clean clone of commit 01eb2c6. Its base layouts are byte for byte those of release 1.0 (run release-1) and of the sign-off runs signoff-s12, signoff-c9 and signoff-t10 on commit ac9add1, and its eco revision moves the result pins 833 M4 tracks, 39.984 um (run eco-r6). Release 1.0 moved them exactly 40 um off the M4 grid (run eco-r5), which the chip's router cannot reach, so its eco revision is replaced. Figures that name run handoff-b1 come from the hand-off of the earlier base, before the latency change, and are given where they did not change with it.
 
 Hand-off contents
 -----------------
@@ -221,8 +221,7 @@ In run handoff-b1 all 34 items passed, and the damaged copy failed on each of it
 Open points
 -----------
 
-* The eco revision has no database yet, so its hand-off was not written or checked, and its pin positions above are the planned move.
-* The latency work will change credits, latency and some partition ports. The hand-off then needs rebuilding, and this document needs no change unless the pins or budgets move.
+* The eco revision's result pins are 16 nm short of the 40 um that the radar detection block's revised pins were given. They meet it only if that block's pins lie 833 tracks south on the shared M4 grid.
 * Timing through the SRAMs, and the drop and power figures, are estimates on typical-only views and the specification's per-macro power.
 * The hand-off SDCs and models have not been used in a chip-level timing run. The top's SDC was read against its netlist, and no timing was compared.
 * The reference pin of each port budget is chosen at SS and FF together. Sign-off chooses it per corner, so the two can name different registers near the same mean arrival.

@@ -163,6 +163,7 @@ Run         Date       Commit   Revision   Result                       Time   R
 handoff-b1  2026-12-20 5833819  base       34 of 34 files and SDCs pass 39 s   handoff.rst
 handoff-b2  2026-12-20 ac9add1  base, eco  34 of 34 each                n/a    handoff.rst
 release-1   2026-12-20 e1519a6  base, eco  34 of 34 each                84 s   release.rst
+release-2   2026-12-21 01eb2c6  base, eco  34 of 34 each                93 s   release.rst
 =========== ========== ======== ========== ============================ ====== ================
 
 ECO revision
@@ -226,4 +227,6 @@ release-1   2026-12-20 e1519a6  SIGNOFF PASS at every level and for the revision
                                 0 of 18 steps failed
 release-1r  2026-12-21 e1519a6  ``signoff run --release`` on release-1's build:    2 h 26 min release.rst
                                 SIGNOFF PASS at every level and for the revision
+release-2   2026-12-21 01eb2c6  SIGNOFF PASS at every level and for the revision;  2 h 13 min release.rst
+                                0 of 20 steps failed (release 1.0.1)
 =========== ========== ======== ================================================== ========== ================

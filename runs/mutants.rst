@@ -12,15 +12,15 @@ Scores
 ========================== ==================== ====================
 Level and draw             release-1            release-2
 ========================== ==================== ====================
-``vpu_slice``, all logic   100% (30 of 30)      RELEASE2_SLICE_ALL
-``vpu_slice``, control     100% (20 of 20)      RELEASE2_SLICE_CTL
-``vpu_checker``, all logic 86.7% (26 of 30)     RELEASE2_CHECKER_ALL
-``vpu_checker``, control   90% (18 of 20)       RELEASE2_CHECKER_CTL
-``tranent_vpu``, all logic 96.7% (29 of 30)     RELEASE2_TOP_ALL
-``tranent_vpu``, control   80% (16 of 20)       RELEASE2_TOP_CTL
+``vpu_slice``, all logic   100% (30 of 30)      100% (30 of 30)
+``vpu_slice``, control     100% (20 of 20)      100% (20 of 20)
+``vpu_checker``, all logic 86.7% (26 of 30)     86.7% (26 of 30)
+``vpu_checker``, control   90% (18 of 20)       95% (19 of 20)
+``tranent_vpu``, all logic 96.7% (29 of 30)     96.7% (29 of 30)
+``tranent_vpu``, control   80% (16 of 20)       95% (19 of 20)
 ========================== ==================== ====================
 
-The branches that made the tests were checked on their own first (runs mut-c1 to mut-c3 and mut-t1 to mut-t4), and the merged bench again at the checker (int-c1).
+The branches that made the tests were checked on their own first (runs mut-c1 to mut-c3 and mut-t1 to mut-t4), the merged bench again at the checker (int-c1), and the release-2 figures come from the release run. At the top, one further mutant of the draw is replaced by sign-off's own proof of equivalence, as at release-1.
 A mutant that a project proof shows equivalent still counts as a survivor in the sign-off score, because sign-off reads only its own proofs, which did not finish on these two.
 
 Each survivor
@@ -72,4 +72,4 @@ What stays
 * Checker 12 (``read_valid`` set out of reset) changes ``ld_data`` only during reset and until the next read. No slice and no shadow delay stage takes ``ld_data`` except for its own load, and the memory clear after every reset has no VLD. This is reasoning only.
 * Checker 5 (shadow slice 0's parity flag left out of the compare) cannot be reached: parity is made and carried in flops, and neither ``INJECT`` nor the cell faults of the macro models reach it. The test that a single-bit error in a shadow register-bank macro reaches the compare exists (``spad_errors_shadow``, register 30 in ``u_slice_shadow0``), but it drives the correction flag, and a double error drives ``shadow_errors[0]``. The bench therefore never raises a parity flag in any slice, and the parity path is untested.
 * Top 7 needs 2^24 = 16,777,216 counted commits, at most one a cycle after the 296-cycle memory clear: 15.8 ms of simulated time at 0.943 ns. The bench simulates 20 to 66 us a second, so one run would take 240 to 790 s against the 40 s that all runs together may take, and the sender would need a looping stream.
-* Gate-level simulation in sign-off runs the new segments with the rest of the bench on the routed netlists, in the release run; the checks of top 95 and 108 depend on exact cycle timing.
+* The checks of top 95 and 108 depend on exact cycle timing. Gate-level simulation in sign-off ran the new segments on the routed netlists of every level in run release-2 and passed.

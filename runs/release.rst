@@ -1,5 +1,74 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Run release-2 is ``make signoff`` from a clean clone of commit 01eb2c6, in a new build folder, with ``SIGNOFF_JOBS=10`` on 15 cores.
+It built every level from the frozen RTL to GDS, made the ECO revision from the new base, ran ``signoff run`` on all four configurations one after the other, then the project's own checks, the bench's damaged twins, the own proofs and the hand-off of both revisions.
+It started at 08:12 and ended at 10:25 UTC on 2026-12-21 (2 hours 13 minutes). For the last ten minutes of the revision's sign-off a CI rehearsal shared the machine.
+The clone stood beside the lock, so ``lock`` was compared at every level.
+
+::
+
+   layout-vpu_slice       pass  vpu_slice: views_FF
+   layout-vpu_checker     pass  vpu_checker: views_FF
+   layout-tranent_vpu     pass  tranent_vpu: GDS
+   signoff-vpu_slice      pass  SIGNOFF PASS vpu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff-vpu_checker    pass  SIGNOFF PASS vpu_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff-tranent_vpu    pass  SIGNOFF PASS tranent_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   layout-tranent_vpu_eco pass  tranent_vpu_eco: GDS
+   signoff-tranent_vpu_eco pass  SIGNOFF PASS tranent_vpu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   flat-timing            pass  flat-timing: PASS (4 sessions of tranent_vpu)
+   plan-figures           pass  plan-figures: PASS (51 figures, 0 failed)
+   scan-vpu_slice         pass  vpu_slice: 12 of 12 chains pass, 5656 scan flops: PASS
+   scan-vpu_checker       pass  vpu_checker: 8 of 8 chains pass, 3779 scan flops: PASS
+   scan-tranent_vpu       pass  tranent_vpu: 80 of 80 chains pass, 35864 scan flops: PASS
+   xcheck                 pass  PASS, see build/checks/xcheck/sim.log
+   eco-trial              pass  ECO east base_ps 187.9 trial_ps 97.9 margin_ps 120 PASS
+   eco-checks             pass  eq-tranent_vpu_eco-bad: failed as expected
+   latency-bound          pass  PASS latency_bound (1 s)
+   bench-twins            pass  flush-commit-bad: failed as expected
+   proofs                 pass  store-buffer-search-bad: failed as expected
+   handoff                pass  handoff check build/handoff/eco: 34 passed, 0 failed
+   make signoff: 0 of 20 steps failed
+
+Step times, from the ends of the step logs: the three layouts with synthesis 5.8 minutes; sign-off of ``vpu_slice`` 12 minutes, ``vpu_checker`` 8, ``tranent_vpu`` 46 and the ECO revision 55 (with its layout 0.4); all own checks, twins and proofs 3.8 minutes and the hand-off 1.5.
+
+=================== ======== ======== ======== ========= ======== ================== =========================
+Level               Setup    Hold     IR drop  Power     Cells    Mutants (all,      Not applicable
+                    SS (ps)  FF (ps)                     (synth.) control)
+=================== ======== ======== ======== ========= ======== ================== =========================
+``vpu_slice``       +36.7    +8.2     0.74%    64.7 mW   24,748   100%, 100%         frozen, antenna, rebuilt,
+                                                                                     levels, goals, faults
+``vpu_checker``     +37.6    +7.9     0.50%    22.8 mW   9,599    86.7%, 95%         same
+``tranent_vpu``     +65.3    +6.5     0.96%    287.5 mW  17,275   96.7%, 95%         frozen, antenna, rebuilt,
+                                                                                     faults
+ECO revision        +65.3    +6.5     0.96%    287.5 mW  17,275   96.7%, 95%         antenna, rebuilt, faults
+=================== ======== ======== ======== ========= ======== ================== =========================
+
+Against release 1.0, only the control mutants changed (checker 90% to 95%, top 80% to 95%), through the new tests (runs/mutants.rst).
+The rebuilt DEF and GDS of ``vpu_slice``, ``vpu_checker`` and ``tranent_vpu`` are byte for byte those of release-1, and the revision's DEF is byte for byte that of eco-r6, which eco-s5 signed off.
+The revision's pin check passed with 257 of 257 result pins at 833 tracks of M4 (39.984 um) on the track grid, and its new damaged twin, a pin moved exactly 40 um, failed as it must::
+
+   PASS pins and outline: 831 pins compared, 257 of them against 833 tracks of M4 (39.984 um) south on its track grid, 0 differences
+   FAIL pin res_valid: centre 64844 off the M4 track grid
+   eco-pins-grid-bad: failed as expected
+
+The other own checks gave the figures of release-1: flat timing +36.35 ps setup at SS and +6.42 ps hold at FF over 167,353 cells, plan figures 51 of 51, every scan chain, the four-state reset check, ECO readiness +194.6 and +187.9 ps at 380 ps, and at 470 ps on the revision west +104.6 and east +81.5 ps, 0 added and 257 moved of 32,192 top instances, 0 of 1,050 clock cells changed, and EQUIVALENT.
+The bench's damaged twins (``latency-bound-bad``, ``hazards-probe-bad``, ``flush-commit-bad``) failed as they must, and the proofs and the store-buffer search passed, each with its twin failing.
+
+What stays open at release 1.0.1:
+
+* The result bus moves 39.984 um, not 40 um (signoff/pending, ``eco-pins-40um``).
+* Operations delayed by a replay are bounded by ``fault_mismatch`` (review case R8), up to 33 cycles in the bench, which needs the customer's acceptance.
+* Checker mutants 4, 5 and 12 and top mutant 7 survive with their reasons, and checker 15 and 101 and top 101 are shown equivalent only by the project's proofs (runs/mutants.rst).
+* Two branches of the sequencer's flush select are not reached (99.2% of the top's branches).
+* DRC in sign-off ran on a sample of windows, as it always does on this kit: 36 of 120 (slice), 36 of 126 (checker) and 147 of 735 (top and revision).
+* The release-1 build's revision, with pins exactly 40 um off the M4 grid, is replaced by this one.
+
 Release 1.0
-===========
+-----------
 
 Run release-1 is ``make signoff`` from a clean clone of commit e1519a6, in a new build folder, with ``SIGNOFF_JOBS=10`` on 15 cores.
 It built every level from the frozen RTL to GDS, made the ECO revision from the new base, ran ``signoff run`` on all four configurations one after the other, then the project's own checks and the hand-off of both revisions.
@@ -7,7 +76,7 @@ It started at 20:24 and ended at 22:27 UTC on 2026-12-20 (2 hours 3 minutes); fo
 The clone stood beside the lock, so ``lock`` was compared at every level.
 
 Summary
--------
+~~~~~~~
 
 The target's own summary::
 
@@ -34,7 +103,7 @@ The target's own summary::
 Step times, from the ends of the step logs: the three layouts with synthesis 5.4 minutes; sign-off of ``vpu_slice`` 14 minutes, ``vpu_checker`` 8, ``tranent_vpu`` 46 and the ECO revision 45 (with its layout 0.4); all own checks 2.8 minutes and the hand-off 1.4.
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 =================== ======== ======== ======== ========= ======== ================== =========================
 Level               Setup    Hold     IR drop  Power     Cells    Mutants (all,      Not applicable
@@ -64,7 +133,7 @@ DRC ran, as sign-off always does on this kit, on a sample of each die's 10 um wi
 The revision's ``frozen`` check held ports, clock tree, logic, pin order and outline to the base and excepted the 257 result pins.
 
 Own checks
-----------
+~~~~~~~~~~
 
 * Flat timing of the whole chip (167,353 cells): setup +36.35 ps at SS and hold +6.42 ps at FF in ``func``, +289.09 ps and +6.42 ps in ``shift``.
 * Plan figures: 51 of 51.
@@ -90,13 +159,13 @@ Own checks
 The partitions' counts compare each partition's build with itself, since the ECO does not lay them out again, and are 0 by construction.
 
 Not run in release-1
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 * ``make ci`` and ``make model`` are not part of ``make signoff``. CI was rehearsed separately on the same commit (README, "Sign-off and checks").
 * ``signoff run --release``, which applies the sign-off command's release bars, is not part of ``make signoff``. It was run afterwards on the same build (run release-1r, below).
 
 Release bars (release-1r)
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After release-1, ``signoff run signoff/LEVEL.toml --release -j 3`` ran on the same clone and build for all four configurations side by side, each into a folder of its own, with the partitions' reports of release-1 in place for ``levels``.
 All four gave SIGNOFF PASS with the release bars, in which nothing may be open:
