@@ -1,5 +1,13 @@
+# CORE PERIOD
+# The core period in ps is one setting. A speed grade's own SDC sets it before
+# it reads this file, and every bound below that follows the period is derived
+# from it; without it the period is the base's 943 ps.
+if {![info exists core_period]} {
+  set core_period 943
+}
+
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -67,14 +75,14 @@ set_output_delay {*}$apb -min 0 [get_ports "scan_out\[$apb_chain\]"]
 # Both resets are asserted asynchronously and released through two-stage
 # synchronizers, so they get no port budget. Their paths are bounded by one
 # core period and have no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
 # The APB registers and the core meet through synchronized handshakes, and the
 # two clocks have no fixed phase. Every path between them is bounded by one
 # core period, and none has a hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

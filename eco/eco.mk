@@ -1,7 +1,8 @@
 # SETTINGS
 REVISION_DIR      ?= $(LAYOUT_DIR)/tranent_vpu_eco
 REVISION_BASE_DIR ?= $(LAYOUT_DIR)/tranent_vpu
-REVISION_SDC      := eco/tranent_vpu.sdc
+REVISION_SDC_DIR  ?= eco
+REVISION_SDC       = $(REVISION_SDC_DIR)/tranent_vpu.sdc
 REVISION_SHIFT_TRACKS := 833
 REVISION_CHECK_DIR = $(REVISION_DIR)/checks
 

@@ -1,6 +1,6 @@
 # SETTINGS
 LAYOUT_DIR    ?= build
-CHECK_DIR     ?= build/checks
+CHECK_DIR     ?= $(LAYOUT_DIR)/checks
 CHECK_STAGE   ?= place
 CHECK_BLOCKS  := vpu_slice vpu_checker
 KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell

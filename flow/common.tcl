@@ -5,6 +5,33 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   }
 }
 
+# SPEED GRADE
+# A speed grade's own flow settings stand in ::grade_setting, from the file
+# that GRADE_SETTINGS names. Each stage asks grade_value for a setting and
+# gives the base's value, which holds wherever the grade sets none. A setting
+# named LEVEL.NAME holds for that level alone.
+array set ::grade_setting {}
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
+proc grade_value {name base} {
+  foreach key [list $::env(LEVEL).$name $name] {
+    if {[info exists ::grade_setting($key)]} {
+      return $::grade_setting($key)
+    }
+  }
+  return $base
+}
+
+# A grade's own step at a named point of a stage, where its settings file
+# defines grade_step_<point>; the base has none.
+proc grade_step {point} {
+  if {[llength [info procs ::grade_step_$point]]} {
+    ::grade_step_$point
+  }
+}
+
 # DESIGN LOADING
 
 proc read_libraries {} {

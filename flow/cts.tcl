@@ -49,9 +49,10 @@ report_clock_tree $out_dir/cts_tree.rpt
 # The flow SDC leaves scan_en free, and its paths to the clock gates' test
 # enables would be repaired at the core period although they shift at 10 ns.
 # Setup is repaired in functional mode, as sign-off times it.
+grade_step after_tree
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [grade_value cts_setup_margin 10]
 unset_case_analysis [get_ports scan_en]
 
 # HOLD

@@ -1,5 +1,5 @@
 # SETTINGS
-ECO_DIR           ?= build/eco_trial
+ECO_DIR           ?= $(LAYOUT_DIR)/eco_trial
 ECO_SDC            = $(LAYOUT_SDC_DIR)/tranent_vpu_func.sdc
 ECO_BAD_DIR       := $(ECO_DIR)/bad
 ECO_BAD_MARGIN_PS := 2000

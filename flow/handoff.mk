@@ -1,5 +1,5 @@
 # SETTINGS
-HANDOFF_DIR   ?= build/handoff
+HANDOFF_DIR   ?= $(LAYOUT_DIR)/handoff
 HANDOFF_WORK  := $(HANDOFF_DIR)/work
 HANDOFF_MODES := func shift
 HANDOFF_TIMER ?= $(PNR)
@@ -12,13 +12,13 @@ SRAM_CELLS    := fakeregfile_32x46 fakeram_256x128 fakeram_256x64
 # revision has a top and func constraints of its own and the base partitions.
 # It joins the hand-off once its top's database exists.
 HANDOFF_SRC_eco_tranent_vpu      ?= $(LAYOUT_DIR)/tranent_vpu_eco
-HANDOFF_SDC_eco_tranent_vpu_func ?= eco/tranent_vpu_func.sdc
+HANDOFF_SDC_eco_tranent_vpu_func ?= $(REVISION_SDC_DIR)/tranent_vpu_func.sdc
 HANDOFF_REVISIONS ?= base $(if $(wildcard $(HANDOFF_SRC_eco_tranent_vpu)/final.odb),eco)
 
 # Arguments: revision, level, and the mode or corner.
 handoff_src        = $(or $(HANDOFF_SRC_$(1)_$(2)),$(LAYOUT_DIR)/$(2))
-handoff_sdc        = $(or $(HANDOFF_SDC_$(1)_$(2)_$(3)),constraints/$(2)_$(3).sdc)
-handoff_view_sdc   = $(or $(HANDOFF_VIEW_SDC_$(1)_$(2)),constraints/$(2).sdc)
+handoff_sdc        = $(or $(HANDOFF_SDC_$(1)_$(2)_$(3)),$(LAYOUT_SDC_DIR)/$(2)_$(3).sdc)
+handoff_view_sdc   = $(or $(HANDOFF_VIEW_SDC_$(1)_$(2)),$(LAYOUT_SDC_DIR)/$(2).sdc)
 handoff_block_libs = $(if $(filter tranent_vpu,$(2)),$(foreach p,$(PARTITIONS),$(call handoff_src,$(1),$(p))/$(p)_$(3).lib))
 handoff_out        = $(HANDOFF_DIR)/$(1)/$(2)
 handoff_work       = $(HANDOFF_WORK)/$(1)/$(2)
@@ -67,7 +67,7 @@ endef
 # Arguments: revision, level, mode.
 define handoff_constraints
 $(call handoff_out,$(1),$(2))/$(2)_$(3).sdc $(if $(filter func,$(3)),$(call handoff_work,$(1),$(2))/estimates.txt) &: \
-  $(call handoff_src,$(1),$(2))/final.odb $(sort $(call handoff_sdc,$(1),$(2),$(3)) $(wildcard constraints/$(2)*.sdc)) \
+  $(call handoff_src,$(1),$(2))/final.odb $(sort $(call handoff_sdc,$(1),$(2),$(3)) $(wildcard constraints/$(2)*.sdc $(LAYOUT_SDC_DIR)/$(2)*.sdc)) \
   $(call handoff_block_libs,$(1),$(2),SS) $(call handoff_block_libs,$(1),$(2),FF) \
   $(if $(filter tranent_vpu,$(2)),$(foreach p,$(PARTITIONS),$(call handoff_work,$(1),$(p))/estimates.txt)) \
   flow/handoff.tcl flow/common.tcl scripts/handoff_files.py
@@ -102,9 +102,9 @@ endef
 
 # Arguments: revision, level.
 define handoff_top_abstract
-$(call handoff_work,$(1),$(2))/views.sdc: $(call handoff_view_sdc,$(1),$(2))
+$(call handoff_work,$(1),$(2))/views.sdc: $(call handoff_view_sdc,$(1),$(2)) scripts/flatten_sdc.py
 	@mkdir -p $$(@D)
-	grep -v '^ *set_driving_cell' $$< > $$@
+	python3 scripts/flatten_sdc.py $$< --drop set_driving_cell --out $$@
 
 $(call handoff_work,$(1),$(2))/$(2).lef: $(call handoff_work,$(1),$(2))/views.sdc \
   $(call handoff_src,$(1),$(2))/final.odb $(call handoff_block_libs,$(1),$(2),SS) flow/views.tcl

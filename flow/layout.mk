@@ -17,7 +17,7 @@ layout_sdc  = $(LAYOUT_SDC_DIR)/$(1).sdc
 layout_env = LEVEL=$(1) LEVEL_DIR=$(LAYOUT_DIR)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF="$(TECH_LEF)" SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(call block_lefs,$(1))" \
   LIBS="$(call layout_libs,$(1))" SDC=$(call layout_sdc,$(1)) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-  LAYOUT_HOOKS="$(LAYOUT_HOOKS)"
+  LAYOUT_HOOKS="$(LAYOUT_HOOKS)" $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
 
 lef_args = $(foreach lef,$(call layout_lefs,$(1)),--lef $(lef))
 
@@ -54,7 +54,8 @@ stage_files = synth.v floorplan.sum floorplan.odb pdn.sum pdn.odb place.sum plac
 .NOTINTERMEDIATE: $(addprefix $(LAYOUT_DIR)/%/,$(stage_files))
 
 tool_settings = $(PNR) $(OPENROAD) $(call layout_lefs,$(1)) $(call layout_libs,$(1)) $(DONT_USE_CELLS)
-common_inputs = flow/common.tcl flow/$(1)/setup.tcl $(call layout_sdc,$(1)) $(LAYOUT_HOOKS)
+common_inputs = flow/common.tcl flow/$(1)/setup.tcl $(sort constraints/$(1).sdc $(call layout_sdc,$(1))) $(LAYOUT_HOOKS) \
+  $(GRADE_SETTINGS)
 
 .PHONY: layout-inputs
 layout-inputs:
@@ -180,10 +181,10 @@ views-$(1): $(LAYOUT_DIR)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(LAYOUT_DIR
 
 $(LAYOUT_DIR)/$(1)/views.sum: $(LAYOUT_DIR)/$(1)/final.odb layout-inputs
 	$$(call input_sum,$$(call tool_settings,$(1)) $$(foreach c,$(CORNERS),$$(call corner_libs,$(c))),$$< \
-	  $$(call common_inputs,$(1)) flow/views.tcl)
+	  $$(call common_inputs,$(1)) flow/views.tcl scripts/flatten_sdc.py)
 
 $(LAYOUT_DIR)/$(1)/$(1).lef: $(LAYOUT_DIR)/$(1)/views.sum
-	@grep -v '^ *set_driving_cell' $(call layout_sdc,$(1)) > $(LAYOUT_DIR)/$(1)/views.sdc
+	@python3 scripts/flatten_sdc.py $(call layout_sdc,$(1)) --drop set_driving_cell --out $(LAYOUT_DIR)/$(1)/views.sdc
 	$$(call run_pnr,$(1),views_lef,$(LAYOUT_DIR)/$(1)/final.odb,flow/views.tcl,\
 	  SDC=$(LAYOUT_DIR)/$(1)/views.sdc)
 

@@ -8,12 +8,13 @@ report_stage $out_dir/route_global_first
 
 # REPAIR ON GLOBAL ROUTES
 # Setup in functional mode and hold in both, as after the tree.
+grade_step after_global_route
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin [grade_value route_setup_margin 15]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [grade_value route_hold_margin $hold_margin]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repaired.rpt

@@ -67,12 +67,21 @@ build/%/synth.v: build/%/synth.hash | $(KIT_LIBS)
 	$(SYNTH) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/synth_counts.txt
 
+# A SPEED GRADE'S NETLISTS
+# A grade lays out the base's synthesized netlists, so that its starting
+# utilization is the base's (specification, "Speed grade of 1.15 GHz").
+ifneq ($(GRADE),)
+$(LAYOUT_DIR)/%/synth.v: build/%/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 # EQUIVALENCE
 # The netlist that the layout flow leaves after global placement, with scan
 # flops and stitched chains, is proved against the RTL in functional mode.
 # Until that netlist exists, the synthesized one stands in.
 EQ_BUDGET ?= 3600
-eq_netlist = $(firstword $(wildcard build/$(1)/place.v) build/$(1)/synth.v)
+eq_netlist = $(firstword $(wildcard $(LAYOUT_DIR)/$(1)/place.v) build/$(1)/synth.v)
 eq_clocks_vpu_slice   := clk
 eq_clocks_vpu_checker := clk
 eq_clocks_tranent_vpu := clk pclk
@@ -80,11 +89,11 @@ eq_clocks_tranent_vpu := clk pclk
 .PHONY: $(addprefix eq-,$(LEVELS))
 $(addprefix eq-,$(LEVELS)): eq-%: build/%/synth.v
 	@echo "proving $(call eq_netlist,$*) against the RTL of $*"
-	$(EQ_JOB) --top $* --netlist $(call eq_netlist,$*) --work build/$*/eq \
+	$(EQ_JOB) --top $* --netlist $(call eq_netlist,$*) --work $(LAYOUT_DIR)/$*/eq \
 	  --liberty $(SS_LIBS) $(SS_DRIVER_LIB) $(synth_macro_libs_$*) --boxes $(synth_blackboxes_$*) \
 	  --drop-outputs scan_out --hold scan_en=0 --clock $(eq_clocks_$*) \
 	  --hints build/$*/stages --budget $(EQ_BUDGET)
-	cd $$(realpath build/$*/eq) && $(EQ_RUN)
+	cd $$(realpath $(LAYOUT_DIR)/$*/eq) && $(EQ_RUN)
 
 # CONSTRAINT CHECKS
 # Every SDC of a level is read by the timer against the synthesized netlist,
@@ -100,9 +109,10 @@ sdc_async_inputs         := rst_n|presetn
 sdc: $(addprefix sdc-,$(LEVELS))
 $(addprefix sdc-,$(LEVELS)): sdc-%: build/%/synth.v | $(KIT_LIBS)
 	@$(MAKE) --no-print-directory $(sdc_netlists_$*)
+	@mkdir -p $(LAYOUT_DIR)/$*
 	@failed=0; \
-	for sdc in constraints/$*.sdc constraints/$*_func.sdc constraints/$*_shift.sdc; do \
-	  log=build/$*/sdc_$$(basename $$sdc .sdc).log; \
+	for sdc in $(LAYOUT_SDC_DIR)/$*.sdc $(LAYOUT_SDC_DIR)/$*_func.sdc $(LAYOUT_SDC_DIR)/$*_shift.sdc; do \
+	  log=$(LAYOUT_DIR)/$*/sdc_$$(basename $$sdc .sdc).log; \
 	  CHECK_LIBS="$(SS_LIBS) $(SS_DRIVER_LIB) $(MACRO_LIBS)" CHECK_NETLISTS="$(sdc_netlists_$*)" \
 	  CHECK_LEVEL=$* CHECK_SDC=$$sdc $(STA) constraints/check.tcl > $$log 2>&1 || failed=1; \
 	  warnings=$$(sed -n '/^READ_SDC BEGIN/,/^READ_SDC END/p' $$log | grep -ci 'warning\|error'); \
