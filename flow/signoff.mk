@@ -1,7 +1,7 @@
 # SETTINGS
-SIGNOFF_DIR  ?= build/signoff
+SIGNOFF_DIR  ?= $(LAYOUT_DIR)/signoff
 SIGNOFF_JOBS ?= 8
-FLAT_DIR     ?= build/flatcheck
+FLAT_DIR     ?= $(LAYOUT_DIR)/flatcheck
 FLAT_LEVEL   ?= tranent_vpu
 FLAT_TIMER   ?= $(PNR)
 FLAT_CORNERS := SS FF
@@ -29,25 +29,30 @@ flat_run = python3 scripts/flat_timing.py --level $(1) $(foreach block,$(call le
   --signoff-dir $(SIGNOFF_DIR) $(foreach port,$(FLAT_SKIP),--skip-port '$(port)') \
   --timer "$(FLAT_TIMER)" --work $(2) $(FLAT_ARGS)
 
-flat_modes = $(foreach mode,$(FLAT_MODES),$(mode)=constraints/$(1)_$(mode).sdc)
+flat_modes = $(foreach mode,$(FLAT_MODES),$(mode)=$(LAYOUT_SDC_DIR)/$(1)_$(mode).sdc)
 
 # FLAT TIMING
 # flat-timing reads every level's routed netlist and parasitics from its
 # sign-off run and times the whole hierarchy. flat-timing-bad cuts the core
-# period by 30% in a copy of the SDC and must see setup fail.
+# period by 30% in a flat copy of the functional SDC and must see setup fail.
 
 .PHONY: flat-timing flat-timing-bad
 flat-timing: | $(call flat_libs,SS) $(call flat_libs,FF)
 	$(call flat_run,$(FLAT_LEVEL),$(FLAT_DIR)/$(FLAT_LEVEL),$(call flat_modes,$(FLAT_LEVEL)),$(FLAT_CORNERS))
 
 FLAT_BAD_DIR := $(FLAT_DIR)/bad_sdc
+FLAT_BAD_SDC := $(FLAT_BAD_DIR)/$(FLAT_LEVEL)_func.sdc
 flat-timing-bad: | $(call flat_libs,SS) $(call flat_libs,FF)
 	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)
-	@cp constraints/$(FLAT_LEVEL).sdc constraints/$(FLAT_LEVEL)_func.sdc $(FLAT_BAD_DIR)/
-	@sed -i 's/^\(create_clock -name clk -period\) 943 /\1 660 /' $(FLAT_BAD_DIR)/$(FLAT_LEVEL).sdc
-	@grep -q '^create_clock -name clk -period 660 ' $(FLAT_BAD_DIR)/$(FLAT_LEVEL).sdc \
-	  || { echo "flat-timing-bad: no core clock of 943 ps to cut in $(FLAT_LEVEL).sdc"; exit 1; }
-	@if $(call flat_run,$(FLAT_LEVEL),$(FLAT_BAD_DIR)/work,func=$(FLAT_BAD_DIR)/$(FLAT_LEVEL)_func.sdc,SS) \
+	@python3 scripts/flatten_sdc.py $(LAYOUT_SDC_DIR)/$(FLAT_LEVEL)_func.sdc --out $(FLAT_BAD_DIR)/flat.sdc
+	@period=$$(sed -n 's/^ *set core_period \([0-9][0-9]*\)$$/\1/p' $(FLAT_BAD_DIR)/flat.sdc | head -n 1); \
+	  test -n "$$period" || { echo "flat-timing-bad: no core period in $(LAYOUT_SDC_DIR)/$(FLAT_LEVEL)_func.sdc"; exit 1; }; \
+	  short=$$(( period * 7 / 10 )); \
+	  sed "s/^\( *set core_period\) $$period$$/\1 $$short/" $(FLAT_BAD_DIR)/flat.sdc > $(FLAT_BAD_SDC); \
+	  grep -q "^ *set core_period $$short$$" $(FLAT_BAD_SDC) \
+	    || { echo "flat-timing-bad: the core period of $$period ps was not cut"; exit 1; }; \
+	  echo "flat-timing-bad: core period cut from $$period to $$short ps"
+	@if $(call flat_run,$(FLAT_LEVEL),$(FLAT_BAD_DIR)/work,func=$(FLAT_BAD_SDC),SS) \
 	  > $(FLAT_BAD_DIR)/check.log 2>&1; then \
 	  cat $(FLAT_BAD_DIR)/check.log; echo "flat-timing-bad: the damaged SDC passed"; exit 1; \
 	elif ! grep -E "^FAIL func SS: setup slack -" $(FLAT_BAD_DIR)/check.log; then \
@@ -92,8 +97,42 @@ plan-figures-bad:
 # Every level and the ECO revision of the top are built to GDS from their
 # sources, signed off one at a time, and then held to the project's own
 # checks. The hand-off views come last. Every step runs whatever the outcome
-# of the others, and the target fails at the end if any step failed.
+# of the others, and the target fails at the end if any step failed. With
+# GRADE set (signoff-1150), the same steps build and check that speed grade,
+# after two of their own: the base is built, and its DEF and GDS must be
+# byte for byte those of release 1.0.1.
 SIGNOFF_LOG_DIR ?= $(FLAT_DIR)/signoff
+
+# RELEASE 1.0.1
+# release-base builds the base's levels and ECO revision; release-sums holds
+# their DEF and GDS to the sums of release 1.0.1, and release-sums-bad changes
+# one sum in a copy and must see the check fail.
+RELEASE_SUMS     := runs/release_1_0_1.sha256
+RELEASE_BAD_DIR  := build/release_sums_bad
+
+.PHONY: release-base release-sums release-sums-bad signoff-1150
+release-base:
+	$(MAKE) --no-print-directory $(addprefix final-,$(LEVELS)) final-tranent_vpu_eco
+
+release-sums:
+	@grep -v '^#' $(RELEASE_SUMS) | { cd build && sha256sum --check --strict -; } \
+	  || { echo "release-sums: the base differs from release 1.0.1"; exit 1; }
+
+release-sums-bad:
+	@rm -rf $(RELEASE_BAD_DIR) && mkdir -p $(RELEASE_BAD_DIR)
+	@grep -v '^#' $(RELEASE_SUMS) | awk 'NR == 1 { $$1 = substr($$1, 1, 63) (substr($$1, 64, 1) == "0" ? "1" : "0"); \
+	  print $$1 "  " $$2; next } { print }' > $(RELEASE_BAD_DIR)/sums.sha256
+	@if ( cd build && sha256sum --check --strict - ) < $(RELEASE_BAD_DIR)/sums.sha256 > $(RELEASE_BAD_DIR)/check.log 2>&1; then \
+	  cat $(RELEASE_BAD_DIR)/check.log; echo "release-sums-bad: a changed sum passed"; exit 1; \
+	elif ! grep -q ': FAILED$$' $(RELEASE_BAD_DIR)/check.log; then \
+	  cat $(RELEASE_BAD_DIR)/check.log; echo "release-sums-bad: the changed sum went unseen"; exit 1; \
+	else \
+	  echo "release-sums-bad: failed as expected"; \
+	fi
+
+# THE 1.15 GHZ GRADE
+signoff-1150:
+	@$(MAKE) --no-print-directory signoff GRADE=1150
 SIGNOFF_STAGES  := floorplan pdn place cts route final
 
 # Arguments: step name, command. The step's output goes to its own log.
@@ -113,7 +152,7 @@ signoff_layout = $(foreach stage,$(SIGNOFF_STAGES),test -f flow/$(1)/$(stage).tc
 # SIGNOFF PASS counts.
 signoff_level = grep -q "^layout-$(1) *pass" $(SIGNOFF_LOG_DIR)/summary.txt \
   || { echo "not run: the layout of $(1) was not built"; exit 1; }; \
-  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1); \
+  signoff run signoff/$(1)$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1); \
   grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/$(1)/report.json
 
 # The scan and reset checks take the routed netlists once they exist, and
@@ -136,6 +175,8 @@ signoff_check = stage=; \
 signoff: | $(call flat_libs,SS) $(call flat_libs,FF)
 	@rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR) && : > $(SIGNOFF_LOG_DIR)/summary.txt
 
+	$(if $(GRADE),$(call signoff_step,release-base,$(MAKE) --no-print-directory release-base GRADE=))
+	$(if $(GRADE),$(call signoff_step,release-sums,$(MAKE) --no-print-directory release-sums release-sums-bad GRADE=))
 	$(call signoff_step,layout-vpu_slice,$(call signoff_layout,vpu_slice))
 	$(call signoff_step,layout-vpu_checker,$(call signoff_layout,vpu_checker))
 	$(call signoff_step,layout-tranent_vpu,$(call signoff_layout,tranent_vpu))
