@@ -14,6 +14,7 @@ LAYOUT_DIR       := build/grade_$(GRADE)
 LAYOUT_SDC_DIR   := constraints/grade_$(GRADE)
 REVISION_SDC_DIR := eco/grade_$(GRADE)
 GRADE_SETTINGS   := flow/grade_$(GRADE).tcl
+PICTURE          := doc/images/tranent_vpu_$(GRADE)_final.png
 endif
 
 include tools/tools.mk

@@ -2,6 +2,7 @@
 LAYOUT_DIR     ?= build
 LAYOUT_SDC_DIR ?= constraints
 LAYOUT_HOOKS   ?= $(wildcard tools/layout_*.tcl)
+PICTURE        ?= doc/images/tranent_vpu_final.png
 PARTITIONS     := vpu_slice vpu_checker
 CORNERS        := SS TT FF
 
@@ -235,6 +236,6 @@ $(addprefix hold-,$(LEVELS)): hold-%: $(LAYOUT_DIR)/%/$(HOLD_STAGE).odb
 picture: $(LAYOUT_DIR)/tranent_vpu/final.odb
 	@mkdir -p doc/images
 	@env QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=1000 LEFS="$(call layout_lefs,tranent_vpu)" \
-	  DEF_IN=$(LAYOUT_DIR)/tranent_vpu/final.def IMAGE_OUT=doc/images/tranent_vpu_final.png \
+	  DEF_IN=$(LAYOUT_DIR)/tranent_vpu/final.def IMAGE_OUT=$(PICTURE) \
 	  $(OPENROAD) flow/image.tcl > $(LAYOUT_DIR)/tranent_vpu/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/tranent_vpu/picture.log; exit 1; }

@@ -1,6 +1,7 @@
 # SETTINGS
 SIGNOFF_DIR  ?= $(LAYOUT_DIR)/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 FLAT_DIR     ?= $(LAYOUT_DIR)/flatcheck
 FLAT_LEVEL   ?= tranent_vpu
 FLAT_TIMER   ?= $(PNR)
@@ -152,7 +153,7 @@ signoff_layout = $(foreach stage,$(SIGNOFF_STAGES),test -f flow/$(1)/$(stage).tc
 # SIGNOFF PASS counts.
 signoff_level = grep -q "^layout-$(1) *pass" $(SIGNOFF_LOG_DIR)/summary.txt \
   || { echo "not run: the layout of $(1) was not built"; exit 1; }; \
-  signoff run signoff/$(1)$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1); \
+  signoff run signoff/$(1)$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(1); \
   grep -q '"verdict": "PASS"' $(SIGNOFF_DIR)/$(1)/report.json
 
 # The scan and reset checks take the routed netlists once they exist, and

@@ -15,6 +15,22 @@ tranent_vpu,setup_slack_ns,0.065294
 tranent_vpu,synth_cells,17275
 tranent_vpu,timed_endpoints,42840
 tranent_vpu,wire_length_um,405220
+tranent_vpu_1150,bench_latency_cycles,11
+tranent_vpu_1150,bench_macs_per_cycle,16
+tranent_vpu_1150,bench_ops_per_cycle,1
+tranent_vpu_1150,cell_area_um2,5638.57
+tranent_vpu_1150,core_area_um2,69498.8
+tranent_vpu_1150,die_area_um2,71867
+tranent_vpu_1150,excepted_endpoints,372
+tranent_vpu_1150,exceptions,14
+tranent_vpu_1150,hold_slack_ns,0.006073
+tranent_vpu_1150,max_delays_ns,0.869
+tranent_vpu_1150,period_ns,0.869
+tranent_vpu_1150,power_mw,312.218
+tranent_vpu_1150,setup_slack_ns,0.077659
+tranent_vpu_1150,synth_cells,17275
+tranent_vpu_1150,timed_endpoints,42840
+tranent_vpu_1150,wire_length_um,393388
 tranent_vpu_eco,bench_latency_cycles,11
 tranent_vpu_eco,bench_macs_per_cycle,16
 tranent_vpu_eco,bench_ops_per_cycle,1
@@ -46,6 +62,21 @@ vpu_checker,setup_slack_ns,0.037638
 vpu_checker,synth_cells,9599
 vpu_checker,timed_endpoints,16992
 vpu_checker,wire_length_um,128990
+vpu_checker_1150,bench_latency_cycles,11
+vpu_checker_1150,bench_macs_per_cycle,16
+vpu_checker_1150,bench_ops_per_cycle,1
+vpu_checker_1150,cell_area_um2,2442.49
+vpu_checker_1150,core_area_um2,10587.2
+vpu_checker_1150,die_area_um2,11701.3
+vpu_checker_1150,excepted_endpoints,0
+vpu_checker_1150,exceptions,2
+vpu_checker_1150,hold_slack_ns,0.007916
+vpu_checker_1150,period_ns,0.869
+vpu_checker_1150,power_mw,24.7057
+vpu_checker_1150,setup_slack_ns,0.039283
+vpu_checker_1150,synth_cells,9599
+vpu_checker_1150,timed_endpoints,16992
+vpu_checker_1150,wire_length_um,125966
 vpu_slice,bench_latency_cycles,11
 vpu_slice,bench_macs_per_cycle,16
 vpu_slice,bench_ops_per_cycle,1
@@ -61,3 +92,18 @@ vpu_slice,setup_slack_ns,0.036687
 vpu_slice,synth_cells,24748
 vpu_slice,timed_endpoints,23890
 vpu_slice,wire_length_um,246046
+vpu_slice_1150,bench_latency_cycles,11
+vpu_slice_1150,bench_macs_per_cycle,16
+vpu_slice_1150,bench_ops_per_cycle,1
+vpu_slice_1150,cell_area_um2,5069.54
+vpu_slice_1150,core_area_um2,9870.54
+vpu_slice_1150,die_area_um2,10749.5
+vpu_slice_1150,excepted_endpoints,0
+vpu_slice_1150,exceptions,2
+vpu_slice_1150,hold_slack_ns,0.004979
+vpu_slice_1150,period_ns,0.869
+vpu_slice_1150,power_mw,70.308
+vpu_slice_1150,setup_slack_ns,0.016814
+vpu_slice_1150,synth_cells,24748
+vpu_slice_1150,timed_endpoints,23890
+vpu_slice_1150,wire_length_um,247710
