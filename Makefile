@@ -79,7 +79,7 @@ grade-configs-bad:
 
 ci-grade: grade-configs-check grade-configs-bad
 	for config in vpu_slice vpu_checker tranent_vpu tranent_vpu_eco; do \
-	  signoff run signoff/$${config}_1150.toml --only lock -j $(SIGNOFF_CORES) --out build/signoff/$${config}_1150.lock || exit 1; \
+	  signoff run signoff/$${config}_1150.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/$${config}_1150.lock || exit 1; \
 	done
 	$(MAKE) --no-print-directory GRADE=1150 sdc place-vpu_slice build/grade_1150/vpu_checker/synth.v build/grade_1150/tranent_vpu/synth.v
 	signoff run signoff/vpu_slice_1150.toml --early build/grade_1150/vpu_slice/place.def -j $(SIGNOFF_CORES) --out build/signoff/vpu_slice_1150.early
