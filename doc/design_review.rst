@@ -228,3 +228,44 @@ The change that answers R2 was reviewed in the same way, from the requirements a
      - held
      - The run that must fail was replaced (see "Model checking").
      - ``make model``
+
+Speed grade of 1.15 GHz
+-----------------------
+
+The plan for a speed grade of the same block at 869 ps was reviewed in the same way, from the requirements, the released figures and the plan.
+Scaled from the release, every slack falls by the difference of the periods, about 36 ps in the partitions and 8 ps at the top before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The checker starts at 52.41% against 52% and a tolerance of 0.5 points inside a fixed outline, about 9.5 um2 of cells to spare, and a netlist synthesized for the shorter period grows past it.
+     - serious
+     - The grade lays out the base's synthesized netlists and gains speed by Vt and sizing after placement. No level was synthesized again.
+     - ``make plan-figures`` at the grade: slice 52.70%, checker 52.41% (grade-checks)
+   * - G2
+     - With 380 ps outside, the east outputs fall to about +115 ps, below the 120 ps that ECO readiness needs, and the checker's result-output budget leaves the top some 52 ps for the moved route.
+     - serious
+     - The checker's result outputs take 70% of the period outside at the grade, so the top keeps 138 ps, and the base's east path carries no hold buffers on its worst bits. The revision's repair stays on the port paths.
+     - ``make eco-trial`` at the grade: west +171.0 ps, east +173.5 ps at 380 ps (g5); sign-off of the grade's ECO revision (signoff-ge1)
+   * - G3
+     - A change to shared scripts could move the released 943 ps layout.
+     - serious
+     - Every grade change sits behind a setting whose default is the base's, and ``make signoff-1150`` fails unless the base's DEF and GDS equal those of release 1.0.1.
+     - ``make release-sums`` (8 of 8 files equal, run base-3) and its twin ``release-sums-bad``, steps of ``make signoff-1150``
+   * - G4
+     - A period of 870 ps is a 1.149 GHz part.
+     - serious
+     - The period and the crossing bound are 869 ps, rounded down as 943 ps was.
+     - The grade's locked limits, compared by the lock check of each grade run (signoff-gs2, -gc2, -gt1, -ge1)
+   * - G5
+     - The macros' power for IR drop was the 943 ps figure, though the SRAMs switch more often at the shorter period.
+     - serious
+     - The grade's bars scale it by 943/869 (0.87, 4.35 and 2.72 mW).
+     - The grade's locked limits and the IR check of each partition's grade run: 0.80% (signoff-gs2), 0.30% (signoff-gc2)

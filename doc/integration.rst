@@ -218,10 +218,34 @@ The check fails on a missing or empty file, on a file that is not what its name 
 It reads every SDC against its level's hand-off netlist in the router's timer, with the top's partitions as their hand-off models, and reads every Liberty file.
 In run handoff-b1 all 34 items passed, and the damaged copy failed on each of its four damages.
 
+Speed grade of 1.15 GHz
+-----------------------
+
+The 1.15 GHz grade is the same block with an 869 ps core clock, and it drops into the same place: the die, the pins of both revisions, their layers and order, the supplies and the top-level port budgets of the tables above are unchanged.
+Its hand-off is written by ``make signoff-1150`` (or ``make handoff GRADE=1150``) under ``build/grade_1150/handoff/``, with the same two revisions and the same files, and each revision's README names its source folders under ``build/grade_1150/``.
+The views of ``build/handoff/`` belong to the 943 ps release and those of ``build/grade_1150/handoff/`` to the grade. The two must not be mixed: the grade's partitions have their own layouts, and every model carries the grade's arcs.
+
+What differs at the chip:
+
+* ``clk`` is 869 ps in every SDC of the grade, and the reset and crossing bounds of ``set_max_delay`` follow it.
+* The models' clock-to-output and setup arcs are the grade's, from its own routed databases.
+* The top's hold buffers and repeaters differ, so the netlist and the SPEF differ from the release's. The result pins and their buffers stand where they do in the release, in both revisions.
+
+============ ====== =================== =================== ================
+Level        Share  Drop at 943 ps      Drop at 869 ps      Run (grade)
+============ ====== =================== =================== ================
+vpu_slice    1%     0.74%               0.80%               signoff-gs2
+vpu_checker  1%     0.50%               0.30%               signoff-gc2
+tranent_vpu  2%     0.96%               1.04%               signoff-gt1
+============ ====== =================== =================== ================
+
+The grade's workload draws 312.2 mW at TT (signoff-gt1), against 287.5 mW at 943 ps. A slice draws 70.3 mW and the checker 24.7 mW in their own runs (signoff-gs2, signoff-gc2).
+
 Open points
 -----------
 
 * The eco revision's result pins are 16 nm short of the 40 um that the radar detection block's revised pins were given. They meet it only if that block's pins lie 833 tracks south on the shared M4 grid.
 * Timing through the SRAMs, and the drop and power figures, are estimates on typical-only views and the specification's per-macro power.
 * The hand-off SDCs and models have not been used in a chip-level timing run. The top's SDC was read against its netlist, and no timing was compared.
+* The 1.15 GHz grade has not been released from a clean clone (see the README).
 * The reference pin of each port budget is chosen at SS and FF together. Sign-off chooses it per corner, so the two can name different registers near the same mean arrival.

@@ -29,6 +29,7 @@ Lane slice partition, placed four times      ``vpu_slice`` (``u_slice_main0``, `
 Checker partition                            ``vpu_checker`` (``u_checker``)
 Top-level units                              ``vpu_sequencer`` (``u_sequencer``), ``vpu_regs`` (``u_regs``)
 Clocks                                       ``clk`` (core, 943 ps), ``pclk`` (APB, 10 ns, asynchronous to ``clk``)
+Speed grades                                 the base (943 ps) and ``1150`` (869 ps, 1.15 GHz; see "Speed grade of 1.15 GHz")
 Resets                                       ``rst_n`` (core), ``presetn`` (APB), active low
 Modes                                        ``func``, ``shift`` (scan shift, 100 MHz on both clocks, ``scan_en`` = 1)
 Lanes per slice                              ``LANES``, 8, allowed 6 to 8 (even)
@@ -939,3 +940,60 @@ The survivors are listed in the run record of the latency change.
 The first freeze was at commit d73c847, after the memory clear and the second review's cases, with the checker 49.68 um wide.
 Coverage was then 100% of lines and branches at every level, and bench changes alone took the top's mutants to 96.7% and 80% (runs mutants-t1 and mutants-t2).
 Later RTL changes need a reason from a report, a review or a failing test, as the latency change had.
+
+Speed grade of 1.15 GHz
+-----------------------
+
+The same block is also built for a core period of 869 ps (1.15 GHz, rounded down as 943 ps was), to drop into the same place on the chip.
+The RTL stays frozen at ac9add1, so every cycle count stays as specified above (idle latency 11, worst 16, copy skew 2).
+The die, the partition outlines, every pin place of both revisions, the pin order on each edge and the channels are those of the base.
+So are the top's port budgets (380 ps west and east in the base, 470 ps in the ECO revision, 4.5 ns on APB, 3 ns in shift mode), the uncertainty, the derates, the corners, the IR-drop bars, the layers and the SLVT bound of 35%.
+
+The grade lays out the base's synthesized netlists.
+The checker starts at 52.41% against its 52% and the tolerance of 0.5 points, so a netlist synthesized for the shorter period would not fit its fixed outline.
+Speed comes from Vt choice and sizing after placement, and no level has been synthesized again.
+
+Constraints
+~~~~~~~~~~~
+
+Every SDC takes the core period from one variable, ``core_period``, which defaults to the base's 943 ps.
+The grade's SDC files set it to 869 and read the base's files, so the two grades differ only where the period enters: the clock, the partitions' port budgets, and the reset and crossing bounds of ``set_max_delay`` in both modes.
+
+The partitions' budgets are split again at 869 ps.
+The plan's shares give 60% of the period outside each partition port (521 ps).
+Two shares of the checker are set from the grade's own figures at the top:
+
+=============================== ====== ====== =========================================================
+Checker ports                   Base   Grade  Reason
+=============================== ====== ====== =========================================================
+``s0_wr_*``, ``s1_wr_*``        50%    45%    latest arrival at the checker's pins in the grade's top is 41% of the period
+``res_valid``, ``res_data*``    60%    70%    leaves the top room for the east path that the I/O ECO moves
+every other port                60%    60%    the plan's split
+=============================== ====== ====== =========================================================
+
+The shadow records' 50% was the slice's 40% and one channel.
+In the grade's first top (run g1-top), the latest shadow record reached the checker 360 ps after the mean clock arrival at SS, against 435 ps that 50% allows, so 45% (391 ps) keeps 31 ps of that.
+The top's own timing and the flat timing of the whole top check the crossing as built.
+
+With 380 ps outside, the result outputs at 60% would leave the top 869 - 470 - 28 - 320 = 51 ps for the route that the I/O ECO moves.
+At 70% the checker has 233 ps from its mean clock arrival to its pins, its slowest result output took 265 ps at 60%, and the top keeps 138 ps.
+
+The sign-off configurations and design descriptions of the grade are written from the base's by scripts/grade_configs.py, which reads the period and the shares from the grade's SDC.
+
+Flow settings
+~~~~~~~~~~~~~
+
+The grade's flow settings stand in flow/grade_1150.tcl, and every stage takes the base's value where it sets none.
+
+=============================== ============ ============ ==========================================================
+Setting                         Base         Grade        Reason
+=============================== ============ ============ ==========================================================
+Setup margin after the tree     10 ps        25 ps        partitions only
+Setup margin on global routes   15 ps        40 ps        partitions only; the slice's global routes read 25 ps
+                                                          better than detailed routing
+Checker's clock gates           LVT          SLVT         the eight store-buffer gates and the result gate end the
+                                                          compare paths; same footprint, enable setup 8 ps shorter
+=============================== ============ ============ ==========================================================
+
+The base's layouts therefore stay byte for byte those of release 1.0.1, which ``make signoff-1150`` checks before it builds the grade.
+The run record "Speed grade of 1.15 GHz" gives the report behind each setting.

@@ -215,6 +215,30 @@ gaps-4      2026-12-21 ecfca1b+ vpu_slice   bench                           PASS
 int-c1      2026-12-21 ecfca1b+ vpu_checker bench, coverage, mutants        PASS; 86.7%, 95% after merging two branches      mutants.rst
 =========== ========== ======== =========== =============================== ================================================ ==============
 
+Speed grade of 1.15 GHz
+-----------------------
+
+Runs of the 869 ps grade (run record grade_1150.rst), in build/grade_1150 on the base's synthesized netlists. Flow figures are functional, setup at SS and hold at FF after detailed routing; sign-off figures are the command's own.
+
+============ ========== ======== ==================== =============================== ============================================= ==============
+Run          Date       Commit   Configuration        Result                          Setup / hold (ps)                             Record
+============ ========== ======== ==================== =============================== ============================================= ==============
+rel101-sums  2026-12-21 0d9cb81  all, base            base rebuilt, sums written      the release's layouts                         grade_1150.rst
+g1           2026-12-21 0d9cb81+ all                  slice and checker miss          -12.6 / -16.9 / +22.7; top hold -0.7          grade_1150.rst
+g2           2026-12-21 0d9cb81+ slice, checker       slice met                       +1.4 / -15.0                                  grade_1150.rst
+g3           2026-12-21 0d9cb81+ checker              met                             +1.2                                          grade_1150.rst
+g4           2026-12-21 0d9cb81+ checker              misses                          -5.0                                          grade_1150.rst
+g5           2026-12-21 0d9cb81+ all                  met; west +171.0, east +173.5   +1.4 / +33.0 / +59.8; hold +4.3 / +8.3 / +6.3 grade_1150.rst
+base-3       2026-12-21 55202e0  all, base            8 of 8 sums of release 1.0.1    the release's layouts                         grade_1150.rst
+signoff-gs1  2026-12-21 0d9cb81+ vpu_slice_1150       FAIL on record alone            +16.8 / +5.0                                  grade_1150.rst
+signoff-gc1  2026-12-21 0d9cb81+ vpu_checker_1150     FAIL on record alone            +39.3 / +7.9                                  grade_1150.rst
+signoff-gs2  2026-12-21 9b96d2c  vpu_slice_1150       SIGNOFF PASS (27), recorded     +16.8 / +5.0                                  grade_1150.rst
+signoff-gc2  2026-12-21 9b96d2c  vpu_checker_1150     SIGNOFF PASS (27), recorded     +39.3 / +7.9                                  grade_1150.rst
+signoff-gt1  2026-12-21 9b96d2c  tranent_vpu_1150     SIGNOFF PASS (29), recorded     +77.7 / +6.1                                  grade_1150.rst
+signoff-ge1  2026-12-21 9b96d2c  tranent_vpu_eco_1150 SIGNOFF PASS (30), recorded     +77.7 / +6.1; 470 ps held                     grade_1150.rst
+grade-checks 2026-12-21 9b96d2c  all                  every own check and twin passed                                               grade_1150.rst
+============ ========== ======== ==================== =============================== ============================================= ==============
+
 Release
 -------
 

@@ -47,6 +47,22 @@ tranent_vpu_eco,setup_slack_ns,0.065294
 tranent_vpu_eco,synth_cells,17275
 tranent_vpu_eco,timed_endpoints,42840
 tranent_vpu_eco,wire_length_um,415587
+tranent_vpu_eco_1150,bench_latency_cycles,11
+tranent_vpu_eco_1150,bench_macs_per_cycle,16
+tranent_vpu_eco_1150,bench_ops_per_cycle,1
+tranent_vpu_eco_1150,cell_area_um2,5638.57
+tranent_vpu_eco_1150,core_area_um2,69498.8
+tranent_vpu_eco_1150,die_area_um2,71867
+tranent_vpu_eco_1150,excepted_endpoints,372
+tranent_vpu_eco_1150,exceptions,14
+tranent_vpu_eco_1150,hold_slack_ns,0.006073
+tranent_vpu_eco_1150,max_delays_ns,0.869
+tranent_vpu_eco_1150,period_ns,0.869
+tranent_vpu_eco_1150,power_mw,312.22
+tranent_vpu_eco_1150,setup_slack_ns,0.077659
+tranent_vpu_eco_1150,synth_cells,17275
+tranent_vpu_eco_1150,timed_endpoints,42840
+tranent_vpu_eco_1150,wire_length_um,404111
 vpu_checker,bench_latency_cycles,11
 vpu_checker,bench_macs_per_cycle,16
 vpu_checker,bench_ops_per_cycle,1
