@@ -198,6 +198,7 @@ Command                                       Result
 ``make handoff``                              every revision's hand-off, then its check
 ``make handoff-check``                        the check alone
 ``make handoff-check-bad``                    the check on a damaged copy, which must fail
+``make handoff GRADE=1150``                   the 1.15 GHz grade's hand-off, in build/grade_1150/handoff
 ============================================= =====================================================
 
 ``make handoff`` builds what is missing or out of date, so from a clean build folder it runs the whole layout first.

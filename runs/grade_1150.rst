@@ -80,7 +80,7 @@ In the sign-off runs:
 
 * slice: the worst path is now the commit buffer's retire pointer into the write of a register-bank macro (+16.8 ps), and the shifter into the lanes' result registers follows at +44.9 ps. The forwarded result into the multiplier's partial sums, the class that g1 missed on, is not among the five worst endpoints that sign-off reports.
 * checker: the compare from the shadow records into the result gate and the store-buffer gates is the worst class (+39.3 ps), and the result outputs at their 70% budget read +33.0 ps or more in the flow.
-* top: the partition crossings keep at least +77 ps in the flow (slice to checker), the sequencer's ring slot into its load request +85.0 ps, and the east outputs +173.5 ps at 380 ps.
+* top: the partition crossings keep at least +77 ps in the flow (slice to checker; the latest shadow record reaches the checker 354 ps after the mean clock arrival, 37 ps inside its budget of 391 ps), the sequencer's ring slot into its load request +85.0 ps, and the east outputs +173.5 ps at 380 ps.
 
 The base after these changes
 ----------------------------
@@ -185,3 +185,13 @@ IR drop             0.74%, 0.50%, 0.96%          0.80%, 0.30%, 1.04%
 
 Figures are for the slice, the checker and the top, in that order.
 The hold buffers are counted by ``make hold-LEVEL HOLD_STAGE=final`` on the routed DEFs, and the release's by the same count on its rebuild.
+
+Findings and weak points
+------------------------
+
+* On the global routes the top's own clock arrives about 45 ps later than after detailed routing (mean 245 against 203 ps at FF, 360 against 310 ps at SS, in a probe of g1's tree), while the partitions launch by their timing views. Hold repair there therefore pads port paths that meet hold once routed: in g1 the east outputs carried up to ten hold buffers each. A probe that read the SDC again on the global routes, to take a new reference register, did not help (-22.9 against -26.3 ps of hold before repair). With the checker's result outputs at 70% only 85 hold buffers stand on ``res_data``, but the cause stays in the flow.
+* The checker's shadow-record and result-output budgets are the grade's own, split from its figures at the top, and hold only while the slices' write records reach the checker within 391 ps of the mean clock arrival. The top's sign-off and the flat timing check that for these layouts; a new slice layout must be checked again.
+* The grade's hold margins are thinner than the release's in the slice (+5.0 against +8.2 ps), and the flat timing's setup (+11.92 ps) is well below each level's own.
+* The first sign-off runs of the partitions (signoff-gs1, signoff-gc1) ran while a rebuild, started by a change to the comments of the grade's settings, wrote the same partitions again. The DEF that signoff-gs1 copied equals the rebuilt one byte for byte, and the recorded runs (signoff-gs2, signoff-gc2) ran on the settled files.
+* The release's sums come from a rebuild of release 1.0.1's inputs, since release-2's build was not kept.
+* Nothing here was built from a clean clone: release 1.1 and ``signoff run --release`` on its build are still to be run.
