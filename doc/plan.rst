@@ -975,8 +975,8 @@ The shadow records' 50% was the slice's 40% and one channel.
 In the grade's first top (run g1), the latest shadow record reached the checker 360 ps after the mean clock arrival at SS, against 435 ps that 50% allows, so 45% (391 ps) keeps 31 ps of that.
 In the signed-off top of the grade the latest one arrives 354 ps after the mean (41%), 37 ps inside the budget, and the crossing keeps +77.4 ps at SS. The top's own timing and the flat timing of the whole top check the crossing as built.
 
-With 380 ps outside, the result outputs at 60% would leave the top 869 - 470 - 28 - 320 = 51 ps for the route that the I/O ECO moves.
-At 70% the checker has 233 ps from its mean clock arrival to its pins, its slowest result output took about 265 ps at 60%, and the top keeps 138 ps.
+With 470 ps outside in the ECO revision, result outputs at 60% would leave the top 869 - 470 - 28 - 320 = 51 ps for the route that the ECO moves.
+At 70% the checker has 233 ps from its mean clock arrival to its pins, which it meets with 33 ps to spare in the grade's flow (run g5), and the top keeps 138 ps.
 
 The sign-off configurations and design descriptions of the grade are written from the base's by scripts/grade_configs.py, which reads the period and the shares from the grade's SDC.
 
