@@ -223,7 +223,7 @@ Speed grade of 1.15 GHz
 -----------------------
 
 The 1.15 GHz grade is the same block with an 869 ps core clock, and it drops into the same place: the die, the pins of both revisions, their layers and order, the supplies and the top-level port budgets of the tables above are unchanged.
-Its hand-off is written by ``make signoff-1150`` (or ``make handoff GRADE=1150``) under ``build/grade_1150/handoff/``, with the same two revisions and the same files, and each revision's README names its source folders under ``build/grade_1150/``.
+Release 1.1 (commit 0e1ac01) holds both grades, and run release-3g wrote and checked the grade's hand-off of both revisions from a clean clone (34 of 34 items each), as release-3 did for the 943 ps design. The grade's hand-off is written by ``make signoff-1150`` (or ``make handoff GRADE=1150``) under ``build/grade_1150/handoff/``, with the same two revisions and the same files, and each revision's README names its source folders under ``build/grade_1150/``.
 The views of ``build/handoff/`` belong to the 943 ps release and those of ``build/grade_1150/handoff/`` to the grade. The two must not be mixed: the grade's partitions have their own layouts, and every model carries the grade's arcs.
 
 What differs at the chip:
@@ -248,5 +248,4 @@ Open points
 * The eco revision's result pins are 16 nm short of the 40 um that the radar detection block's revised pins were given. They meet it only if that block's pins lie 833 tracks south on the shared M4 grid.
 * Timing through the SRAMs, and the drop and power figures, are estimates on typical-only views and the specification's per-macro power.
 * The hand-off SDCs and models have not been used in a chip-level timing run. The top's SDC was read against its netlist, and no timing was compared.
-* The 1.15 GHz grade has not been released from a clean clone (see the README).
 * The reference pin of each port budget is chosen at SS and FF together. Sign-off chooses it per corner, so the two can name different registers near the same mean arrival.

@@ -242,7 +242,7 @@ grade-checks 2026-12-21 9b96d2c  all                  every own check and twin p
 Release
 -------
 
-A release run is ``make signoff`` from a clean clone, in an empty build folder: every level to GDS, sign-off of all four configurations, the own checks and the hand-off.
+A release run is ``make signoff`` (or ``make signoff-1150`` for the 1.15 GHz grade) from a clean clone, in an empty build folder: every level to GDS, sign-off of all four configurations, the own checks and the hand-off.
 
 =========== ========== ======== ================================================== ========== ================
 Run         Date       Commit   Result                                             Time       Record
@@ -253,4 +253,8 @@ release-1r  2026-12-21 e1519a6  ``signoff run --release`` on release-1's build: 
                                 SIGNOFF PASS at every level and for the revision
 release-2   2026-12-21 01eb2c6  SIGNOFF PASS at every level and for the revision;  2 h 13 min release.rst
                                 0 of 20 steps failed (release 1.0.1)
+release-3   2026-12-21 0e1ac01  ``make signoff`` with the release bars: SIGNOFF    2 h 29 min release.rst
+                                PASS for all four; 0 of 20 steps failed (1.1)
+release-3g  2026-12-21 0e1ac01  ``make signoff-1150`` with the release bars:       2 h 34 min release.rst
+                                SIGNOFF PASS for all four; 0 of 22 steps failed
 =========== ========== ======== ================================================== ========== ================

@@ -194,4 +194,4 @@ Findings and weak points
 * The grade's hold margins are thinner than the release's in the slice (+5.0 against +8.2 ps), and the flat timing's setup (+11.92 ps) is well below each level's own.
 * The first sign-off runs of the partitions (signoff-gs1, signoff-gc1) ran while a rebuild, started by a change to the comments of the grade's settings, wrote the same partitions again. The DEF that signoff-gs1 copied equals the rebuilt one byte for byte, and the recorded runs (signoff-gs2, signoff-gc2) ran on the settled files.
 * The release's sums come from a rebuild of release 1.0.1's inputs, since release-2's build was not kept.
-* Nothing here was built from a clean clone: release 1.1 and ``signoff run --release`` on its build are still to be run.
+* These runs were made in the working build. Run release-3g rebuilt the grade from a clean clone of release 1.1 (commit 0e1ac01) with the release bars and gave the same layouts, byte for byte, and the same figures (runs/release.rst).

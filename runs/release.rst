@@ -1,6 +1,91 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+**Release 1.1 is commit 0e1ac01.** It holds both speed grades: the 943 ps design of release 1.0.1, unchanged, and the 1.15 GHz grade at 869 ps.
+Runs release-3 and release-3g started at 17:20 UTC on 2026-12-21 from two clean clones of commit 0e1ac01, each beside the lock and with a new build folder, side by side with ``SIGNOFF_JOBS=7`` on 15 cores: ``make signoff`` in the first and ``make signoff-1150`` in the second.
+Both ran the sign-off step with ``SIGNOFF_FLAGS=--release``, so every sign-off verdict below is that of ``signoff run --release`` on the build that the same run made, under the release bars, in which nothing may be open.
+
+Run release-3, ``make signoff SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release``, ended at 19:46 after 2 hours 29 minutes:
+
+::
+
+   layout-vpu_slice       pass  vpu_slice: views_FF
+   layout-vpu_checker     pass  vpu_checker: views_FF
+   layout-tranent_vpu     pass  tranent_vpu: GDS
+   signoff-vpu_slice      pass  SIGNOFF PASS vpu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff-vpu_checker    pass  SIGNOFF PASS vpu_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   signoff-tranent_vpu    pass  SIGNOFF PASS tranent_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   layout-tranent_vpu_eco pass  tranent_vpu_eco: GDS
+   signoff-tranent_vpu_eco pass  SIGNOFF PASS tranent_vpu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   flat-timing            pass  flat-timing: PASS (4 sessions of tranent_vpu)
+   plan-figures           pass  plan-figures: PASS (51 figures, 0 failed)
+   scan-vpu_slice         pass  vpu_slice: 12 of 12 chains pass, 5656 scan flops: PASS
+   scan-vpu_checker       pass  vpu_checker: 8 of 8 chains pass, 3779 scan flops: PASS
+   scan-tranent_vpu       pass  tranent_vpu: 80 of 80 chains pass, 35864 scan flops: PASS
+   xcheck                 pass  PASS, see build/checks/xcheck/sim.log
+   eco-trial              pass  ECO east base_ps 187.9 trial_ps 97.9 margin_ps 120 PASS
+   eco-checks             pass  eq-tranent_vpu_eco-bad: failed as expected
+   latency-bound          pass  PASS latency_bound (0 s)
+   bench-twins            pass  flush-commit-bad: failed as expected
+   proofs                 pass  store-buffer-search-bad: failed as expected
+   handoff                pass  handoff check build/handoff/eco: 34 passed, 0 failed
+   make signoff: 0 of 20 steps failed
+
+Run release-3g, ``make signoff-1150 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--release``, ended at 19:51 after 2 hours 34 minutes:
+
+::
+
+   release-base           pass  tranent_vpu_eco: GDS
+   release-sums           pass  release-sums-bad: failed as expected
+   layout-vpu_slice       pass  vpu_slice: views_FF
+   layout-vpu_checker     pass  vpu_checker: views_FF
+   layout-tranent_vpu     pass  tranent_vpu: GDS
+   signoff-vpu_slice      pass  SIGNOFF PASS vpu_slice_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, fau
+   signoff-vpu_checker    pass  SIGNOFF PASS vpu_checker_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, f
+   signoff-tranent_vpu    pass  SIGNOFF PASS tranent_vpu_1150: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   layout-tranent_vpu_eco pass  tranent_vpu_eco: GDS
+   signoff-tranent_vpu_eco pass  SIGNOFF PASS tranent_vpu_eco_1150: 31 passed; not applicable: antenna, rebuilt, faults
+   flat-timing            pass  flat-timing: PASS (4 sessions of tranent_vpu)
+   plan-figures           pass  plan-figures: PASS (51 figures, 0 failed)
+   scan-vpu_slice         pass  vpu_slice: 12 of 12 chains pass, 5656 scan flops: PASS
+   scan-vpu_checker       pass  vpu_checker: 8 of 8 chains pass, 3779 scan flops: PASS
+   scan-tranent_vpu       pass  tranent_vpu: 80 of 80 chains pass, 35864 scan flops: PASS
+   xcheck                 pass  PASS, see build/grade_1150/checks/xcheck/sim.log
+   eco-trial              pass  ECO east base_ps 173.5 trial_ps 83.5 margin_ps 120 PASS
+   eco-checks             pass  eq-tranent_vpu_eco-bad: failed as expected
+   latency-bound          pass  PASS latency_bound (0 s)
+   bench-twins            pass  flush-commit-bad: failed as expected
+   proofs                 pass  store-buffer-search-bad: failed as expected
+   handoff                pass  handoff check build/grade_1150/handoff/eco: 34 passed, 0 failed
+   make signoff: 0 of 22 steps failed
+
+The base of release-3 is byte for byte release 1.0.1: its DEF and GDS of every level and of the ECO revision match runs/release_1_0_1.sha256, 8 of 8, as does the base that release-3g built first.
+The grade's DEF and GDS of release-3g are byte for byte those of the working build that runs signoff-gs2, signoff-gc2, signoff-gt1 and signoff-ge1 signed off.
+
+=================== ========================= ============================
+Configuration       Release 1.1, 943 ps       Release 1.1, 869 ps
+                    (release-3)               (release-3g)
+=================== ========================= ============================
+slice               PASS; +36.7 / +8.2 ps     PASS; +16.8 / +5.0 ps
+checker             PASS; +37.6 / +7.9 ps     PASS; +39.3 / +7.9 ps
+top                 PASS; +65.3 / +6.5 ps     PASS; +77.7 / +6.1 ps
+ECO revision        PASS; +65.3 / +6.5 ps     PASS; +77.7 / +6.1 ps
+IR drop             0.74%, 0.50%, 0.96%       0.80%, 0.30%, 1.04%
+Power at TT         64.7, 22.8, 287.5 mW      70.3, 24.7, 312.2 mW
+Flat timing         +36.35 / +6.42 ps         +11.92 / +5.00 ps
+ECO trial, 380 ps   west +194.6, east +187.9  west +171.0, east +173.5
+ECO at 470 ps       west +104.6, east +81.5   west +81.0, east +67.6
+Mutants             slice 100%, 100%; checker 86.7%, 95%; top 96.7%, 95% in both
+=================== ========================= ============================
+
+Every sign-off compared the lock and, with the release bars, found nothing open; the record check compared every configuration with runs/signoff.csv within its 2%.
+Every figure equals the README's and those of the working build's runs (signoff-s12, signoff-c9, signoff-t10 and eco-s5 for the base; signoff-gs2, signoff-gc2, signoff-gt1 and signoff-ge1 for the grade).
+The two runs shared the machine from start to end, which is why each took longer than release-2 alone.
+DRC ran, as always on this kit, on a sample of each die's windows.
+
 Release 1.0.1
 -------------
 
