@@ -1303,6 +1303,9 @@ CELL_FAULTS = {
         CellFault("u_slice_main0:g_pair[1]", "bank", 25, RESTORE_MASK),   # data bit 9, read as c[1]
         CellFault("1.:u_copy_a", "bank_a", 24, 0xB, lanes=range(8, 16)),  # slice 1, main and shadow
     ],
+    "retry_reset": [
+        CellFault("u_slice_main1", "bank", 29, 0xB),                      # data bits 0, 1, 3: read as c[0]
+    ],
 }
 
 
@@ -1677,6 +1680,83 @@ def latency_bound(generator):
     return [segment]
 
 
+def short_reset(generator):
+    """Short rst_n pulses with no clk edge inside them, with the checker's last compares
+    before the reset still under way."""
+    inject = Segment("short_reset_inject", generator, timed=False, close_register=None)
+    inject.inject = INJECT_REC | 1 << 4 | 37 << 8
+    inject.alu(VADD, 1, 2, 3, gap=10)
+    mark_first_recorded(inject)
+
+    fatal = Segment("short_reset_fatal", generator, timed=False, close_register=None)
+    fatal.inject = INJECT_REC | 1 << 4 | 52 << 8
+    fatal.alu(VADD, 1, 2, 3, gap=10)
+    mark_first_recorded(fatal)
+
+    adds = Segment("short_reset_adds", generator, timed=False, close_register=None)
+    for index in range(30):
+        adds.alu(VADD, 16 + index % 16, index % 8, 8 + index % 8, gap=10 if index == 0 else 0)
+
+    traffic = Segment("short_reset_traffic", generator)
+    mixed_traffic(traffic, 160)
+
+    # The replay after the reset must start at the failing operation.
+    after = Segment("short_reset_after", generator, timed=False)
+    load_registers(after, range(6))
+    after.arm(INJECT_REC | 2 << 4 | 77 << 8)
+    written = set()
+    for index in range(40):
+        after.filler(list(range(8, 32)), list(range(32)))
+        written.add(after.previous_rd)
+        if index % 4 == 3:
+            after.vout(generator.choice(sorted(written)))
+    for register in sorted(written):
+        after.vout(register)
+    return [inject, fatal, adds, traffic, after]
+
+
+def credit_reset(generator):
+    """A short pulse while both links return a credit every cycle, and a chain whose result
+    shows an operation sent without a credit."""
+    stream = Segment("credit_reset_stream", generator, timed=False, close_register=None)
+    for index in range(60):
+        stream.vin(index % 32, gap=10 if index == 0 else 0)
+
+    # Each multiply scales r1 by about 1.1, so that none saturates and a lost one shows.
+    chain = Segment("credit_reset_chain", generator, timed=False, close_register=None)
+    chain.vin(0)
+    chain.vin(1, [generator.choice((-1, 1)) * generator.randint(1500, 5000) for _ in range(LANES)])
+    chain.vin(2, [generator.choice((-1, 1)) * generator.randint(17000, 18500) for _ in range(LANES)])
+    for _ in range(14):
+        chain.alu(VMUL, 1, 1, 2, shamt=14)
+    chain.vout(1)
+    return [stream, chain]
+
+
+def retry_reset(generator):
+    """The miscorrected word of slice 1's main copy after short core resets with APB idle,
+    with RETRY_LIMIT at 1."""
+    segments = []
+    for name in ("retry_reset_short", "retry_reset_wide"):
+        segment = Segment(name, generator, timed=False)
+        segment.vin(29, gap=10)
+        segment.vout(29, gap=30, fault=True)
+        segments.append(segment)
+    return segments
+
+
+def result_reset(generator):
+    """VOUTs at one a cycle, cut by a short pulse and by a long core reset."""
+    segments = []
+    for name in ("result_reset_short", "result_reset_long", "result_reset_after"):
+        segment = Segment(name, generator)
+        load_registers(segment, range(16))
+        for index in range(40):
+            segment.vout(index % 16)
+        segments.append(segment)
+    return segments
+
+
 RUNS = {
     "workload": (workload, 1),
     "dependent": (dependent, 2),
@@ -1691,13 +1771,20 @@ RUNS = {
     "apb_regs": (apb_regs, 11),
     "hazards": (hazards, 12),
     "latency_bound": (latency_bound, 13),
+    "short_reset": (short_reset, 14),
+    "credit_reset": (credit_reset, 15),
+    "retry_reset": (retry_reset, 16),
+    "result_reset": (result_reset, 17),
 }
 
 # Core resets and retry limits between segments, as the testbench applies them.
 CORE_RESET_BEFORE = {"mismatch_one_stream_load", "mismatch_fatal_after", "mismatch_fatal_zero", "core_reset_after", "apb_regs_after",
-                     "apb_regs_store", "spad_errors_miscorrect"}
-IDLE_RESET_BEFORE = {"apb_regs_stale", "spad_errors_limit"}
-RETRY_LIMIT_BEFORE = {"apb_regs_after": 1, "apb_reset_fault": 3, "spad_errors_limit": 1}
+                     "apb_regs_store", "spad_errors_miscorrect", "short_reset_fatal", "short_reset_adds",
+                     "short_reset_traffic", "short_reset_after", "credit_reset_chain", "result_reset_long",
+                     "result_reset_after"}
+IDLE_RESET_BEFORE = {"apb_regs_stale", "spad_errors_limit", "retry_reset_short", "retry_reset_wide"}
+RETRY_LIMIT_BEFORE = {"apb_regs_after": 1, "apb_reset_fault": 3, "spad_errors_limit": 1, "short_reset_fatal": 1,
+                      "short_reset_adds": 3, "retry_reset_short": 1, "retry_reset_wide": 1}
 
 
 def main():
