@@ -78,6 +78,13 @@ set_output_delay {*}$apb -min 0 [get_ports "scan_out\[$apb_chain\]"]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# rst_n also reaches both credit outputs through the asynchronous clear of the
+# core reset synchronizer, which drops the credits as soon as rst_n falls.
+# Timing does not trace a clear arc, so no entry here can name that path: the
+# bound above would hold it, less the outputs' 380 ps budget, and the
+# testbench checks both credits low 50 ps after every fall of rst_n. From the
+# synchronizer's clock pin the same gate is timed to the 380 ps budget.
+
 # CLOCK CROSSINGS
 # The APB registers and the core meet through synchronized handshakes, and the
 # two clocks have no fixed phase. Every path between them is bounded by one

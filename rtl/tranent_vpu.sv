@@ -63,6 +63,19 @@ module tranent_vpu #(
     checker_rst_n <= core_rst_n;
   end
 
+  // The partitions take the core reset through two registers, the one above and one at their
+  // port, so their reset acts from the third clk edge after rst_n falls. The sequencer and the
+  // core side of the APB registers stay in reset one edge longer than core_rst_n, through the
+  // first edge of the partitions' reset, so that they never take a commit, flush, fault or
+  // count that the checker formed from records of before the reset.
+  logic core_rst_late_n;
+  logic seq_rst_n;
+
+  always_ff @(posedge clk)
+    core_rst_late_n <= core_rst_n;
+
+  assign seq_rst_n = core_rst_n & core_rst_late_n;
+
   // SEQUENCER
   logic              iss_valid;
   logic [63:0]       iss_op;
@@ -85,19 +98,21 @@ module tranent_vpu #(
   logic              commit_counted;
   logic              sq_flush;
   logic              sq_fatal;
+  logic              seq_op_credit;
+  logic              seq_din_credit;
 
   vpu_sequencer #(
     .LANES (LANES)
   ) u_sequencer (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (seq_rst_n),
     .scan_en        (scan_en),
     .op_valid       (op_valid),
     .op_data        (op_data),
-    .op_credit      (op_credit),
+    .op_credit      (seq_op_credit),
     .din_valid      (din_valid),
     .din_data       (din_data),
-    .din_credit     (din_credit),
+    .din_credit     (seq_din_credit),
     .iss_valid      (iss_valid),
     .iss_op         (iss_op),
     .iss_op_par     (iss_op_par),
@@ -120,6 +135,12 @@ module tranent_vpu #(
     .sq_fatal       (sq_fatal),
     .commit_counted (commit_counted)
   );
+
+  // CREDIT OUTPUTS
+  // Both credits are low from the moment rst_n is asserted: the synchronizer's output falls at
+  // once, and the credit registers are cleared from the first clk edge on.
+  assign op_credit = seq_op_credit & core_rst_n;
+  assign din_credit = seq_din_credit & core_rst_n;
 
   // APB REGISTERS
   logic       sq_mismatch;
@@ -146,7 +167,8 @@ module tranent_vpu #(
     .pready             (pready),
     .pslverr            (pslverr),
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (seq_rst_n),
+    .sync_rst_n         (core_rst_n),
     .scan_en            (scan_en),
     .fault_mismatch     (fault_mismatch),
     .fault_fatal        (fault_fatal),

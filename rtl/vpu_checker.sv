@@ -162,8 +162,10 @@ module vpu_checker #(
     );
   end
 
+  // The reset holds off every compare, so that no register that it leaves alone, the result
+  // register and the scratchpad among them, is loaded while it is asserted.
   assign records_present = |{main_delay_valid, shadow_port_valid};
-  assign compare_enable = records_present & ~cm_flush & ~fault_fatal;
+  assign compare_enable = records_present & ~cm_flush & ~fault_fatal & reset_n;
   assign records_match = &slice_equal;
   assign commit_now = compare_enable & records_match;
   assign mismatch_now = compare_enable & ~records_match;

@@ -12,7 +12,8 @@ module vpu_regs (
   output logic        pslverr,
 
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,          // the core side's reset
+  input  logic        sync_rst_n,     // the core reset as its synchronizer gives it, for the APB side
   input  logic        scan_en,
   input  logic        fault_mismatch,
   input  logic        fault_fatal,
@@ -64,7 +65,7 @@ module vpu_regs (
 
   vpu_sync u_core_ready_sync (
     .clk      (pclk),
-    .async_in (rst_n),
+    .async_in (sync_rst_n),
     .sync_out (core_ready)
   );
 
@@ -177,8 +178,9 @@ module vpu_regs (
         waiting <= 1'b0;
       end
 
-      // Every request carries RETRY_LIMIT, so any launch is a copy. A copy is due again when
-      // the core leaves reset, and when a request met a core reset.
+      // Every request carries RETRY_LIMIT, so any launch is a copy. The core keeps its copy
+      // through a core reset. A copy is due again when the core leaves a reset that this side
+      // saw, in which a write may have been answered here, and when a request met a core reset.
       if (launch)
         copy_due <= 1'b0;
       if ((core_ready && !core_ready_q) || (answer_now && mapped && retry_write) || (answer_core && response_error))
@@ -211,8 +213,8 @@ module vpu_regs (
   end
 
   // READ DATA
-  // The snapshot and the response flag are held in the core domain until the next request,
-  // so they are stable when the acknowledge arrives here.
+  // The snapshot and the response flag change only with a request, in the core domain, and
+  // then hold until the next request, so they are stable when the acknowledge arrives here.
   logic prdata_clk;
 
   vpu_clock_gate u_prdata_gate (
@@ -235,6 +237,8 @@ module vpu_regs (
   // cycle here. Nothing is executed while the APB side is in reset, because its request and
   // payload are not yet defined then. In a core reset every request is acknowledged with an
   // error and not executed, so a request left over from before a reset can never run after it.
+  // The error flag is set in the cycle of the request and held until the next one, like the
+  // snapshot, so that a reset between the acknowledge and its answer changes neither.
   logic core_request;
   logic inject_write;
 
@@ -246,22 +250,27 @@ module vpu_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      response_error <= 1'b1;
-    else if (core_request)
-      response_error <= 1'b0;
+    if (core_request)
+      response_error <= !rst_n;
   end
 
   // CORE CONTROLS
+  // RETRY_LIMIT is the APB side's register: the core's copy returns to the default with an APB
+  // reset, takes the value that every request carries, also in a core reset, and keeps it
+  // through a core reset, which the APB side may not see.
+  always_ff @(posedge clk) begin
+    if (!apb_ready)
+      sq_retry_limit <= RETRY_DEFAULT;
+    else if (core_request)
+      sq_retry_limit <= hold_retry;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sq_retry_limit <= RETRY_DEFAULT;
       sq_fault_clear <= 1'b0;
       sq_inject_arm <= 2'b00;
       bank_inject_arm <= 1'b0;
     end else begin
-      if (core_request)
-        sq_retry_limit <= hold_retry;
       sq_fault_clear <= core_request && hold_write && hold_index == FAULT_CLEAR && hold_data[0];
       sq_inject_arm <= {inject_write && hold_data[2], inject_write && hold_data[0]};
       bank_inject_arm <= inject_write && hold_data[1];
@@ -337,7 +346,7 @@ module vpu_regs (
 
   vpu_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (!rst_n || (core_request && !hold_write)),
+    .enable      (core_request && !hold_write),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );

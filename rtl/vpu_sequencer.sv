@@ -169,7 +169,7 @@ module vpu_sequencer #(
   // accumulators are zero after the reset), then VST of r0 to lines 32 to 255 and 0 to 31.
   // They issue, commit and replay like any other operation. Both links return their first
   // credit once the last of them has left the FIFO, which is then empty. The first push waits
-  // four cycles, because the partitions leave reset a register stage after the sequencer; an
+  // three cycles, because the partitions leave reset a register stage after the sequencer; an
   // operation from the west link cannot reach issue sooner either.
   // The push, the hold and the FIFO entry are registers, formed a cycle ahead, so that none of
   // them adds logic in front of the FIFO bypass and the hazard check.
@@ -178,7 +178,7 @@ module vpu_sequencer #(
   logic [2:0]          clear_queued;    // clear operations in the FIFO, which holds nothing else meanwhile
   logic [2:0]          clear_queued_d;
   logic [8:0]          clear_commits;   // commits of clear operations still to come
-  logic [2:0]          clear_start;     // cycles since the reset, as a shift register
+  logic [1:0]          clear_start;     // cycles since the reset, as a shift register
   logic                clear_push;
   logic [63:0]         clear_op_d;
   logic [OP_ENTRY-1:0] clear_entry;     // the FIFO entry that the next push writes
@@ -195,14 +195,14 @@ module vpu_sequencer #(
       clear_next <= 9'd0;
       clear_queued <= 3'd0;
       clear_commits <= 9'(CLEAR_OPS);
-      clear_start <= 3'd0;
+      clear_start <= 2'd0;
       clear_push <= 1'b0;
       clear_hold <= 1'b1;
     end else begin
-      clear_start <= {clear_start[1:0], 1'b1};
+      clear_start <= {clear_start[0], 1'b1};
       clear_next <= clear_next_d;
       clear_queued <= clear_queued_d;
-      clear_push <= clear_start[2] && clear_next_d != 9'(CLEAR_OPS) && clear_queued_d != 3'(FIFO_ENTRIES);
+      clear_push <= clear_start[1] && clear_next_d != 9'(CLEAR_OPS) && clear_queued_d != 3'(FIFO_ENTRIES);
       clear_hold <= clear_next_d != 9'(CLEAR_OPS) || clear_queued_d != 3'd0;
       if (sq_commit && clear_commits != 9'd0)
         clear_commits <= clear_commits - 9'd1;
