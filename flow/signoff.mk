@@ -99,15 +99,16 @@ plan-figures-bad:
 # sources, signed off one at a time, and then held to the project's own
 # checks. The hand-off views come last. Every step runs whatever the outcome
 # of the others, and the target fails at the end if any step failed. With
-# GRADE set (signoff-1150), the same steps build and check that speed grade,
-# after two of their own: the base is built, and its DEF and GDS must be
-# byte for byte those of release 1.0.1.
+# GRADE set (signoff-1150), the same steps build and check that speed grade
+# from the base's synthesized netlists.
 SIGNOFF_LOG_DIR ?= $(FLAT_DIR)/signoff
 
 # RELEASE 1.0.1
 # release-base builds the base's levels and ECO revision; release-sums holds
 # their DEF and GDS to the sums of release 1.0.1, and release-sums-bad changes
-# one sum in a copy and must see the check fail.
+# one sum in a copy and must see the check fail. The RTL of release 1.0.1 is
+# not the present one, so these targets stand outside sign-off and CI, and
+# pass only on a checkout of release 1.1 or earlier.
 RELEASE_SUMS     := runs/release_1_0_1.sha256
 RELEASE_BAD_DIR  := build/release_sums_bad
 
@@ -176,8 +177,6 @@ signoff_check = stage=; \
 signoff: | $(call flat_libs,SS) $(call flat_libs,FF)
 	@rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR) && : > $(SIGNOFF_LOG_DIR)/summary.txt
 
-	$(if $(GRADE),$(call signoff_step,release-base,$(MAKE) --no-print-directory release-base GRADE=))
-	$(if $(GRADE),$(call signoff_step,release-sums,$(MAKE) --no-print-directory release-sums release-sums-bad GRADE=))
 	$(call signoff_step,layout-vpu_slice,$(call signoff_layout,vpu_slice))
 	$(call signoff_step,layout-vpu_checker,$(call signoff_layout,vpu_checker))
 	$(call signoff_step,layout-tranent_vpu,$(call signoff_layout,tranent_vpu))
