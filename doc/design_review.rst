@@ -206,7 +206,7 @@ The change that answers R2 was reviewed in the same way, from the requirements a
    * - R9
      - Gating ``wr_valid`` with the incoming ``cm_flush`` would put a port-to-port path through the slice with a negative budget.
      - did not hold
-     - The gate uses the slice's registered flush, so no input reaches ``wr_``. It drops the record of the flush cycle, which the checker's epoch check would also drop.
+     - The gate uses the slice's registered flush, so no input reaches ``wr_``. It passes the record of the cycle in which ``cm_flush`` is at the slice's port and drops the record of the next cycle, which carries the old epoch and which the checker's epoch check would also drop.
      - Sign-off timing of ``vpu_slice`` (port budgets)
    * - R10
      - The eight-entry store buffer takes the checker past its starting utilization of 52% inside the frozen outline (estimate 57.4% before the lookup logic).
@@ -258,7 +258,7 @@ Scaled from the release, every slack falls by the difference of the periods, abo
      - A change to shared scripts could move the released 943 ps layout.
      - serious
      - Every grade change sits behind a setting whose default is the base's, and ``make signoff-1150`` fails unless the base's DEF and GDS equal those of release 1.0.1.
-     - ``make release-sums`` (8 of 8 files equal, run base-3) and its twin ``release-sums-bad``, steps of ``make signoff-1150``
+     - ``make release-sums`` (8 of 8 files equal, run base-3) and its twin ``release-sums-bad``, steps of ``make signoff-1150`` up to release 1.1. The reset fixes below (C1 to C4) change the RTL, so the base is laid out again and the check stands outside sign-off.
    * - G4
      - A period of 870 ps is a 1.149 GHz part.
      - serious
@@ -269,3 +269,39 @@ Scaled from the release, every slack falls by the difference of the periods, abo
      - serious
      - The grade's bars scale it by 943/869 (0.87, 4.35 and 2.72 mW).
      - The grade's locked limits and the IR check of each partition's grade run: 0.80% (signoff-gs2), 0.30% (signoff-gc2)
+
+Core reset
+----------
+
+Four faults around the core reset were found with legal input on the RTL of release 1.1, after the reviews above.
+Each has a bench run that fails on that RTL and passes after the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A pulse on ``rst_n`` with no ``clk`` edge inside it: the sequencer left reset at the first edge of the partitions' reset and took the checker's last commit, flush or ``fault_fatal``, formed from records of before the reset. A flush left the epochs apart, so the memory clear was dropped and the credits never came; a commit moved the ring's tail one ahead, so the next replay started one late and ``COMMITS`` read 1.
+     - serious
+     - The sequencer and the core side of the APB registers take the synchronized core reset and a copy one edge later, so they stay in reset through the first edge of the partitions' reset (specification, "Resets").
+     - Bench run ``short_reset``; ``make proof-reset_pulse`` (order of the resets, with a damaged copy of the top that must fail)
+   * - C2
+     - A pulse in a cycle with a credit high: the credit stayed high until the next edge, and a sender that left reset with the pulse counted a sixth credit and sent an operation that the sequencer dropped.
+     - serious
+     - Both credit outputs are gated by the synchronized core reset, which falls with ``rst_n`` (interface specification, "Credit links").
+     - Bench run ``credit_reset`` and the bench's check of both credits 50 ps after every fall of ``rst_n``; ``make proof-reset_pulse``
+   * - C3
+     - A core reset that ``pclk`` does not see returned the core's copy of ``RETRY_LIMIT`` to 3 while the APB side read 1, until the next core-register access. The read snapshot and the response flag also changed in a core reset between the acknowledge and the APB side's capture, against their crossing entry.
+     - moderate
+     - The core keeps its copy through a core reset and returns it to 3 only with an APB reset. The snapshot and the response flag change only in the cycle of a request.
+     - Bench run ``retry_reset`` (pulses of 300 ps and 1.5 ns with APB idle, then a cell-fault mismatch that must be fatal at once)
+   * - C4
+     - ``res_data`` took a result word at the first edge of the checker's reset while ``res_valid`` was low.
+     - minor
+     - The checker's reset holds off every compare, which also keeps the scratchpad from a store in its reset.
+     - Bench run ``result_reset``; the bench checks ``res_data`` through every reset

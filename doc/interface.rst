@@ -51,17 +51,17 @@ The sender's count is zero while ``rst_n`` is asserted, rises by one for each cy
 The sender may drive valid only with a count above zero, and at the earliest in the cycle after the credit that raised its count above zero (a credit-to-valid turnaround of one cycle or more).
 After the core leaves reset, the sequencer first clears the register banks and the scratchpad (see "Resets" in the specification).
 Each credit output then goes high for five cycles (not necessarily adjacent), one for each free FIFO entry, and afterwards once for each entry that the sequencer frees.
-The first credit leaves 296 cycles after ``rst_n`` is released at the port, or 295 where the release falls late in a cycle, since the release passes a synchronizer.
+Both credit outputs go high first in the cycle that begins with the 295th rising ``clk`` edge after ``rst_n`` is released, wherever in the cycle the release falls, so a sender samples the first credit at the 296th edge.
 Every sender of either link must have left reset, with its count at zero, no later than 290 cycles after ``rst_n`` is released; a credit that reaches a sender still in reset is lost, and the link then runs with fewer credits until the next core reset.
-While ``rst_n`` is asserted, and from the cycle after ``fault_fatal`` rises until the next core reset, both credit outputs are low.
+Both credit outputs are low from the moment ``rst_n`` is asserted until the link returns its credits, and from the cycle after ``fault_fatal`` rises until the next core reset.
 A valid input while the core is in reset is ignored, and so is a valid input that arrives without a credit, which is a protocol error of the sender.
 
 An operation credit returns in the cycle after the operation is issued, with one exception.
 An operation waits in a cycle in which it is at the head of the FIFO, in its output register or in the bypass, and is not issued.
 When an operation is issued in the cycle after the head waited, the FIFO still holds an operation after this cycle (one written in this cycle counts), and no credit is held, the sequencer holds that operation's credit back.
-The held credit joins the credits owed in the cycle after the FIFO is next empty.
+The held credit joins the credits owed in the first cycle with no operation at the head, neither in the output register nor in the bypass, and can leave in the next cycle.
 Owed credits leave one a cycle, so a held credit that falls due together with another leaves a cycle later, and none is lost.
-At most one credit is held at a time, so the sender has four credits while operations wait and five otherwise.
+At most one credit is held at a time, so the sender has four credits from a wait until the FIFO is next empty, and five otherwise.
 A data-in credit returns in the cycle after its word is taken by a VIN, and is never held back.
 
 The data-in word of a VIN must be valid on ``din_`` no later than the cycle in which the VIN is valid on ``op_``.
@@ -75,10 +75,14 @@ Result stream
 
 ``res_valid`` is high for one cycle for each committed VOUT, in issue order, with the VOUT's 256-bit register value on ``res_data``.
 There is no back-pressure: the receiver takes one word in every cycle in which ``res_valid`` is high.
-``res_data`` holds its last value while ``res_valid`` is low.
+``res_data`` holds its last value while ``res_valid`` is low, through a core reset too.
 An operation that does not wait has its result on ``res_`` exactly 11 cycles after its ``op_valid`` cycle.
 Every operation, waits included, has its checked result within 16 cycles of its ``op_valid`` cycle. For an operation other than VOUT that is the cycle after its commit, in which a VOUT's word would be on ``res_``.
-A failing operation raises ``fault_mismatch`` within 16 cycles of its arrival instead, and it and the operations replayed behind it are bounded only by that.
+A failing operation raises ``fault_mismatch`` within 16 cycles of its arrival instead.
+It and every operation issued between its flush and the end of the replay are bounded only by that, including the operations that arrive while the replay runs and are not replayed (21 cycles for one that arrives in the cycle of the failing compare).
+
+The checker runs on for two ``clk`` edges after ``rst_n`` falls, because a result or a failing compare may still be in flight.
+In the two cycles after the assertion, ``res_valid`` can therefore still deliver a result word and a fault output can still rise, and from the third ``clk`` edge ``res_valid`` and both fault outputs are low.
 
 Fault outputs
 ~~~~~~~~~~~~~
@@ -92,9 +96,16 @@ APB registers
 -------------
 
 APB follows the AMBA 3 protocol. Addresses are byte addresses, and ``paddr[1:0]`` is ignored.
-Registers held in the APB domain answer with no wait states.
-Core registers are reached through a handshake with the core domain: ``pready`` stays low until the core has taken the write or returned a snapshot, which takes at most 8 ``pclk`` cycles.
-An unmapped address, and an access to a core register while the core is in reset, completes with ``pslverr`` high, reads 0 and writes nothing.
+Registers held in the APB domain answer with no wait states, apart from a ``RETRY_LIMIT`` write while the core runs.
+Core registers, and that write, are reached through a handshake with the core domain: ``pready`` stays low until the core has taken the write or returned a snapshot.
+The access phase of such a transfer lasts 4 ``pclk`` cycles, up to 6 when it meets a ``RETRY_LIMIT`` copy still in flight, and never more than 8.
+An unmapped address is answered with no wait states and ``pslverr`` high, reads 0 and writes nothing.
+
+An access to a core register during a core reset completes with ``pslverr`` high, reads 0 and writes nothing.
+It is answered with no wait states when the APB side already sees the core in reset as the access starts, and after the handshake when its request reaches the core during the reset.
+An access whose request reached the core before ``rst_n`` fell completes without error and with the value read then, even if ``rst_n`` is low by the time it completes.
+Any other write to a read-only register completes without ``pslverr`` and changes nothing.
+Bits outside a register's listed fields read 0 and ignore writes.
 
 ======= ============= ====== ========= ==================================================================
 Offset  Name          Access Domain    Fields
@@ -106,13 +117,18 @@ Offset  Name          Access Domain    Fields
 0x010   FAULT_CLEAR   WO     core      [0] write 1 to clear ``fault_mismatch``; reads 0
 0x014   STATUS        RO     core      [0] ``fault_mismatch``, [1] ``fault_fatal``
 0x018   MISMATCHES    RO     core      [15:0] mismatches since the core reset, saturating
-0x01C   CORRECTED     RO     core      [15:0] committed operations with a corrected single error, saturating
+0x01C   CORRECTED     RO     core      [15:0] committed operations with a corrected single error since the core reset, saturating
 0x020   COMMITS       RO     core      [31:0] committed operations from the west link since the core reset, wrapping; the memory clear's own operations are not counted
 ======= ============= ====== ========= ==================================================================
 
-``RETRY_LIMIT`` is held in the APB domain and copied into the core by the same handshake.
-A write completes once the core has the value, or at once with no error while the core is in reset, and the core takes it when its reset ends.
-After an APB reset ends, the APB side sends its defaults to the core.
+``RETRY_LIMIT`` is held in the APB domain, and every handshake request carries a copy of it, which the core takes also during a core reset.
+The core keeps its copy through a core reset and returns it to 3 with an APB reset.
+A ``RETRY_LIMIT`` write never sets ``pslverr``. It completes once the core has the value, or at once while the APB side sees the core in reset.
+The APB side also sends a copy when it sees the core leave reset and after a request that met a core reset, so a write answered during a core reset reaches the core once the reset ends.
+``fault_fatal`` rises at a mismatch that brings the count of one operation to the limit or above, so a limit lowered below the count of an operation that is still failing acts at its next mismatch.
+
+``pclk`` may stop between transfers, and the core then uses the ``RETRY_LIMIT`` that it last took.
+After a ``RETRY_LIMIT`` write answered during a core reset, ``pclk`` must run on for eight cycles after ``rst_n`` is released, so that the copy reaches the core.
 
 ``INJECT`` fields:
 
@@ -127,7 +143,9 @@ Bits    Name      Meaning
 14:8    BIT       bit position
 ======= ========= ===========================================================================================
 
-An armed injection waits until it is used, across flushes. A core reset disarms it.
+An armed injection waits until it is used, across flushes and APB resets, and a core reset disarms it.
+Arming a kind again while it is armed or in use replaces it: REC replaces what is left of its count with the new ``COUNT``, and BANK and SPAD take the new ``BIT`` and ``DOUBLE`` and still act once.
+``BIT`` above 38 with BANK or SPAD, and ``BIT`` 38 with ``DOUBLE``, are forbidden.
 With ``COUNT`` at the retry limit, REC makes one operation fail that many times and raises ``fault_fatal``.
 
 Where requests meet
@@ -145,10 +163,10 @@ A VMAC and a VACCR at any distance                                 The VACCR rea
 A VIN with an empty data-in FIFO                                   The VIN and everything behind it wait for a word
 A VOUT of a register whose producer is still uncommitted           The VOUT reads the producer's value, by forwarding
 An APB access during a core reset, to a core register              ``pslverr``, no effect; APB-domain registers work normally
-An APB write of RETRY_LIMIT during a core reset                    Completes without error, the core takes it after the reset
+An APB write of RETRY_LIMIT during a core reset                    Completes without error, the core holds the value after the reset
 A counter event in the cycle of a snapshot                        The order is free: the event may be in this read or the next
 A mismatch in the cycle of a FAULT_CLEAR write                     ``fault_mismatch`` stays high
-The first cycle after ``rst_n`` is released (synchronized)         No credit yet, inputs ignored; the memory clear runs, and credits start 296 cycles after the release
+The first cycle after ``rst_n`` is released (synchronized)         No credit yet, inputs ignored; the memory clear runs, and a sender samples the first credit at the 296th ``clk`` edge
 A read of a register or scratchpad line not written since reset   Zero, with valid check bits, in both copies
 The first APB access after ``presetn`` is released                 Completes normally, APB-domain registers at their defaults
 ================================================================= ==============================================================
@@ -159,7 +177,8 @@ Partition ports
 These ports join the partitions inside ``tranent_vpu``.
 ``W`` is ``16*LANES`` (128) and ``C`` is ``7*W/32`` (28).
 Every input goes to a register near its pin, except the checker's shadow records, and every output leaves a register.
-The slice's ``wr_`` outputs leave its execute 2 registers, with ``wr_valid`` gated by a flush.
+The slice's ``wr_`` outputs leave its execute 2 registers.
+``wr_valid`` still shows the record of the cycle in which ``cm_flush`` is at the slice's port, with the old epoch, and no record of the old epoch after it.
 Partition resets are synchronous, active low, and registered in the top.
 
 ``vpu_slice``:
@@ -176,14 +195,14 @@ Port                   Dir   Width   Meaning
 ``iss_op``             in    64      the operation
 ``iss_op_par``         in    2       even parity of ``iss_op[31:0]`` and ``iss_op[63:32]``
 ``iss_din``            in    W       this slice's half of the data-in word (VIN only)
-``iss_din_par``        in    W/32    parity of each 32-bit word of ``iss_din``
+``iss_din_par``        in    W/32    even parity of each 32-bit word of ``iss_din``, checked for VIN only
 ``iss_epoch``          in    1       epoch of the operation
-``iss_inject_arm``     in    1       one-cycle pulse: arm the bank injection (``u_slice_main0`` only, else 0)
+``iss_inject_arm``     in    1       one-cycle pulse: arm the bank injection for the first bank write after this cycle (``u_slice_main0`` only, else 0)
 ``iss_inject_double``  in    1       with ``iss_inject_arm``
 ``iss_inject_bit``     in    6       with ``iss_inject_arm``
 ``iss_store_distance`` in    3       VLD only: cycles since the youngest VST of its line (1 to 7), or 0 to take ``ld_data``
 ``ld_data``            in    W       raw scratchpad data, 3 cycles after the VLD's ``iss_valid``
-``ld_check``           in    C       raw check bits, with ``ld_data``
+``ld_check``           in    C       raw check bits with ``ld_data``, ``c[6:0]`` of ``ld_data[32w+31:32w]`` in bits ``7w+6:7w``
 ``cm_commit``          in    1       commit the oldest commit-buffer entry
 ``cm_flush``           in    1       drop everything uncommitted and toggle the epoch
 ``wr_valid``           out   1       a record, 6 cycles after its ``iss_valid``

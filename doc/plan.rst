@@ -32,9 +32,11 @@ Clocks                                       ``clk`` (core, 943 ps), ``pclk`` (A
 Speed grades                                 the base (943 ps) and ``1150`` (869 ps, 1.15 GHz; see "Speed grade of 1.15 GHz")
 Resets                                       ``rst_n`` (core), ``presetn`` (APB), active low
 Modes                                        ``func``, ``shift`` (scan shift, 100 MHz on both clocks, ``scan_en`` = 1)
-Lanes per slice                              ``LANES``, 8, allowed 6 to 8 (even)
+Lanes per slice                              ``LANES``, 8
 ============================================ =========================================================================
 
+The top is built with ``LANES`` at 8, the value that trial synthesis chose, because it passes ``LANES`` to none of its partitions.
+The range of 6 to 8 (even) applies to the slice partition alone.
 Slice 0 of a copy (``u_slice_main0``, ``u_slice_shadow0``) holds lanes 0 to 7, and slice 1 holds lanes 8 to 15.
 Lane ``i`` of a 256-bit vector is bits ``16*i+15:16*i``.
 
@@ -87,6 +89,8 @@ Code   Name     Result                                Record
 ====== ======== ===================================== ==========
 
 Every other opcode executes as NOP.
+A source field that an operation does not use is never read: ra of NOP, VACCR, VIN and VLD, and rb of those and of the shifts, VST and VOUT.
+Such a field causes no wait, no error flag and no count in ``CORRECTED``.
 Each lane has one 40-bit accumulator ``acc``, which is zero after a core reset.
 VACCR reads the working accumulator, which includes every older MAC that is in flight.
 Lane ``i`` of VIN takes bits ``16*i+15:16*i`` of the data-in word.
@@ -126,8 +130,8 @@ A mismatch is the one exception.
 The failing operation and every operation flushed and replayed behind it are bounded by ``fault_mismatch`` rising within 16 cycles of the failing operation's arrival.
 It rises in cycle 11 of a failing operation that did not wait.
 The replay also delays the operations that arrive while it runs, which were never issued and so are not replayed: an operation that arrives in the cycle of the failing compare issues after the replay and takes 21 cycles.
-Where the replay fails again (a record injection with ``COUNT`` 2), the operations behind it are replayed twice, and the bench measures up to 33 cycles for them (run ``mismatch_one``).
-Those are bounded too by ``fault_mismatch``, which is high from the failing operation's cycle 11 (it is sticky, so a second mismatch before a clear shows no new rise).
+Where the replay fails again (a record injection with ``COUNT`` 2), the operations behind it are replayed once more, and each further failing compare delays them again, so they have no bound in cycles.
+They are bounded too by ``fault_mismatch``, which is high from the failing operation's cycle 11 (it is sticky, so a second mismatch before a clear shows no new rise).
 This widens the exception to every operation issued between a flush and the end of its replay, a departure from the requirement's bound that the customer must accept.
 The bound also rests on the interface's rule that a VIN's data-in word reaches the west port no later than the VIN itself.
 A sender that breaks the rule gets no bound, because a late word holds the VIN in issue and every operation queued behind it.
@@ -223,8 +227,9 @@ Each link has five credits and a five-entry input FIFO.
 An operation credit returns in the cycle after its operation is issued from the FIFO, with one exception.
 An operation waits when it is at the head of the FIFO (in the output register or in the bypass) and is not issued.
 When an operation is issued in the cycle after the head waited, the FIFO still holds an operation after this cycle (one written in this cycle counts), and no credit is held, that credit is held back.
-The held credit joins the owed credits in the cycle after the FIFO is next empty, and owed credits leave one a cycle, so none is lost when two fall due together.
-At most one credit is held.
+The held credit joins the owed credits in the first cycle with no operation at the head, neither in the output register nor in the bypass, and can leave in the next cycle.
+Owed credits leave one a cycle, so none is lost when two fall due together.
+At most one credit is held, so the sender has four credits from a wait until the FIFO is next empty, and five otherwise.
 A data-in credit returns in the cycle after a VIN moves its word into the replay ring. Data-in credits are never held, because a word waits for nothing but its VIN.
 
 Commit buffer depth
@@ -283,7 +288,7 @@ Architectural state (register bank, committed accumulators, scratchpad, result s
   Every slice drops its pipeline and its commit buffer, restores the working accumulators from the committed ones and toggles its epoch.
   The checker drops its delay stages and toggles its epoch. The sequencer rewinds issue to the oldest uncommitted operation and toggles its epoch.
 * Every issue bundle and record carries the epoch. A slice or the checker drops anything whose epoch is not its own, so nothing from before a flush can commit after it.
-* The checker counts mismatches since the last commit. When the count reaches the retry limit (APB, default 3), ``fault_fatal`` rises.
+* The checker counts mismatches since the last commit. When a mismatch brings the count to the retry limit (APB, default 3) or above, ``fault_fatal`` rises.
   Issue stops and no credit returns until ``rst_n``. ``fault_mismatch`` stays set until it is cleared over APB.
 
 A replay starts from the oldest uncommitted operation, two cycles after the flush leaves the checker, and its result reaches the east port about 12 cycles after the failed one would have.
@@ -291,7 +296,7 @@ A replay starts from the oldest uncommitted operation, two cycles after the flus
 Protection
 ----------
 
-* Each 32-bit word of an operation and of a data-in word gets an even parity bit, computed from the west input register's output and carried with the word from then on. Each slice checks the parity of the operation and of its half of the data-in word. A parity error sets the record's parity flag.
+* Each 32-bit word of an operation and of a data-in word gets an even parity bit, computed from the west input register's output and carried with the word from then on. Each slice checks the parity of the operation and, for a VIN, of its half of the data-in word. A parity error sets the record's parity flag.
 * Each register bank macro holds a pair of lanes (32 bits) and 7 SEC-DED check bits, 39 of its 46 bits.
   The check bits cover the 5-bit register address as well, so a read of the wrong entry shows as an error.
 * The scratchpad line is 256 data bits and 56 check bits (SEC-DED on each 32-bit word), whose check bits cover the 8-bit line address.
@@ -339,19 +344,25 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-stage synchronizer in the top.
-The partitions get a registered synchronous copy of the core reset, which stays low for at least two cycles however short the pulse on ``rst_n`` (``make proof-reset_pulse``).
+The synchronized core reset therefore falls at once with ``rst_n`` and rises at the second ``clk`` edge after ``rst_n`` rises.
+The sequencer and the core side of the APB registers take it together with a copy registered one edge later, so they stay in reset one edge longer.
+The partitions take it through a register in the top and another at their port, so their reset acts from the third ``clk`` edge after ``rst_n`` falls and lasts at least two edges.
+The sequencer is therefore still in reset at the first edge of the partitions' reset, and never takes a commit, flush, fault or count that the checker formed from records of before the reset.
+This holds for every pulse width, including pulses with no ``clk`` edge inside them.
+``make proof-reset_pulse`` proves that the partitions' reset lasts at least two edges, that the sequencer is in reset at every edge at which the checker's outputs may still hold values from before the reset, and that both credit outputs are low whenever ``rst_n`` is low.
 
-* A core reset alone clears the pipeline, the FIFOs, the ring, the store buffer, the working and committed accumulators, the credits and both fault outputs.
-  The APB registers keep their values, and the core takes them again when its reset ends.
+* A core reset alone clears the pipeline, the FIFOs, the ring, the store buffer, the working and committed accumulators, the credits, both fault outputs and the counters ``MISMATCHES``, ``CORRECTED`` and ``COMMITS``.
+  The APB-domain registers keep their values, and the core keeps its copy of ``RETRY_LIMIT``.
 * Every core reset, the power-up reset included, is followed by a memory clear, so that both copies start from equal, validly encoded state.
-  Four cycles after it leaves reset, the sequencer pushes 288 operations of its own into the operation FIFO, one a cycle: VACCR with a shift of 0 to r0 to r31 (the accumulators are zero), then VST of r0 to lines 32 to 255 and 0 to 31.
+  Three cycles after it leaves reset, the sequencer pushes 288 operations of its own into the operation FIFO, one a cycle: VACCR with a shift of 0 to r0 to r31 (the accumulators are zero), then VST of r0 to lines 32 to 255 and 0 to 31.
   They issue, commit and replay like operations from the west link, so every register bank copy and every scratchpad line holds an encoded zero afterwards, whatever the arrays held at power-up or before the reset.
   Their commits do not count in ``COMMITS``. An injection armed over APB during the clear acts on the clear's operations.
 * Neither link returns a credit until the last clear operation has left the FIFO.
-  The first credit leaves 296 cycles after ``rst_n`` is released at the port (295 where the release falls late in a cycle).
+  Both credit outputs go high first in the cycle that begins with the 295th rising ``clk`` edge after ``rst_n`` is released, wherever in the cycle the release falls, so a sender samples the first credit at the 296th edge.
   Every sender must therefore have left reset within 290 cycles of the release, which the interface specification states; senders that share ``rst_n`` through their own synchronizers differ by a few cycles.
-* An APB reset alone returns the APB registers to their defaults. The core keeps running, and takes the defaults when the APB reset ends.
-* No link accepts a transfer while its domain is in reset: the credits are zero, ``res_valid`` is low, and an APB access to a core register is answered with ``pslverr``.
+* An APB reset alone returns the APB-domain registers to their defaults and the core's copy of ``RETRY_LIMIT`` to 3. The core keeps running, and an armed injection stays armed.
+* No link accepts a transfer while its domain is in reset. Both credit outputs are low from the assertion of ``rst_n``.
+  The checker runs on for two ``clk`` edges after it, so ``res_valid`` and both fault outputs are low from the third. An APB access whose request meets the core reset is answered with ``pslverr``.
 * When the memory clear is done, the sequencer returns one credit for each free FIFO entry, five on each link, one a cycle.
 
 Model checking
@@ -522,7 +533,7 @@ What the models leave out
 * In the registers configuration, operations that write no register (NOP, VOUT, VST) and the second operand. Their entries match no read, as writes to the other register already do.
 * In the registers configuration, VACCR, which waits like a VMUL, and an ALU operation that reads the result of the operation just before it. A VMUL reads an ALU result at distance 1 from the same execute 1 register.
 * In the stores configuration, a second line, the register that a VST reads and the register that a VLD writes. The line holds the newest committed store, which is what a load sees while the store buffer never fills.
-* In the credits configuration, the data of both copies and the faults. No configuration combines the credit link with a flush, so operations that wait in the FIFO behind a replay are not checked against the bound, and the specification bounds only the failing operation and those replayed behind it.
+* In the credits configuration, the data of both copies and the faults. No configuration combines the credit link with a flush, so operations that wait in the FIFO behind a replay are not checked against the bound, and the specification bounds them by ``fault_mismatch`` alone.
 * The load data path, the ECC correction and the accumulator forwarding.
 * The replay of exactly the same operations. After a flush the model issues any operations, which include the replay.
 * The memory clear after a core reset and the delay of the first credit behind it. Its operations are ordinary operations to the protocol, and the bench runs ``core_reset`` and ``apb_regs`` cover the clear itself.
@@ -738,7 +749,7 @@ Each data macro takes 84 um of its edge, so the west and east edges keep about 1
 Top
 ~~~
 
-From west to east the top holds the sequencer strip (41.7 um), the main column, the shadow column and the checker, with channels of 10.8 um between the columns and between the two rows of slices.
+From west to east the top holds the sequencer strip (34.344 um), the main column, the shadow column and the checker, with channels of 10.8 um between the columns and between the two rows of slices.
 The checker and the slice columns fill the core from its south edge to its north edge.
 Lanes 0 to 7 (slice 0 of each copy) take the north row, which is also where the checker keeps the low half of the scratchpad.
 The partitions are placed R0 as hard blocks, from the abstracts and Liberty views of their placed databases (one Liberty view per corner).
@@ -995,5 +1006,5 @@ Checker's clock gates           LVT          SLVT         the eight store-buffer
                                                           compare paths; same footprint, enable setup 8 ps shorter
 =============================== ============ ============ ==========================================================
 
-The base's layouts therefore stay byte for byte those of release 1.0.1, which ``make signoff-1150`` checks before it builds the grade.
+Every grade setting defaults to the base's value, so a grade change cannot move the base's layout.
 The run record "Speed grade of 1.15 GHz" gives the report behind each setting.
