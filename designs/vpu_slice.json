@@ -65,11 +65,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb_regs",
-      "+test=hazards",
-      "+test=short_reset",
-      "+test=credit_reset",
-      "+test=retry_reset +upset_a=u_slice_main1,29,b,1",
-      "+test=result_reset"
+      "+test=hazards"
     ],
     "instance": "dut.u_slice_main0"
   },

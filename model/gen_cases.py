@@ -803,7 +803,7 @@ def vin_credit(generator):
         loop.alu(generator.choice(ALU_OPS), 16 + index % 8, (index + 5) % 16, (index + 9) % 16, rate=True)
         loop.add(VMAC, ra=(index + 2) % 16, rb=(index + 7) % 16, rate=True)
         loop.vout(16 + (index + 7) % 8, rate=True)
-    return [late, slow, ahead, loop]
+    return [late, slow, ahead, loop] + credit_reset(random.Random(RESET_SEEDS["credit_reset"]))
 
 
 def mismatch_one(generator):
@@ -1203,7 +1203,8 @@ def spad_errors(generator):
     limit = Segment("spad_errors_limit", generator, timed=False)
     limit.vin(29, gap=10)
     limit.vout(29, gap=30, fault=True)
-    return [setup, data, check, sweep, shadow, words, restore, flush, double, miscorrect, limit]
+    return [setup, data, check, sweep, shadow, words, restore, flush, double, miscorrect, limit] + \
+        retry_reset(random.Random(RESET_SEEDS["retry_reset"]))
 
 
 # CELL FAULTS
@@ -1302,9 +1303,6 @@ CELL_FAULTS = {
         CellFault("u_checker:u_check", "spad_check", 232, 1 << 7, 7),     # word 1, c[0] to c[6]
         CellFault("u_slice_main0:g_pair[1]", "bank", 25, RESTORE_MASK),   # data bit 9, read as c[1]
         CellFault("1.:u_copy_a", "bank_a", 24, 0xB, lanes=range(8, 16)),  # slice 1, main and shadow
-    ],
-    "retry_reset": [
-        CellFault("u_slice_main1", "bank", 29, 0xB),                      # data bits 0, 1, 3: read as c[0]
     ],
 }
 
@@ -1411,7 +1409,8 @@ def core_reset(generator):
     after.add(NOP)
     for index in range(17):
         after.vout(index)
-    return [traffic, after]
+    return [traffic, after] + short_reset(random.Random(RESET_SEEDS["short_reset"])) + \
+        result_reset(random.Random(RESET_SEEDS["result_reset"]))
 
 
 def apb_reset(generator):
@@ -1757,6 +1756,10 @@ def result_reset(generator):
     return segments
 
 
+# The core-reset parts of the runs vin_credit, spad_errors and core_reset draw from
+# generators of their own, so that the runs' other segments stay as they were.
+RESET_SEEDS = {"short_reset": 14, "credit_reset": 15, "retry_reset": 16, "result_reset": 17}
+
 RUNS = {
     "workload": (workload, 1),
     "dependent": (dependent, 2),
@@ -1771,20 +1774,17 @@ RUNS = {
     "apb_regs": (apb_regs, 11),
     "hazards": (hazards, 12),
     "latency_bound": (latency_bound, 13),
-    "short_reset": (short_reset, 14),
-    "credit_reset": (credit_reset, 15),
-    "retry_reset": (retry_reset, 16),
-    "result_reset": (result_reset, 17),
 }
 
 # Core resets and retry limits between segments, as the testbench applies them.
 CORE_RESET_BEFORE = {"mismatch_one_stream_load", "mismatch_fatal_after", "mismatch_fatal_zero", "core_reset_after", "apb_regs_after",
-                     "apb_regs_store", "spad_errors_miscorrect", "short_reset_fatal", "short_reset_adds",
-                     "short_reset_traffic", "short_reset_after", "credit_reset_chain", "result_reset_long",
+                     "apb_regs_store", "spad_errors_miscorrect", "short_reset_inject", "short_reset_fatal", "short_reset_adds",
+                     "short_reset_traffic", "short_reset_after", "credit_reset_stream", "credit_reset_chain", "result_reset_short", "result_reset_long",
                      "result_reset_after"}
 IDLE_RESET_BEFORE = {"apb_regs_stale", "spad_errors_limit", "retry_reset_short", "retry_reset_wide"}
-RETRY_LIMIT_BEFORE = {"apb_regs_after": 1, "apb_reset_fault": 3, "spad_errors_limit": 1, "short_reset_fatal": 1,
-                      "short_reset_adds": 3, "retry_reset_short": 1, "retry_reset_wide": 1}
+RETRY_LIMIT_BEFORE = {"apb_regs_after": 1, "apb_reset_fault": 3, "spad_errors_limit": 1, "short_reset_inject": 3, "short_reset_fatal": 1,
+                      "short_reset_adds": 3, "retry_reset_short": 1, "retry_reset_wide": 1,
+                      "credit_reset_stream": 3, "result_reset_short": 3}
 
 
 def main():
