@@ -124,7 +124,7 @@ Offset  Name          Access Domain    Fields
 ``RETRY_LIMIT`` is held in the APB domain, and every handshake request carries a copy of it, which the core takes also during a core reset.
 The core keeps its copy through a core reset and returns it to 3 with an APB reset.
 A ``RETRY_LIMIT`` write never sets ``pslverr``. It completes once the core has the value, or at once while the APB side sees the core in reset.
-The APB side also sends a copy when it sees the core leave reset and after a request that met a core reset, so a write answered during a core reset reaches the core once the reset ends.
+The APB side also sends a copy when it sees the core leave reset, so that a write answered during a core reset reaches the core, and after every request that met a core reset. An access set up at once behind such a copy waits for it.
 ``fault_fatal`` rises at a mismatch that brings the count of one operation to the limit or above, so a limit lowered below the count of an operation that is still failing acts at its next mismatch.
 
 ``pclk`` may stop between transfers, and the core then uses the ``RETRY_LIMIT`` that it last took.
