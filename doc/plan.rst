@@ -912,28 +912,28 @@ Clock trees, routing and sign-off
 ---------------------------------
 
 Every level is built through clock tree, global and detailed routing, fillers, extraction and GDS by ``make final-LEVEL``, and each partition's abstract and one timing view per corner, each written in a session of its own, stand in for it at the top.
-The table gives the routed databases behind the sign-off runs of commit ac9add1 (signoff-s12, signoff-c9 and signoff-t10), which the run table in runs/ names.
+The table gives the routed databases behind the sign-off run reset-1 on the RTL frozen at b3d3b4d, which the run table in runs/ names.
 
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 Level       Die (um)      Insertion at Port-reg. Setup   Hold    Cells    Router Verdict
                           SS (ps)      skew (ps) SS (ps) FF (ps) (placed) viol.
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 vpu_slice   110.6 x 97.2  188.8        9.3       +36.7   +8.2    30,242   0      PASS
-vpu_checker 57.0 x 205.2  171.9        10.7      +37.6   +7.9    14,158   0      PASS
-tranent_vpu 343.0 x 209.5 306.1 (1)    8.6       +65.3   +6.5    32,187   0      PASS
+vpu_checker 57.0 x 205.2  164.8        10.2      +34.5   +7.4    13,897   0      PASS
+tranent_vpu 343.0 x 209.5 304.6 (1)    13.9      +97.0   +6.6    29,942   0      PASS
 =========== ============= ============ ========= ======= ======= ======== ====== ===================
 
 (1) The mean clock arrival at the top's own registers. The tree drives the partitions' clock pins early by their own insertion delay.
 
 Both partitions' insertion delays stay within the 200 ps budget, and the top's tree drives their clock pins early by that amount.
-The top holds 4,287 hold buffers, against 18,607 before the scan chains kept to their clock gates (run record "Hold buffers by cause"), most of them now on port paths and on the partitions' output paths.
+The top holds 2,366 hold buffers, against 18,607 before the scan chains kept to their clock gates (run record "Hold buffers by cause"), most of them on port paths.
 Each port that switches has a buffer of its own, as sign-off requires, and the east pins' buffers stand in a column of rows beside the pins (see "Top").
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ac9add1, after the latency change for review case R2.
-The RTL itself last changed at 265edde, and ac9add1 fixed the outlines that go with it.
+The RTL is frozen at commit b3d3b4d, after the core-reset fixes of review cases C1 to C4.
+Before them it was frozen at ac9add1, after the latency change for review case R2, whose RTL last changed at 265edde and whose outlines ac9add1 fixed. The reset fixes changed no outline.
 The die is the one frozen first (343.008 x 209.520 um, the locked goal on ``die_area_um2``), and the checker took 7.344 um of the strip for the eight-entry store buffer (see "Outlines"):
 
 =========== ================= ============ ============
@@ -945,8 +945,8 @@ tranent_vpu 343.008 x 209.520 71,867.0     1.64:1
 =========== ================= ============ ============
 
 Coverage is 100% of lines and branches in both partitions, and 100% of lines and 99.2% of branches at the top, where the two branches left are a flush that meets a replay still reading the ring. No test reaches them, and none is believed to, because a replay is never slower than the first issue, but that is not proved.
-Mutants meet their bars at every level: slice 100% and 100%, checker 86.7% and 90%, top 96.7% and 80%.
-The survivors are listed in the run record of the latency change.
+Mutants meet their bars at every level: slice 100% and 100%, checker 90% and 100%, top 96.7% and 95%.
+The survivors are listed in the run record "Mutant survivors".
 
 The first freeze was at commit d73c847, after the memory clear and the second review's cases, with the checker 49.68 um wide.
 Coverage was then 100% of lines and branches at every level, and bench changes alone took the top's mutants to 96.7% and 80% (runs mutants-t1 and mutants-t2).
@@ -956,7 +956,7 @@ Speed grade of 1.15 GHz
 -----------------------
 
 The same block is also built for a core period of 869 ps (1.15 GHz, rounded down as 943 ps was), to drop into the same place on the chip.
-The RTL stays frozen at ac9add1, so every cycle count stays as specified above (idle latency 11, worst 16, copy skew 2).
+The grade uses the same frozen RTL, so every cycle count stays as specified above (idle latency 11, worst 16, copy skew 2).
 The die, the partition outlines, every pin place of both revisions, the pin order on each edge and the channels are those of the base.
 So are the top's port budgets (380 ps west and east in the base, 470 ps in the ECO revision, 4.5 ns on APB, 3 ns in shift mode), the uncertainty, the derates, the corners, the IR-drop bars, the layers and the SLVT bound of 35%.
 

@@ -239,6 +239,24 @@ signoff-ge1  2026-12-21 9b96d2c  tranent_vpu_eco_1150 SIGNOFF PASS (30), recorde
 grade-checks 2026-12-21 9b96d2c  all                  every own check and twin passed                                               grade_1150.rst
 ============ ========== ======== ==================== =============================== ============================================= ==============
 
+Core reset fixes
+----------------
+
+Runs on the RTL that fixes the four core-reset faults (run record core_reset.rst), in the working build. Setup is functional at SS and hold at FF, sign-off's own figures.
+
+============ ========== ============ ==================== ======================================= ============================================ ==============
+Run          Date       Commit       Configuration        Result                                  Setup / hold (ps)                            Record
+============ ========== ============ ==================== ======================================= ============================================ ==============
+early-t1     2026-12-22 b3d3b4d+     tranent_vpu          ``--early`` FAIL: an exception on the   n/a                                          core_reset.rst
+                                                          credit path matches no path
+reset-1      2026-12-22 bc605b3 to   all four, base       SIGNOFF PASS for all four, recorded;    slice +36.7 / +8.2, checker +34.5 / +7.4,    core_reset.rst
+                        81b0a3f                           0 of 20 steps failed                    top +97.0 / +6.6
+reset-1g     2026-12-22 bc605b3 to   all four, grade      SIGNOFF PASS for all four, recorded;    slice +16.8 / +5.0, checker +38.0 / +8.8,    core_reset.rst
+                        81b0a3f                           0 of 20 steps failed                    top +89.8 / +6.5
+ci-6         2026-12-22 81b0a3f      CI                   ``bash .ci/run`` passed in 26 min,      n/a                                          core_reset.rst
+                                                          empty ``HOME``, clean clone
+============ ========== ============ ==================== ======================================= ============================================ ==============
+
 Release
 -------
 

@@ -61,7 +61,7 @@ Proofs and searches
 The proofs run with sby (Yosys, with Yices and ABC), each with a ``-bad`` twin that weakens an assumption or names another opcode and must end in a counterexample. All of them run in CI.
 
 * ``proof-checker_reset``: under a core reset that is never one cycle long, a copy of the checker's record count driven without the reset term of ``main_delay_injected`` always equals the design's count. That register is read only through the count, so checker mutants 15 and 101 change no output. The twin allows a one-cycle reset.
-* ``proof-reset_pulse``: the top's synchronizer and the partitions' registered copy give the checker at least two cycles of reset, however short the pulse on ``rst_n``. The twin asserts three.
+* ``proof-reset_pulse``: the top's synchronizer and the partitions' registered copy give the checker at least two cycles of reset, however short the pulse on ``rst_n``, the sequencer is in reset at every edge at which the checker's outputs may hold values from before the reset, and both credit outputs are low whenever ``rst_n`` is. One twin asserts three cycles, and two more read damaged copies of the top (the sequencer on ``core_rst_n`` alone, ``op_credit`` ungated), each of which must fail on its own assertion.
 * ``mutant-proofs``: over ``vpu_sequencer``, a non-zero store distance is issued only with a VLD, on the main and the shadow issue ports, from a start of zeros with the checker's commit and flush inputs free. The slice loads opcode and store distance on the same gated clock and decodes them only for a valid operation, so the VLD term of ``store_forward`` is redundant (top 101). That last step is an argument on the slice's RTL, not part of the proof. The twin checks the same invariants against VACCR.
 * ``store-buffer-search``: every sequence of VST, VLD and other operations at a store-to-load distance of 7 fills at most eight entries, and no push meets eight held entries, with or without a drain in its cycle. This is a search over the specification's timing ("Scratchpad and store buffer"), not a proof on the RTL. The twin at a distance of 8 finds a push into a full buffer.
 
@@ -73,3 +73,37 @@ What stays
 * Checker 5 (shadow slice 0's parity flag left out of the compare) cannot be reached: parity is made and carried in flops, and neither ``INJECT`` nor the cell faults of the macro models reach it. The test that a single-bit error in a shadow register-bank macro reaches the compare exists (``spad_errors_shadow``, register 30 in ``u_slice_shadow0``), but it drives the correction flag, and a double error drives ``shadow_errors[0]``. The bench therefore never raises a parity flag in any slice, and the parity path is untested.
 * Top 7 needs 2^24 = 16,777,216 counted commits, at most one a cycle after the 296-cycle memory clear: 15.8 ms of simulated time at 0.943 ns. The bench simulates 20 to 66 us a second, so one run would take 240 to 790 s against the 40 s that all runs together may take, and the sender would need a looping stream.
 * The checks of top 95 and 108 depend on exact cycle timing. Gate-level simulation in sign-off ran the new segments on the routed netlists of every level in run release-2 and passed.
+
+Release 1.2
+-----------
+
+The reset fixes changed the RTL of the checker and the top, and with it sign-off's draw of mutants there. The slice's draw is the same.
+The first sign-off of the fixed RTL (run reset-1) left these survivors:
+
+=========== ============================================================ ================ ==================================================
+Mutant      Change                                                       Outcome          Answer
+=========== ============================================================ ================ ==================================================
+checker 4   store-buffer entry 4 clocked on the falling edge             listed           as checker 4 above
+checker 12  ``read_valid`` set out of reset                              listed           as checker 12 above
+checker 5   shadow slice 0's parity flag left out of the compare         listed           as checker 5 above
+top 92      the error-answer term of the ``RETRY_LIMIT`` copy condition  killed           ``apb_regs``, STATUS read at once after an access
+                                                                                          that met a short core reset
+top 102     the slice's ``opcode == VLD`` held at 1 in ``store_forward`` proved           ``make mutant-proofs``, as top 101 above
+                                                                         equivalent
+top 7       the carry into bit 24 of ``COMMITS`` stuck at 0              listed           as top 7 above
+=========== ============================================================ ================ ==================================================
+
+The two reset mutants of ``main_delay_injected`` are no longer drawn.
+Top 92 survived because the core now keeps the ``RETRY_LIMIT`` value that the copy after an error answer sends again, so ``spad_errors_limit`` no longer shows the copy.
+The copy still delays the next access: ``apb_regs`` reads STATUS at once after an access that met a short core reset and must take more wait states than an idle handshake (5 against 3).
+With the term removed the read takes 3 and the run fails. The check depends on the depth of the synchronizers, as that of top 95 does.
+
+==================================== ===================== ========================
+Level and draw                       reset-1               reset-1, ECO revision
+==================================== ===================== ========================
+``vpu_slice``, all logic, control    100%, 100%            n/a
+``vpu_checker``, all logic, control  90% (27), 100% (20)   n/a
+``tranent_vpu``, all logic, control  96.7% (29), 90% (18)  96.7% (29), 95% (19)
+==================================== ===================== ========================
+
+The ECO revision's sign-off ran after the test for top 92 had landed, on the top's RTL and draw, and caught it. The grade's runs gave the same scores.
