@@ -7,7 +7,7 @@ There are two revisions. The base is the signed-off design, and the eco revision
 Both come from the same RTL and the same partitions, so the eco revision differs only in its top.
 
 Figures below name the run that gave them (see the run table).
-The hand-off of both revisions was written by run reset-1, ``make signoff`` on the RTL with the core-reset fixes, and that of the 1.15 GHz grade by run reset-1g. The eco revision moves the result pins 833 M4 tracks, 39.984 um (run eco-r6). Figures that name run handoff-b1 come from the hand-off of an earlier base, before the latency change, and are given where they did not change since.
+The hand-off of both revisions of release 1.2 was written by run release-4, ``make signoff`` from a clean clone of commit a3b5f16, and that of the 1.15 GHz grade by run release-4g. The eco revision moves the result pins 833 M4 tracks, 39.984 um (run eco-r6). Figures that name run handoff-b1 come from the hand-off of an earlier base, before the latency change, and are given where they did not change since.
 
 Hand-off contents
 -----------------
@@ -223,7 +223,7 @@ Speed grade of 1.15 GHz
 -----------------------
 
 The 1.15 GHz grade is the same block with an 869 ps core clock, and it drops into the same place: the die, the pins of both revisions, their layers and order, the supplies and the top-level port budgets of the tables above are unchanged.
-Run reset-1g wrote and checked the grade's hand-off of both revisions (34 of 34 items each), as reset-1 did for the 943 ps design. The grade's hand-off is written by ``make signoff-1150`` (or ``make handoff GRADE=1150``) under ``build/grade_1150/handoff/``, with the same two revisions and the same files, and each revision's README names its source folders under ``build/grade_1150/``.
+Release 1.2 (commit a3b5f16) holds both grades, and run release-4g wrote and checked the grade's hand-off of both revisions from a clean clone (34 of 34 items each), as release-4 did for the 943 ps design. The grade's hand-off is written by ``make signoff-1150`` (or ``make handoff GRADE=1150``) under ``build/grade_1150/handoff/``, with the same two revisions and the same files, and each revision's README names its source folders under ``build/grade_1150/``.
 The views of ``build/handoff/`` belong to the 943 ps release and those of ``build/grade_1150/handoff/`` to the grade. The two must not be mixed: the grade's partitions have their own layouts, and every model carries the grade's arcs.
 
 What differs at the chip:
@@ -235,12 +235,12 @@ What differs at the chip:
 ============ ====== =================== =================== ================
 Level        Share  Drop at 943 ps      Drop at 869 ps      Run (grade)
 ============ ====== =================== =================== ================
-vpu_slice    1%     0.74%               0.80%               reset-1g
-vpu_checker  1%     0.39%               0.45%               reset-1g
-tranent_vpu  2%     0.96%               1.04%               reset-1g
+vpu_slice    1%     0.74%               0.80%               release-4g
+vpu_checker  1%     0.39%               0.45%               release-4g
+tranent_vpu  2%     0.96%               1.04%               release-4g
 ============ ====== =================== =================== ================
 
-The grade's workload draws 312.0 mW at TT (reset-1g), against 287.4 mW at 943 ps (reset-1). A slice draws 70.3 mW and the checker 24.7 mW in their own sign-off.
+The grade's workload draws 312.0 mW at TT (release-4g), against 287.4 mW at 943 ps (release-4). A slice draws 70.3 mW and the checker 24.7 mW in their own sign-off.
 
 Open points
 -----------

@@ -275,4 +275,8 @@ release-3   2026-12-21 0e1ac01  ``make signoff`` with the release bars: SIGNOFF 
                                 PASS for all four; 0 of 20 steps failed (1.1)
 release-3g  2026-12-21 0e1ac01  ``make signoff-1150`` with the release bars:       2 h 34 min release.rst
                                 SIGNOFF PASS for all four; 0 of 22 steps failed
+release-4   2026-12-22 a3b5f16  ``make signoff`` with the release bars: SIGNOFF    2 h 15 min release.rst
+                                PASS for all four; 0 of 20 steps failed (1.2)
+release-4g  2026-12-22 a3b5f16  ``make signoff-1150`` with the release bars:       2 h 16 min release.rst
+                                SIGNOFF PASS for all four; 0 of 20 steps failed
 =========== ========== ======== ================================================== ========== ================

@@ -102,3 +102,5 @@ Not run or not checked
 
 * The timing of the path from ``rst_n`` through the synchronizer's clear to the credit outputs, which sign-off does not trace (see above).
 * Sign-off's DRC ran on its sample of each die's windows, as before.
+
+The release runs release-4 and release-4g, from clean clones of a3b5f16, rebuilt every layout byte for byte and gave SIGNOFF PASS for all eight configurations with the figures compared (run record "Releases").

@@ -98,12 +98,11 @@ Top 92 survived because the core now keeps the ``RETRY_LIMIT`` value that the co
 The copy still delays the next access: ``apb_regs`` reads STATUS at once after an access that met a short core reset and must take more wait states than an idle handshake (5 against 3).
 With the term removed the read takes 3 and the run fails. The check depends on the depth of the synchronizers, as that of top 95 does.
 
-==================================== ===================== ========================
-Level and draw                       reset-1               reset-1, ECO revision
-==================================== ===================== ========================
-``vpu_slice``, all logic, control    100%, 100%            n/a
-``vpu_checker``, all logic, control  90% (27), 100% (20)   n/a
+==================================== ===================== =====================
+Level and draw                       reset-1               release-4
+==================================== ===================== =====================
+``vpu_slice``, all logic, control    100%, 100%            100%, 100%
+``vpu_checker``, all logic, control  90% (27), 100% (20)   90% (27), 100% (20)
 ``tranent_vpu``, all logic, control  96.7% (29), 90% (18)  96.7% (29), 95% (19)
-==================================== ===================== ========================
+==================================== ===================== =====================
 
-The ECO revision's sign-off ran after the test for top 92 had landed, on the top's RTL and draw, and caught it. The grade's runs gave the same scores.

@@ -1,6 +1,27 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+**Release 1.2 is commit a3b5f16.** It holds the RTL with the core-reset fixes (run record "Core reset fixes"), frozen at b3d3b4d, at both speed grades.
+Runs release-4 and release-4g started at 05:21 UTC on 2026-12-22 from two clean clones of a3b5f16, each beside the lock and with an empty build folder, side by side with ``SIGNOFF_JOBS=7`` and ``SIGNOFF_FLAGS=--release``: ``make signoff`` ended after 8,096 s and ``make signoff-1150`` after 8,164 s, each with 0 of 20 steps failed.
+Every sign-off compared the lock and held its figures to runs/signoff.csv (the ``record`` check passed):
+
+::
+
+   signoff-vpu_slice      pass  SIGNOFF PASS vpu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+   signoff-vpu_checker    pass  SIGNOFF PASS vpu_checker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goal
+   signoff-tranent_vpu    pass  SIGNOFF PASS tranent_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff-tranent_vpu_eco pass  SIGNOFF PASS tranent_vpu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff-vpu_slice      pass  SIGNOFF PASS vpu_slice_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, g
+   signoff-vpu_checker    pass  SIGNOFF PASS vpu_checker_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   signoff-tranent_vpu    pass  SIGNOFF PASS tranent_vpu_1150: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff-tranent_vpu_eco pass  SIGNOFF PASS tranent_vpu_eco_1150: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every DEF and GDS of both runs is byte for byte that of the working runs reset-1 and reset-1g, and the top's control mutants read 95% (19 of 20) with the test for mutant 92.
+Flat timing, plan figures (51), scan shift on every chain, the four-state reset check, the ECO trial and checks, the latency bound, the bench's twins, the own proofs and the hand-off (34 of 34 items for each revision) passed in both.
+
 Release 1.1
 -----------
 
